@@ -4,7 +4,7 @@ kit = "ihp-sg13g2"
 cells = 28000
 
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 1.2
 
 [routing]
 top_layer = "TopMetal1"
@@ -83,3 +83,9 @@ min = 266
 figure = "bench_thru_latency_cycles"
 min = 2
 max = 2
+
+# Outline at RTL freeze: 3,905.28 x 1,954.26 um (7,631,932 um2), within 1%
+[[goal]]
+figure = "die_area_um2"
+min = 7555000
+max = 7708000

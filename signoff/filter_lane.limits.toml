@@ -4,7 +4,7 @@ kit = "ihp-sg13g2"
 cells = 36000
 
 [limits]
-ir_drop_pct = 0.6
+ir_drop_pct = 0.4
 
 [routing]
 top_layer = "TopMetal1"
@@ -27,3 +27,9 @@ uncertainty_ns = [0.05, 0.23]
 [[goal]]
 figure = "bench_lane_latency_cycles"
 max = 10
+
+# Outline at RTL freeze: 938.88 x 1,372.14 um (1,288,275 um2), within 1%
+[[goal]]
+figure = "die_area_um2"
+min = 1275000
+max = 1301000
