@@ -518,9 +518,9 @@ All lane ports are on the lane's south edge, on ``clk``.
      - scan
 
 Every input is registered at the lane's ports and every output comes from a
-register. A sample leaves ``smp_i`` and ``smp_q`` 8 cycles after its inputs
+register. A sample leaves ``smp_i`` and ``smp_q`` 9 cycles after its inputs
 were at the lane's ports: inputs present in cycle *c* give the output in cycle
-*c* + 8.
+*c* + 9.
 
 The table write port writes ``tbl_wdata`` into half ``tbl_half`` of word
 ``tbl_addr`` of every bank whose ``tbl_bank`` bit is set. The top issues table

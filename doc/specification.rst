@@ -314,16 +314,21 @@ Lane pipeline
    * - 3
      - slope times low fraction, added to the coefficient
    * - 4
-     - product with the symbol
+     - products with the symbol's low and high halves
    * - 5
-     - partial sum of each band's four taps
+     - the two halves added into the product
    * - 6
-     - partial sums brought to the port band
+     - partial sum of each band's four taps
    * - 7
+     - partial sums brought to the port band
+   * - 8
      - final sum, rounding, saturation, output registers
 
 Inputs present at the lane's ports in cycle *c* give the output in cycle
-*c* + 8.
+*c* + 9. The product takes two cycles because a single-cycle 16 x 8 multiply
+missed setup at the slow corner by 0.721 ns at sign-off (run ``route-3``), on
+paths of 28 to 34 cells from the symbol register; each half now has about half
+that depth.
 
 Top-level latency
 -----------------
@@ -334,10 +339,10 @@ Top-level latency
    * - Path
      - Latency
    * - broadcast register to ``dac_data``
-     - lane input in the next cycle, 8 lane cycles, one output register: the
-       state of timing cycle *n* appears on ``dac_data`` in cycle *n* + 10
+     - lane input in the next cycle, 9 lane cycles, one output register: the
+       state of timing cycle *n* appears on ``dac_data`` in cycle *n* + 11
    * - trigger to first sample
-     - 11 edges after the edge that samples ``trig_in`` high
+     - 12 edges after the edge that samples ``trig_in`` high
    * - ``thru_in_`` to ``thru_out_``
      - exactly 2 cycles
 

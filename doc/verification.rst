@@ -38,12 +38,12 @@ The generator writes these files:
    * - ``NAME.dac.hex``
      - the model's ``dac_data`` for every checked cycle of run ``NAME``
    * - ``NAME.in.hex``, ``NAME.out.hex``
-     - lane inputs for each cycle, and the lane outputs due 8 cycles later
+     - lane inputs for each cycle, and the lane outputs due 9 cycles later
 
 The top's bench is a command interpreter. Register accesses use the four-phase
 handshake on ``reg_clk``, and a trigger placed on an edge fails the run if the
 accesses before it take too long. Playback is compared with the model from the
-first valid sample, which must come exactly 11 edges after a starting trigger.
+first valid sample, which must come exactly 12 edges after a starting trigger.
 In every cycle the bench also checks that ``dac_data`` is zero while
 ``dac_valid`` is low, that ``thru_out_`` repeats ``thru_in_`` two cycles later,
 and that ``reg_rdata`` is zero while ``reg_ack`` is low and after a write. The
@@ -52,7 +52,7 @@ cycle in the virus run.
 
 The lane's bench loads a table through the ``tbl_`` port, then drives one
 vector a cycle and compares ``smp_valid``, ``smp_i`` and ``smp_q`` with the
-model's output 8 cycles later. Samples must be zero whenever ``smp_valid`` is
+model's output 9 cycles later. Samples must be zero whenever ``smp_valid`` is
 low.
 
 Runs of the top

@@ -5,7 +5,7 @@ import math
 SPAN = 6
 WINDOW_SYMBOLS = SPAN + 3
 PHASES = 256
-LATENCY = 8
+LATENCY = 9
 ROLL_OFF = 0.35
 
 BANKS = ("I0", "I1", "Q0", "Q1")

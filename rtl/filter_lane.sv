@@ -50,7 +50,7 @@ module filter_lane
   logic [1:0]                  offset;
   logic [15:0]                 fraction;
   logic [3:1]                  mode_stage;
-  logic [7:1]                  valid_stage;
+  logic [8:1]                  valid_stage;
   logic [7:0]                  low_fraction_read;
   logic [7:0]                  low_fraction;
 
@@ -113,8 +113,8 @@ module filter_lane
       valid_stage <= '0;
       smp_valid <= 1'b0;
     end else begin
-      valid_stage <= {valid_stage[6:1], win_valid};
-      smp_valid <= valid_stage[7];
+      valid_stage <= {valid_stage[7:1], win_valid};
+      smp_valid <= valid_stage[8];
     end
   end
 
@@ -352,7 +352,7 @@ module filter_lane
   ) u_output_i (
     .clk          (clk),
     .rst_n        (rst_n),
-    .valid        (valid_stage[7]),
+    .valid        (valid_stage[8]),
     .partial_near (near_i),
     .partial_far  (far_i),
     .sample       (smp_i)
@@ -365,7 +365,7 @@ module filter_lane
   ) u_output_q (
     .clk          (clk),
     .rst_n        (rst_n),
-    .valid        (valid_stage[7]),
+    .valid        (valid_stage[8]),
     .partial_near (near_q),
     .partial_far  (far_q),
     .sample       (smp_q)

@@ -16,6 +16,8 @@ module lane_tap #(
   logic signed [15:0] interpolated;
   logic signed [7:0]  symbol_held;
   logic signed [7:0]  symbol_aligned;
+  logic signed [19:0] partial_low;
+  logic signed [19:0] partial_high;
 
   // split the coefficient field
   assign coefficient = field[15:5];
@@ -35,9 +37,15 @@ module lane_tap #(
     symbol_aligned <= symbol_held;
   end
 
-  // multiply by the symbol
+  // multiply by each half of the symbol, the low half unsigned
   always_ff @(posedge clk) begin
-    product <= PRODUCT_BITS'(interpolated) * PRODUCT_BITS'(symbol_aligned);
+    partial_low <= 20'(interpolated) * 20'($signed({1'b0, symbol_aligned[3:0]}));
+    partial_high <= 20'(interpolated) * 20'($signed(symbol_aligned[7:4]));
+  end
+
+  // add the halves
+  always_ff @(posedge clk) begin
+    product <= PRODUCT_BITS'(partial_low) + (PRODUCT_BITS'(partial_high) <<< 4);
   end
 
 endmodule

@@ -7,7 +7,7 @@ module delphinus_mod_tb;
   localparam int COMMAND_WORDS = 4096;
   localparam int EXPECT_WORDS = 8192;
   localparam int COEF_WORDS = 3 * 1024;
-  localparam int START_LATENCY = 11;
+  localparam int START_LATENCY = 12;
   localparam int ACCESS_LIMIT = 400;
   localparam int REPORT_LIMIT = 12;
 

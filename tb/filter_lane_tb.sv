@@ -5,7 +5,7 @@ module filter_lane_tb;
   import dm_pkg::*;
 
   localparam int VECTORS = 4096;
-  localparam int LATENCY = 8;
+  localparam int LATENCY = 9;
   localparam int REPORT_LIMIT = 12;
 
   // Tables in coef.hex
