@@ -50,7 +50,7 @@ VIEW_CORNERS := fast typ slow
 # Stage inputs, whose content decides whether a stage is redone
 stamp = build/$(1)/stamps/$(2)
 setup_inputs = flow/common.mk flow/files.mk flow/$(1)/config.mk flow/$(1)/setup.tcl \
-  flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/tracks.tcl
+  flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/tracks.tcl flow/lib/parasitics.tcl
 synth_inputs = $($(1)_RTL) constraints/$(1)/flow.sdc $(SRAM_LIBS) \
   flow/common.mk flow/files.mk flow/$(1)/config.mk $(SYNTH_INPUTS_$(1))
 floorplan_inputs = $(call stamp,$(1),synth) $(call setup_inputs,$(1)) \
@@ -61,7 +61,8 @@ globalplace_inputs = $(call stamp,$(1),floorplan) $(call setup_inputs,$(1)) \
 place_inputs = $(call stamp,$(1),globalplace) $(call setup_inputs,$(1)) flow/lib/post_resize.tcl $(PLACE_INPUTS_$(1))
 timing_inputs = $(call stamp,$(1),place) flow/lib/timing.tcl
 picture_inputs = $(call stamp,$(1),place) flow/lib/picture.tcl
-backend_inputs = flow/backend.mk flow/$(1)/backend.mk flow/lib/timing.tcl
+backend_inputs = flow/backend.mk flow/$(1)/backend.mk flow/lib/timing.tcl flow/lib/routed.tcl \
+  flow/scripts/scale_spef.py
 cts_inputs = $(call stamp,$(1),place) $(call backend_inputs,$(1)) constraints/$(1)/flow.sdc \
   flow/lib/pre_cts.tcl flow/lib/clock.tcl flow/$(1)/clock.tcl flow/lib/post_cts.tcl \
   flow/lib/ports.tcl
@@ -71,7 +72,8 @@ route_inputs = $(call stamp,$(1),grt) $(call backend_inputs,$(1)) flow/lib/post_
   flow/lib/routed.tcl flow/lib/eco.tcl
 final_inputs = $(call stamp,$(1),route) $(call backend_inputs,$(1)) $(FINAL_INPUTS_$(1)) $(FINAL_SCRIPTS_$(1))
 routed_picture_inputs = $(call stamp,$(1),final) flow/lib/picture.tcl
-abstract_inputs = $(call stamp,$(1),final) flow/lib/abstract.tcl
+abstract_inputs = $(call stamp,$(1),final) flow/lib/abstract.tcl flow/lib/parasitics.tcl \
+  flow/lib/routed.tcl flow/scripts/scale_spef.py
 
 # Setup timing at the slow corner after global placement and after placement
 timing_reports = build/$(1)/reports/timing_3_3_place_gp.rpt build/$(1)/reports/timing_3_place.rpt

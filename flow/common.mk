@@ -35,3 +35,6 @@ export PLATFORM_TCL = $(PROJECT_DIR)/flow/$(DESIGN_NAME)/setup.tcl
 export POST_GLOBAL_PLACE_TCL ?= $(FLOW_LIB)/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_LIB)/post_resize.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Wire parasitics at sign-off's capacitance scaling by corner
+export LAYER_PARASITICS_FILE = $(FLOW_LIB)/parasitics.tcl

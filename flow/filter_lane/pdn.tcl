@@ -12,7 +12,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Metal1 rails and TopMetal1 straps, which are the lane's supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.0 -offset 10.0 \
+add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 50.0 -offset 10.0 \
   -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 

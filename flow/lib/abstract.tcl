@@ -6,7 +6,8 @@ set stage [expr { [info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) :
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$stage.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_LIB)/parasitics.tcl
+source $::env(FLOW_LIB)/routed.tcl
 
 # Leave the ports' driving cells out: the top times its own drivers, and a
 # driver on the clock port would count into every arc
@@ -19,7 +20,7 @@ puts $file $constraints
 close $file
 read_sdc $stripped
 if { $stage eq "6_final" } {
-  read_spef $::env(RESULTS_DIR)/6_final.spef
+  read_scaled_spef $::env(RESULTS_DIR)/6_final.spef
 } else {
   estimate_parasitics -placement
 }

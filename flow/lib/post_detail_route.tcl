@@ -48,9 +48,17 @@ foreach name [lsort -unique $touched] {
 puts "Repair: [llength [lsort -unique $touched]] nets routed again"
 global_route -end_incremental
 detailed_route {*}$::all_args
-if { [repair_antennas] } {
+
+# Repair antennas and route again until no net breaks the rule, at most three
+# rounds, since each reroute can break the rule on a net it moved
+for { set round 1 } { $round <= 3 } { incr round } {
+  if { ![repair_antennas] } {
+    break
+  }
+  puts "Repair: antenna round $round"
   detailed_route {*}$::all_args
 }
+check_antennas
 
 # Take the routing blockages away, so that the layout holds only wires, vias
 # and the macros' own obstructions. The level is not extracted again here,

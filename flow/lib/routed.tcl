@@ -6,8 +6,19 @@ proc read_routed_parasitics { name } {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   set spef $::env(OBJECTS_DIR)/$name.spef
   write_spef $spef
+  read_scaled_spef $spef
+}
+
+# Read a nominal extraction at each corner with sign-off's capacitance scaling
+proc read_scaled_spef { spef } {
+  if { ![info exists ::capacitance_scale] } {
+    source $::env(FLOW_LIB)/parasitics.tcl
+  }
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    set scale [dict get $::capacitance_scale $corner]
+    set scaled $::env(OBJECTS_DIR)/[file rootname [file tail $spef]]_$corner.spef
+    exec python3 $::env(FLOW_LIB)/../scripts/scale_spef.py $spef $scaled $scale >@ stdout
+    read_spef -corner $corner $scaled
   }
 }
 

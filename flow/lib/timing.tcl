@@ -18,9 +18,8 @@ if { [string match 3_* $stage] } {
   } elseif { $stage eq "5_1_grt" } {
     estimate_parasitics -global_routing
   } else {
-    foreach corner $::env(CORNERS) {
-      read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-    }
+    source $::env(FLOW_LIB)/routed.tcl
+    read_scaled_spef $::env(RESULTS_DIR)/6_final.spef
   }
 }
 set corners $::env(CORNERS)
