@@ -267,6 +267,19 @@ def virus_setup(banks):
                  bits=8, offset=True, rate=0x7FC00000)
 
 
+def virus_half_setup(banks):
+    """The virus's corners at rate 0.5, in pairs, so every window symbol changes sign a cycle.
+
+    At 0.5 the phase stands still and the coefficients with it. The window moves two symbols
+    a cycle, so the virus's own order, whose sign changes every symbol, would hold it still too.
+    """
+    corner_plus = qam_code(15, 15, 8)
+    corner_minus = qam_code(-15, -15, 8)
+    codes = [corner_plus, corner_plus, corner_minus, corner_minus] * 4
+    return Setup(pattern=codes_to_pattern(codes, 8), banks=banks, bits=8, offset=True,
+                 rate=0x80000000)
+
+
 def case_workload(banks):
     case = Case("workload", 40000, 1)
     case.command(COEF, TABLE_RRC)
@@ -307,6 +320,27 @@ def case_virus(banks):
     case.arm(True)
     first = case.add_expect(words[:cycles])
     case.command(START_TRIGGER, first, cycles, 512, 2400)
+    case.command(WAIT_CHECK)
+    case.command(FIGURES)
+    case.stop()
+    return case
+
+
+def case_virus_half(banks):
+    case = Case("virus_half", 40000, 13)
+    case.command(COEF, TABLE_ALTERNATING)
+    setup = virus_half_setup(banks)
+
+    # 16 symbols at two a cycle repeat every 8 cycles once the window has filled
+    cycles = 192
+    result = play(setup, 2 * cycles)
+    words = result.dac_words()
+    assert words[cycles - 64:cycles] == words[cycles:cycles + 64]
+    assert all(record.fetch for record in result.records[40:])
+    case.writes(setup_register_writes(setup))
+    case.arm(True)
+    first = case.add_expect(words[:cycles])
+    case.command(START_TRIGGER, first, cycles, 64, 2400)
     case.command(WAIT_CHECK)
     case.command(FIGURES)
     case.stop()
@@ -967,10 +1001,17 @@ def main():
     rows = [lane_input.frac >> 8 for lane_input in stretch]
     assert all((before - after) % lane.PHASES == 1 for before, after in zip(rows, rows[1:]))
 
+    # at rate 0.5 lane 0's phase stands, and every symbol of its window changes sign a cycle
+    stretch = lane_playback("lane_virus_half", virus_half_setup(virus_banks), LANE_PLAYBACK_CYCLES)
+    assert all(lane_input.frac == stretch[0].frac for lane_input in stretch)
+    steady = stretch[lane.WINDOW_SYMBOLS:]
+    assert all(all((a[0] > 0) != (b[0] > 0) for a, b in zip(before.window, after.window))
+               for before, after in zip(steady, steady[1:]))
+
     print("writing top-level cases")
-    cases = [case_workload(banks), case_virus(virus_banks), case_formats(banks),
-             case_offset_rates(banks), case_slips(banks), case_loops(banks), case_registers(banks),
-             case_resets(banks), case_trigger(banks), case_mbist(banks)]
+    cases = [case_workload(banks), case_virus(virus_banks), case_virus_half(virus_banks),
+             case_formats(banks), case_offset_rates(banks), case_slips(banks), case_loops(banks),
+             case_registers(banks), case_resets(banks), case_trigger(banks), case_mbist(banks)]
     for case in cases:
         case.save()
     print("done")
