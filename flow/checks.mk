@@ -91,7 +91,8 @@ sram-share:
 	done; exit $$status
 
 # Each check seen to fail on a bad input
-checks-test: checks-test-scan checks-test-xcheck checks-test-mbist checks-test-flat checks-test-ir checks-test-sram
+checks-test: checks-test-scan checks-test-xcheck checks-test-mbist checks-test-flat checks-test-ir checks-test-sram \
+  checks-test-handoff
 
 checks-test-scan: $(call check_netlist,filter_lane)
 	tests/scan_shift_broken_chain.sh $(call check_netlist,filter_lane) $(CHECKS_DIR)/tests/scan
@@ -113,3 +114,7 @@ checks-test-ir:
 
 checks-test-sram:
 	tests/sram_share_datasheet_power.sh $(CHECKS_DIR)/tests/sram_share
+
+.PHONY: checks-test-handoff
+checks-test-handoff:
+	tests/handoff_missing_view.sh $(CHECKS_DIR)/tests/handoff
