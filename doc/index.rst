@@ -14,4 +14,5 @@ root-raised-cosine filter in each of four hardened lanes.
    constraints
    verification
    integration
+   release_notes
    design_review

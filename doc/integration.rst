@@ -8,103 +8,266 @@ edge. This page tells you what you need to place it on the chip, feed it and
 bring it up. The ports and registers are specified in Interface, and the
 floorplan and power grid in Implementation.
 
+Figures marked "first pass" come from the first routed layouts, run
+``route-3`` of the lane and run ``top-route-1`` of the top, and are replaced by
+those of the released layouts. The release notes name the runs of each
+delivery.
+
 Views
 -----
 
-``make views`` builds every view of the block from a checkout, and the
-Makefile's ``views`` target shows where each one is written.
+``make views`` builds every view of both levels from a checkout into
+``build/views/LEVEL/``. ``make handoff`` then gathers them into
+``build/handoff/`` without building anything. It fails if a view is missing or
+older than its level's final database. Name the run of each level on the
+command line:
+
+.. code-block:: sh
+
+   make views
+   make handoff RUN_filter_lane=route-5 RUN_delphinus_mod=top-route-2
+
+``build/handoff/manifest.json`` lists every file with its size and SHA-256,
+the run of each level, the commit of the checkout, whether its working tree
+was clean and whether every stage of each level was built from that
+checkout's inputs. ``SHA256SUMS`` beside it lets you check a copy with
+``sha256sum -c``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - Files of each level
      - Contents
    * - GDS
-     - the top with its four lanes, and ``filter_lane`` alone
+     - ``LEVEL.gds``
+     - the top with its four lanes merged, and the lane alone
    * - LEF
-     - the block's abstract, with its pins and supply taps
+     - ``LEVEL.lef``
+     - the abstract, with pins, supply taps and obstructions
    * - Liberty
-     - a timing model of the block for each corner: slow (1.08 V, 125 C),
-       typical (1.2 V, 25 C) and fast (1.32 V)
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing model at 1.08 V and 125 C, 1.2 V and 25 C, and 1.32 V and
+       -40 C, each written in a session of its own corner
    * - netlist
-     - final Verilog netlists of ``delphinus_mod`` and ``filter_lane``
+     - ``LEVEL.v``
+     - final Verilog netlist; the top's instantiates ``filter_lane`` four
+       times
    * - SPEF
-     - extracted parasitics of both levels, for each corner
+     - ``LEVEL.spef``
+     - extracted parasitics of the routed level
    * - SDC
-     - one file for each mode: ``func``, ``shift`` and ``mbist``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_mbist.sdc``
+     - the constraints of each mode, resolved on the routed level
 
-Placement and pins
-------------------
+For the chip you need the top's views only. The lane's views serve the
+places where the top is built and checked, and a flat timing run of your own.
 
-The block is a 2:1 rectangle. The first full pass built it at 3,872.64 x
-1,939.14 um, and the outline derived at RTL freeze is 3,905.28 x 1,954.26 um
-(see RTL freeze in the specification). The LEF in the hand-off views gives the
-size of each delivery.
+.. list-table:: Where the lane's views are used
+   :header-rows: 1
+
+   * - Lane view
+     - Used by
+   * - LEF
+     - the top's floorplan, placement and routing, and sign-off of the top
+   * - Liberty
+     - the top's timing-driven placement, clock tree, repair and sign-off
+       timing, and the top's own Liberty
+   * - GDS
+     - the top's GDS merge, and DRC and LVS of the top
+   * - netlist and SPEF
+     - flat timing across both levels, and the scan shift and MBIST
+       simulations of the top's netlist
+
+The top's Liberty times the paths between its ports and the registers beside
+them. Paths inside the block, the lanes' included, are not in it, so run a
+flat analysis from both netlists and SPEF files if you need them.
+
+Outline and pins
+----------------
+
+The block is a 2:1 rectangle with its four lanes along the north edge and its
+own logic in a strip along the south edge. The first pass built it at
+3,872.64 x 1,939.14 um (run ``top-route-1``). The release is built at the
+outline derived at RTL freeze, 3,905.28 x 1,954.26 um, with lanes of
+938.88 x 1,372.14 um (see RTL freeze in the specification). The LEF of each
+delivery gives its exact size.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Ports
-   * - west
+     - Pins
+   * - west, within the strip
      - ``thru_in_data[127:0]``, ``thru_in_valid``
-   * - east
+     - 129
+   * - east, within the strip
      - ``thru_out_data[127:0]``, ``thru_out_valid``, ``dac_data[95:0]``,
        ``dac_valid``
-   * - south, near the centre
-     - ``clk``, ``rst_n``, register port, ``trig_in``, scan, MBIST
+     - 226
+   * - south, in the gap between the pattern SRAMs
+     - ``clk``, ``rst_n``, the register port, ``trig_in``, scan and MBIST
+     - 131
    * - north
-     - none
+     - supply taps only
+     -
 
-The west and east pins lie within the logic strip along the south edge, about
-the southern 370 um of the block. Place the neighbouring channel to the west
-and the DAC interface to the east.
+The west and east pins lie within the strip, the southern 370 um or so of the
+block. Place the neighbouring channel to the west and the DAC interface to the
+east. In the first pass the south pins are on Metal2 and the west and east
+pins on Metal3 (run ``top-route-1``).
 
 Supply
 ------
 
-The block is fed only from the chip's TopMetal2 grid, at five taps per rail
-along its north and south edges. The taps lie at one tenth, three tenths, five
-tenths, seven tenths and nine tenths of the block's width. At each place VDD
-and VSS are on opposite edges, and the edges alternate from one place to the
-next.
+The block has one supply, VDD and VSS at 1.2 V. It is fed only from the
+chip's TopMetal2 grid, at five taps per rail along its north and south edges.
+Each tap is a 10 x 10 um pin on TopMetal2. The taps lie at one tenth, three
+tenths, five tenths, seven tenths and nine tenths of the block's width. At
+each place VDD and VSS are on opposite edges, and the edges alternate from one
+place to the next.
 
-.. list-table:: Taps (x at the estimated width of 3,754 um)
+The currents below come from sign-off's static IR analysis of the top, first
+pass (run ``top-route-1``), summed over the branches that leave each tap pin.
+The workload is the throughput run at rate 0.5. The last two columns are 1.25
+times the virus, the power at which the IR limit applies.
+
+.. list-table:: Supply taps and their currents, first pass (run ``top-route-1``)
    :header-rows: 1
 
    * - Fraction of width
-     - x
+     - x of the tap centre
      - VDD
      - VSS
+     - VDD current, workload
+     - VSS current, workload
+     - VDD current, 1.25 x virus
+     - VSS current, 1.25 x virus
    * - 1/10
-     - 375 um
+     - 387.264 um
      - north
      - south
+     - 32.6 mA
+     - 40.2 mA
+     - 67.3 mA
+     - 78.4 mA
    * - 3/10
-     - 1,126 um
+     - 1,161.792 um
      - south
      - north
+     - 58.8 mA
+     - 17.3 mA
+     - 114.1 mA
+     - 35.9 mA
    * - 5/10
-     - 1,877 um
+     - 1,936.320 um
      - north
      - south
+     - 6.2 mA
+     - 39.2 mA
+     - 12.9 mA
+     - 74.6 mA
    * - 7/10
-     - 2,628 um
+     - 2,710.848 um
      - south
      - north
+     - 51.1 mA
+     - 32.1 mA
+     - 98.4 mA
+     - 66.6 mA
    * - 9/10
-     - 3,379 um
+     - 3,485.376 um
      - north
      - south
+     - 23.7 mA
+     - 43.5 mA
+     - 48.9 mA
+     - 86.0 mA
+   * - all five
+     -
+     -
+     -
+     - 172.4 mA
+     - 172.4 mA
+     - 341.5 mA
+     - 341.5 mA
 
-The block's own straps use TopMetal2 over its whole area, so route no chip
-signal across it on that layer. The block's IR-drop limit (2% of 1.2 V at
-1.25 times the power virus's power) counts from its taps, so the drop in the
-chip's grid up to the taps comes on top of it. The power of the throughput
-workload and of the virus is reported with the runs.
+The totals are the power of each run at 1.2 V, 206.9 mW for the workload and
+327.9 mW for the virus, first pass. Sign-off's power analysis charges a
+pattern SRAM that is read at half the clock edges only half its read energy,
+so these figures are about 6.5 mW low in the workload and 3.3 mW low in the
+virus (``make sram-share``). Allow for that margin when you size the chip's
+grid. At the released width of 3,905.28 um the taps move to 390.528,
+1,171.584, 1,952.640, 2,733.696 and 3,514.752 um.
 
-Clocks and resets
------------------
+The virus is run at two rates, as Verification, section Power virus,
+describes, and the higher of its two powers is the one signed off. The
+columns above are those of the virus at 0x7FC00000.
+
+Grid layers
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Used by the block for
+     - Free for the chip over the block
+   * - Metal1
+     - cell rails at both levels
+     - no
+   * - Metal2 to Metal4
+     - signal routing, and the SRAMs' supply pins on Metal4
+     - no
+   * - Metal5
+     - signal routing, and supply straps over every SRAM
+     - no
+   * - TopMetal1
+     - signal routing, upright supply straps at a 50 um pitch, which are the
+       lanes' supply pins, and the ring
+     - no
+   * - TopMetal2
+     - supply only: horizontal straps across the whole block, the ring and
+       the ten tap pins
+     - no
+
+Route no chip signal over the block on any layer. Bring the chip's TopMetal2
+grid up to the tap pins on the north and south edges and join it there only.
+
+IR drop
+~~~~~~~
+
+The block's limit is 2% of 1.2 V at 1.25 times the virus's power, counted from
+its taps. The drop in the chip's grid up to the taps comes on top of it.
+Static drop scales with current, so the limit is 1.6% at the virus's own
+power, shared out between the two levels, whose drops add.
+
+.. list-table:: IR-drop shares at the virus's power
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - First pass, VDD
+     - First pass, VSS
+   * - top, from its taps to each lane's TopMetal1 pins
+     - 1.2% (14.4 mV)
+     - 3.780% (45.4 mV at ``u_lane2``, run ``top-route-1``)
+     - 2.746% (33.0 mV at ``u_lane1``)
+   * - lane, from its TopMetal1 pins to its cells
+     - 0.4% (4.8 mV)
+     - 0.096% (1.15 mV, run ``route-3``)
+     - 0.079% (0.95 mV)
+   * - sum at 1.25 times the virus
+     - 2.0% (24 mV)
+     - 4.849% (``make ir-sum``)
+     - 3.536%
+
+The first pass misses the top's share, because its north taps reached the
+lanes only through the ring.
+
+Clocks, resets and modes
+------------------------
 
 .. list-table::
    :header-rows: 1
@@ -112,35 +275,118 @@ Clocks and resets
    * - Port
      - What to provide
    * - ``clk``
-     - 133.3 MHz (7.5 ns) in operation and MBIST, at most 25 MHz in scan shift
+     - 133.3 MHz (7.5 ns) in operation and MBIST, at most 25 MHz (40 ns) in
+       scan shift
    * - ``reg_clk``
-     - at most 25 MHz (40 ns), asynchronous to ``clk``
+     - 25 MHz (40 ns) at most, asynchronous to ``clk``
    * - ``rst_n``
-     - core reset, active low, asynchronous. The block releases it in step
-       with ``clk``.
+     - core reset, active low, asserted asynchronously and released inside
+       in step with ``clk``
    * - ``reg_rst_n``
-     - register-port reset, active low, asynchronous. The block releases it
-       in step with ``reg_clk``.
+     - register-port reset, active low, asserted asynchronously and released
+       inside in step with ``reg_clk``
 
-The budgets assume that every input is driven by ``sg13g2_buf_2`` or an
-equivalent, and that every output sees 20 fF. ``trig_in`` and the through bus
-are sampled on ``clk`` without a synchronizer, so drive them from ``clk``.
+Clock uncertainty is 0.23 ns for setup and 0.05 ns for hold on both clocks.
+The SDC of each mode holds the test inputs by case analysis.
 
-.. list-table:: Port budgets, outside the block
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``reg_clk``
+     - ``scan_en``
+     - ``test_mode``
+     - ``mbist_mode``
+   * - ``func``
+     - 7.5 ns
+     - 40 ns
+     - 0
+     - 0
+     - free
+   * - ``shift``
+     - 40 ns
+     - 40 ns
+     - 1
+     - 1
+     - 0
+   * - ``mbist``
+     - 7.5 ns
+     - 40 ns
+     - 0
+     - 0
+     - 1
+
+``mbist_mode`` is free in ``func`` because a memory test can be started from
+the pin at any time, so its synchronizer is timed there.
+
+Port budgets
+------------
+
+The budgets give the time outside the block, against the clock's mean arrival
+at the port registers. They assume that every input is driven by
+``sg13g2_buf_2`` or an equivalent and that every output sees 20 fF. Every
+port has a register beside its pin.
+
+.. list-table::
    :header-rows: 1
 
    * - Ports
-     - Budget
-   * - ``thru_in_``
+     - Clock
+     - Budget outside the block
+   * - ``thru_in_data``, ``thru_in_valid``
+     - ``clk``
      - 4.1 ns in
-   * - ``thru_out_``
+   * - ``thru_out_data``, ``thru_out_valid``
+     - ``clk``
      - 3.0 ns out
-   * - ``dac_``
+   * - ``dac_data``, ``dac_valid``
+     - ``clk``
      - 3.4 ns out
    * - ``trig_in``
+     - ``clk``
      - 2.7 ns in
-   * - ``reg_`` inputs and outputs
-     - 18 ns of 40 ns
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - 18 ns in
+   * - ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - 18 ns out
+   * - ``scan_in``
+     - the chain's clock
+     - 40% of the period in
+   * - ``scan_out``
+     - the chain's clock
+     - 40% of the period out
+   * - ``mbist_done``, ``mbist_fail``
+     - ``clk``
+     - 40% of the period out
+
+``trig_in`` and the through bus are sampled on ``clk`` without a
+synchronizer, so drive them from ``clk``. ``rst_n``, ``reg_rst_n`` and
+``mbist_mode`` are asynchronous and go through synchronizers inside.
+
+Reset and start-up
+------------------
+
+Neither reset clears the SRAMs, and the tables hold no valid data after
+power-up. Bring the block up in this order:
+
+1. Hold ``rst_n`` and ``reg_rst_n`` low, with ``scan_en``, ``test_mode`` and
+   ``mbist_mode`` low, until the supply is stable and both clocks run.
+2. Release both resets, in either order. Each domain leaves reset a few edges
+   of its own clock later, as Interface, section Resets, states. A request
+   raised while either domain is still in reset is held and carried out once
+   both have left it, so you need not wait before the first access.
+3. Optionally run MBIST (see below) and read ``MBIST_FAIL``.
+4. Load the coefficient table (``COEF``), the pattern (``PATTERN`` and
+   ``PATLEN``), ``FORMAT``, and ``CONST`` if the constellation comes from the
+   table, with playback stopped. Then write ``RATE``.
+5. Start playback as described below.
+
+``rst_n`` alone stops playback and MBIST and clears every core register, and
+keeps the tables. ``reg_rst_n`` alone clears only the register port. The
+through bus passes its data through either reset.
 
 Register port
 -------------
@@ -155,17 +401,13 @@ to a pending access are specified in Interface, section Register port.
 Starting playback
 -----------------
 
-First load the tables while playback is stopped: the coefficient table
-(``COEF``), the pattern (``PATTERN`` and ``PATLEN``), ``FORMAT``, and
-``CONST`` if the constellation comes from the table. Then write ``RATE``.
-
 Without the trigger, write 1 to ``CTRL`` (``PLAY`` alone). The block arms,
 fills its FIFO to 16 symbols and starts in the next cycle, and ``dac_valid``
 rises with the first sample.
 
 With the trigger, write 3 to ``CTRL`` (``PLAY`` and ``TRIG_EN``). Wait until
 ``STATUS.READY`` is set, then raise ``trig_in``. The first valid sample
-appears on ``dac_data`` 11 rising edges of ``clk`` after the edge that samples
+appears on ``dac_data`` 12 rising edges of ``clk`` after the edge that samples
 ``trig_in`` high. A trigger that comes before ``READY`` is ignored and sets
 ``STATUS.TRIG_EARLY``. While ``TRIG_EN`` is set, a rate change or a slip that
 you write waits for the next trigger event, so the output stays a fixed
@@ -174,38 +416,52 @@ function of the trigger's cycle.
 To stop, write 0 to ``CTRL``. ``dac_valid`` falls, and ``dac_data`` is zero
 while ``dac_valid`` is low.
 
-Scan and MBIST
---------------
+Scan
+----
 
-The block has 21 scan chains on ``scan_in[20:0]`` and ``scan_out[20:0]``, each
-of at most 800 flip-flops of one clock domain.
+The block has 21 scan chains on ``scan_in[20:0]`` and ``scan_out[20:0]``. Each
+chain holds flip-flops of one clock domain, at most 800 of them. Shift with
+``scan_en`` and ``test_mode`` at 1 and both clocks at up to 25 MHz.
+``test_mode`` bypasses the reset synchronizers, so ``rst_n`` and ``reg_rst_n``
+act directly during test. Hold ``scan_en`` and ``test_mode`` at 0 in
+operation.
 
-.. list-table::
+.. list-table:: Chains, first pass (scan shift simulation of the netlists of runs ``route-3`` and ``top-route-1``)
    :header-rows: 1
 
    * - Chain
      - Clock
      - Contents
+     - Flip-flops
    * - 0 to 3
      - ``clk``
      - top registers
+     - 549, 550, 550, 549
    * - 4
      - ``reg_clk``
      - register-port registers
+     - 84
    * - 5 + 4 *k* + *c*
      - ``clk``
      - chain *c* (0 to 3) of lane *k*
+     - 371, 372, 370, 372 for *c* = 0 to 3
+   * - all 21
+     -
+     -
+     - 8,222
 
-Shift with ``scan_en`` and ``test_mode`` at 1 and both clocks at up to 25 MHz.
-``test_mode`` bypasses the reset synchronizers, so ``rst_n`` and ``reg_rst_n``
-act directly during test. Hold ``scan_en`` and ``test_mode`` at 0 in operation.
+The longest chain sets the load time, 550 shifts or 22 us at 25 MHz.
 
-MBIST tests all 20 SRAMs with March C- at speed on ``clk``. Start it with a
-rising ``mbist_mode`` (synchronized inside) or by writing 1 to ``MBIST`` bit 0.
-It takes about 2,560 ``clk`` cycles, about 19.2 us. ``mbist_done`` then rises,
-and ``mbist_fail`` is high with it if any SRAM failed. ``MBIST_FAIL`` tells
-which. MBIST is refused while playback is armed or running, so stop playback
-first.
+MBIST
+-----
+
+MBIST tests all 20 SRAMs in parallel with March C- at speed on ``clk``. Start
+it with a rising ``mbist_mode``, which is synchronized inside, or by writing 1
+to ``MBIST`` bit 0. It takes 2,560 operation cycles and a few at each end, so
+2,578 ``clk`` cycles or 19.3 us in the simulation of the first pass's netlists.
+``mbist_done`` then rises, and ``mbist_fail`` is high with it if any SRAM
+failed. ``MBIST_FAIL`` tells which. MBIST is refused while playback is armed
+or running, so stop playback first. A core reset clears the result.
 
 What the neighbours see
 -----------------------
@@ -232,4 +488,41 @@ Known limits
 - One slip can be pending at a time. A second one is dropped and sets
   ``STATUS.SLIP_DROPPED``.
 - Neither reset clears the SRAMs. Load the tables after power-up.
-- Sizes on this page other than the outline are the plan's estimates.
+- ``reg_rst_n`` asserted in the very ``clk`` cycle in which a register access
+  lands can leave that register loaded or not. Hold register accesses while
+  you reset the register port.
+- The LEF gives no antenna gate area on its input pins. Check antennas on the
+  chip's nets into the block with your own margin, or place a diode beside
+  each input pin.
+
+Open items
+----------
+
+The block is not signed off at the first pass. The items below are those of
+the first pass (runs ``route-3`` and ``top-route-1``), and the release notes
+give the state of each delivery. ``signoff/pending`` lists every open item with
+its figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - First pass
+   * - setup at the slow corner
+     - lane -0.721 ns, top -0.949 ns, and top recovery -0.193 ns
+   * - hold at the fast corner
+     - top -0.003 ns at one scan input
+   * - slew and capacitance
+     - 23 pins over their slew limit in the lane, 14 in the top, and 64 top
+       outputs over their capacitance limit
+   * - antennas
+     - one net in the lane and two in the top
+   * - static IR drop
+     - 4.849% on VDD at 1.25 times the virus, against 2%
+   * - DRC
+     - 32 off-grid markers on the TopMetal2 tap pins of the top, nothing else
+   * - power of the pattern SRAMs
+     - read low by sign-off's power analysis, as described under Supply
+   * - virus at rate 0.5
+     - not yet run through the power check, so the virus figures are those of
+       0x7FC00000

@@ -1,0 +1,143 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 is the first delivery of Delphinus-MOD to chip integration. It
+holds the top level ``delphinus_mod`` with its four hardened filter lanes, at
+full size, routed to GDS in IHP SG13G2. The fields marked "to be filled" are
+completed from the release's own runs when it is cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - commit
+     - to be filled
+   * - working tree at ``make handoff``
+     - to be filled (clean, as ``manifest.json`` records it)
+   * - run of ``filter_lane``
+     - to be filled
+   * - run of ``delphinus_mod``
+     - to be filled
+   * - SHA-256 of ``manifest.json``
+     - to be filled
+
+Contents
+--------
+
+``make handoff`` gathers the views of both levels into ``build/handoff/``
+with a manifest, as Integration, section Views, describes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deliverable
+     - Where
+   * - GDS, LEF, Liberty at the slow, typical and fast corners, netlist and
+       SPEF of both levels
+     - ``build/handoff/LEVEL/``
+   * - SDC of the ``func``, ``shift`` and ``mbist`` modes of both levels
+     - ``build/handoff/LEVEL/``
+   * - power virus stimulus, at 0x7FC00000 and at 0x80000000
+     - ``tests/cases/virus.*``, ``tests/cases/virus_half.*`` and the lane's
+       ``tests/cases/lane_virus*.hex``, written by
+       ``tests/generate_cases.py``
+   * - static IR drop of each rail under the virus, at both levels
+     - sign-off's reports, ``build/signoff/LEVEL-VARIANT/report.json``, and
+       ``make ir-sum``
+   * - MBIST pass on the final netlists of all levels
+     - ``make mbist-sim``
+   * - specification, interface, implementation, constraints, verification,
+       integration notes and design review
+     - ``doc/``
+   * - records of the layout runs
+     - ``runs/``
+
+Sign-off
+--------
+
+The block is signed off when every sign-off run below gives SIGNOFF PASS and
+every project check passes, on the layouts of the runs named above.
+
+.. list-table:: Sign-off runs
+   :header-rows: 1
+
+   * - Level
+     - Variant
+     - Verdict
+   * - ``filter_lane``
+     - ``workload``
+     - to be filled
+   * - ``filter_lane``
+     - ``virus``
+     - to be filled
+   * - ``filter_lane``
+     - ``virus_half``
+     - to be filled
+   * - ``delphinus_mod``
+     - ``workload``
+     - to be filled
+   * - ``delphinus_mod``
+     - ``virus``
+     - to be filled
+   * - ``delphinus_mod``
+     - ``virus_half``
+     - to be filled
+
+.. list-table:: Project checks
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift through every chain (``make scan-sim``)
+     - to be filled
+   * - unknown outputs after reset (``make xcheck``)
+     - to be filled
+   * - MBIST on the netlists (``make mbist-sim``)
+     - to be filled
+   * - flat timing across both levels (``make flat-timing``)
+     - to be filled
+   * - summed IR drop at 1.25 times the higher virus (``make ir-sum``)
+     - to be filled
+   * - SRAM share of power (``make sram-share``)
+     - to be filled
+   * - floorplan and scan targets (``make floorplan-check``)
+     - to be filled
+
+Every run or check that does not pass stands in ``signoff/pending`` with its
+figure and cause. If any does, this release is delivered from the best routed
+layouts and is not signed off.
+
+Changes from the first pass
+---------------------------
+
+The first pass (runs ``route-3`` and ``top-route-1``) was routed and run
+through sign-off but not delivered. Release 1.0 differs from it in these
+points:
+
+- The lane computes its product over two cycles, because the single-cycle
+  16 x 8 multiply missed setup by 0.721 ns. Lane latency is 9 cycles, and the
+  first sample follows a starting trigger by 12 edges of ``clk``.
+- Both levels are built at the outlines derived at RTL freeze, the lane at
+  938.88 x 1,372.14 um and the top at 3,905.28 x 1,954.26 um.
+- The IR-drop limit is shared as 1.2% for the top and 0.4% for a lane at the
+  virus's power.
+- The flow judges timing at sign-off's wire capacitance, and repeats antenna
+  repair after routing.
+- The virus also runs at rate 0.5 (``virus_half``), and the higher of its two
+  powers is signed off.
+
+Known limits
+------------
+
+The functional limits are listed in Integration, section Known limits. In
+addition:
+
+- Sign-off's power analysis charges a pattern SRAM that is read at half the
+  clock edges only half its read energy, so the top's power figures read a few
+  milliwatts low. ``make sram-share`` measures the difference, and
+  ``signoff/pending`` keeps it as a fault of the tool.
+- The LEF of each level gives no antenna gate area on its input pins.
