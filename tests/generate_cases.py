@@ -925,6 +925,13 @@ def lane_playback(name, setup, cycles):
     return stretch
 
 
+def window_toggles(stretch):
+    """Window bits that change from one cycle to the next, on average over a stretch."""
+    windows = [lane.pack_window(lane_input.window) for lane_input in stretch[lane.WINDOW_SYMBOLS:]]
+    changes = [bin(before ^ after).count("1") for before, after in zip(windows, windows[1:])]
+    return sum(changes) / len(changes)
+
+
 def write_lane_vectors(name, inputs, outputs):
     """Lane input words and the outputs due LATENCY cycles after each."""
     with open(os.path.join(CASES, f"{name}.in.hex"), "w") as handle:
@@ -1000,6 +1007,7 @@ def main():
     # the virus moves lane 0 by one table row in every cycle
     rows = [lane_input.frac >> 8 for lane_input in stretch]
     assert all((before - after) % lane.PHASES == 1 for before, after in zip(rows, rows[1:]))
+    print(f"  lane_virus: {window_toggles(stretch):.1f} of {WINDOW_BITS} window bits toggle")
 
     # at rate 0.5 lane 0's phase stands, and every symbol of its window changes sign a cycle
     stretch = lane_playback("lane_virus_half", virus_half_setup(virus_banks), LANE_PLAYBACK_CYCLES)
@@ -1007,6 +1015,7 @@ def main():
     steady = stretch[lane.WINDOW_SYMBOLS:]
     assert all(all((a[0] > 0) != (b[0] > 0) for a, b in zip(before.window, after.window))
                for before, after in zip(steady, steady[1:]))
+    print(f"  lane_virus_half: {window_toggles(stretch):.1f} of {WINDOW_BITS} window bits toggle")
 
     print("writing top-level cases")
     cases = [case_workload(banks), case_virus(virus_banks), case_virus_half(virus_banks),
