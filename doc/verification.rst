@@ -58,7 +58,7 @@ low.
 Runs of the top
 ---------------
 
-All ten runs together simulate about 2.0 ms and take about 2.5 s.
+All eleven runs together simulate about 2.6 ms and take about 3.4 s.
 
 .. list-table::
    :header-rows: 1
@@ -74,6 +74,9 @@ All ten runs together simulate about 2.0 ms and take about 2.5 s.
      - offset 256-QAM corners of alternating sign on the alternating table, at
        a rate that moves every lane by one table row a cycle, with pattern reads
        in every cycle and a through bus that toggles every bit
+   * - ``test=virus_half``
+     - the virus at rate 0.5, with its corner symbols in pairs of one sign, so
+       that every window symbol changes sign in every cycle
    * - ``test=formats``
      - computed QAM at 1 to 8 bits a symbol with every code, and table
        constellations (16-APSK, 32-APSK, offset QPSK, random tables at 8 and 1
@@ -111,7 +114,7 @@ All ten runs together simulate about 2.0 ms and take about 2.5 s.
 Runs of the lane
 ----------------
 
-All four runs together simulate about 0.12 ms and take about 0.1 s.
+All five runs together simulate about 0.14 ms and take about 0.1 s.
 
 .. list-table::
    :header-rows: 1
@@ -135,11 +138,81 @@ All four runs together simulate about 0.12 ms and take about 0.1 s.
      - lane 0's inputs from the top model's throughput workload, 2,560 valid
        samples in a row, and the activity window for power
    * - ``test=virus``
-     - lane 0's inputs from the top model's power virus
+     - lane 0's inputs from the top model's power virus at 0x7FC00000
+   * - ``test=virus_half``
+     - lane 0's inputs from the top model's power virus at 0x80000000
 
 The BIST readback is the only check of the table data bits that no sample
 uses. At ``SPAN`` = 6 the upper half of bank 1 holds no tap, so only a compare
 on the BIST port sees a fault on those bits of ``A_DIN``.
+
+Power virus
+-----------
+
+The power virus is a legal register setting and stimulus under which the most
+power is drawn. Its activity, like the workload's, comes from the final
+netlist in sign-off's power check, and the static IR-drop limit applies at
+1.25 times its power. It follows one rule: every part of the datapath that
+playback can keep busy switches in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - How the virus keeps it busy
+   * - coefficient SRAMs
+     - offset mode (``FORMAT.OFFSET`` = 1), so every lane reads both bank
+       pairs in every cycle, the Q pair at its own phase
+   * - pattern SRAMs, mapper and symbol timing
+     - the highest rate, so the reader fetches and the timing pops two symbols
+       in nearly every cycle
+   * - symbols
+     - full-scale 256-QAM corners, (120, 120) and (-120, -120)
+   * - coefficients
+     - the alternating table in ``coef.hex``: coefficient 1023 and slope 15,
+       or -1024 and -16, with the sign changing from tap to tap and from row
+       to row
+   * - through bus
+     - every bit, ``thru_in_valid`` included, inverted in every cycle
+
+"The highest rate" can be read in two ways, which keep different parts busy,
+so the virus is run at both and the higher power is the one signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``RATE``
+     - Pattern
+     - What switches
+   * - ``test=virus``
+     - 0x7FC00000 (0.5 - 1/1024)
+     - corners whose sign changes every symbol
+     - every lane's phase moves one table row a cycle, so the coefficient SRAM
+       outputs, interpolators and products switch. The window moves two
+       symbols a cycle over a sign that repeats every two symbols, so it holds
+       (0.3 of lane 0's 144 window bits toggle a cycle).
+   * - ``test=virus_half``
+     - 0x80000000 (0.5)
+     - corners in pairs of one sign
+     - the phase stands, so every lane reads the same rows and its
+       coefficients hold. Every window symbol changes sign in every cycle
+       (72 of 144 bits), so the selected symbols and the products switch.
+
+No pattern makes both the coefficients and the window change sign in every
+cycle with the products switching too, because a product of two factors that
+change sign together holds its value. The generator checks each run's property
+on the model (the phase step, the fetch in at least 99% of cycles, the sign of
+every window symbol) and prints the window toggles.
+
+``make signoff`` runs sign-off for every variant. To run the virus at 0.5
+alone, run the lane first, since the top counts each lane with its own run's
+power:
+
+.. code-block:: sh
+
+   signoff run signoff/filter_lane.toml -D variant=virus_half -j 2 --out build/signoff/filter_lane-virus_half
+   signoff run signoff/delphinus_mod.toml -D variant=virus_half -j 2 --out build/signoff/delphinus_mod-virus_half
 
 Mutants
 -------
