@@ -25,7 +25,7 @@ command line:
 .. code-block:: sh
 
    make views
-   make handoff RUN_filter_lane=route-5 RUN_delphinus_mod=top-route-2
+   make handoff RUN_filter_lane=route-3 RUN_delphinus_mod=top-route-1
 
 ``build/handoff/manifest.json`` lists every file with its size and SHA-256,
 the run of each level, the commit of the checkout, whether its working tree
@@ -198,8 +198,8 @@ The totals are the power of each run at 1.2 V, 206.9 mW for the workload and
 pattern SRAM that is read at half the clock edges only half its read energy,
 so these figures are about 6.5 mW low in the workload and 3.3 mW low in the
 virus (``make sram-share``). Allow for that margin when you size the chip's
-grid. At the released width of 3,905.28 um the taps move to 390.528,
-1,171.584, 1,952.640, 2,733.696 and 3,514.752 um.
+grid. At the released width of 3,905.28 um the taps move to about 390.5,
+1,171.6, 1,952.6, 2,733.7 and 3,514.8 um.
 
 The virus is run at two rates, as Verification, section Power virus,
 describes, and the higher of its two powers is the one signed off. The

@@ -127,6 +127,8 @@ points:
   virus's power.
 - The flow judges timing at sign-off's wire capacitance, and repeats antenna
   repair after routing.
+- The top places the register that captures each pattern SRAM output beside
+  the SRAM's pins, and drives every lane input from a repeater under its pin.
 - The virus also runs at rate 0.5 (``virus_half``), and the higher of its two
   powers is signed off.
 

@@ -4,7 +4,7 @@ PYTHON ?= python3
 HANDOFF_DIR ?= build/handoff
 
 # Name the run of each level on the command line, for example
-#   make handoff RUN_filter_lane=route-5 RUN_delphinus_mod=top-route-2
+#   make handoff RUN_filter_lane=route-3 RUN_delphinus_mod=top-route-1
 RUN_filter_lane ?=
 RUN_delphinus_mod ?=
 
