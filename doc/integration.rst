@@ -130,6 +130,7 @@ place to the next.
 
 The currents below come from sign-off's static IR analysis of the top, first
 pass (run ``top-route-1``), summed over the branches that leave each tap pin.
+``make tap-currents`` prints them from the sign-off runs in ``build/signoff/``.
 The workload is the throughput run at rate 0.5. The last two columns are 1.25
 times the virus, the power at which the IR limit applies.
 
@@ -167,7 +168,7 @@ times the virus, the power at which the IR limit applies.
      - 6.2 mA
      - 39.2 mA
      - 12.9 mA
-     - 74.6 mA
+     - 74.7 mA
    * - 7/10
      - 2,710.848 um
      - south
@@ -190,8 +191,8 @@ times the virus, the power at which the IR limit applies.
      -
      - 172.4 mA
      - 172.4 mA
-     - 341.5 mA
-     - 341.5 mA
+     - 341.6 mA
+     - 341.6 mA
 
 The totals are the power of each run at 1.2 V, 206.9 mW for the workload and
 327.9 mW for the virus, first pass. Sign-off's power analysis charges a

@@ -16,3 +16,17 @@ handoff:
 	  $(foreach level,$(LEVELS),--level $(level) --run "$(RUN_$(level))" \
 	    --database build/$(level)/6_final.odb --stamp $(call stamp,$(level),views) \
 	    --views $(call view_outputs,$(level)))
+
+# Current of every supply tap of the top, at each run's power and 1.25 times it
+TAP_CURRENT_RUNS ?= delphinus_mod-workload delphinus_mod-virus delphinus_mod-virus_half
+
+.PHONY: tap-currents
+tap-currents:
+	@status=0; for run in $(TAP_CURRENT_RUNS); do \
+	  $(PYTHON) scripts/tap_currents.py --signoff build/signoff/$$run || status=1; \
+	done; exit $$status
+
+.PHONY: checks-test-taps
+checks-test: checks-test-taps
+checks-test-taps:
+	tests/tap_currents_bad_run.sh $(CHECKS_DIR)/tests/tap_currents
