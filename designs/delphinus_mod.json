@@ -4,6 +4,7 @@
     "rtl/dm_pkg.sv",
     "rtl/sync_bit.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_copy.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_256x64.sv",
     "rtl/thru_bus.sv",

@@ -429,7 +429,11 @@ Resets
      - every core register, playback, MBIST, the through bus
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. ``test_mode`` bypasses the synchronizers.
+synchronizer in its own domain. The core domain then takes one more register,
+so it leaves reset on the third rising edge of ``clk`` after ``rst_n`` rises,
+and the register domain on the second rising edge of ``reg_clk`` after
+``reg_rst_n`` rises. ``test_mode`` bypasses the synchronizers and that
+register.
 
 Memory test
 -----------

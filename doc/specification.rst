@@ -158,15 +158,27 @@ Flow control
 ~~~~~~~~~~~~
 
 The FIFO holds ``DEPTH`` = 16 symbols. A fetch issued in cycle *n* writes its
-two symbols into the FIFO at the end of cycle *n* + 4, so they count in the
-level and can be popped from cycle *n* + 5. While armed or running, the reader
+two symbols into the FIFO at the end of cycle *n* + 5, so they count in the
+level and can be popped from cycle *n* + 6. While armed or running, the reader
 issues a fetch in cycle *n* exactly when
 
-    level(*n*) + 2 x (fetches issued in cycles *n* - 4 to *n* - 1) + 2 <= 16
+    level(*n*) + 2 x (fetches issued in cycles *n* - 5 to *n* - 1) + 2 <= 16
 
 where level(*n*) is the FIFO level at the start of cycle *n*. So the FIFO never
 overflows, and with no pops it fills to exactly 16 symbols. The FIFO is ready
-when its level is 16.
+when its level is 16. At the highest rate the reader fetches in every cycle and
+the level stays at 4, which is 16 less the two symbols of the new fetch and
+the ten in flight.
+
+The reader's five stages are the address register, the SRAM read into the
+registers at the SRAM pins, the selection of the two words, the shifts that
+extract both codes, and the code registers. The selection has a register of its
+own because the multiplexer that picks two of the four SRAMs spans the strip,
+and with the shifters behind it the path from the pin registers missed setup
+by 0.781 ns at the slow corner in the sign-off of run ``top-route-1``. The
+extra stage changes when the FIFO fills and its level, but not which symbols it
+receives or when a fetch is issued, because the rule above counts the fetches
+in flight.
 
 Slip timing
 ~~~~~~~~~~~
@@ -178,6 +190,17 @@ slip applies to the first fetch issued in a later cycle, and is then cleared.
 The slipped symbol reaches the window after the symbols ahead of it in the FIFO
 and in flight, that is after level + in-flight symbols have been popped, at
 most 16.
+
+Constellation table reads
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read of the constellation table through the register port takes the entry
+from a register that loads the table's output in every cycle. The register
+port samples its read data two cycles after it sets the address, so the entry
+is current and the read takes no longer. The register splits the table's index
+decode from the register bank's read multiplexer: together they missed setup by
+0.949 ns at the slow corner in the sign-off of run ``top-route-1``, on a path of
+14 cells from the access address to the read data register.
 
 Mapper
 ~~~~~~
@@ -329,6 +352,24 @@ Inputs present at the lane's ports in cycle *c* give the output in cycle
 missed setup at the slow corner by 0.721 ns at sign-off (run ``route-3``), on
 paths of 28 to 34 cells from the symbol register; each half now has about half
 that depth.
+
+Core reset
+----------
+
+``rst_n`` is released through one two-stage synchronizer and then through a
+registered copy for each group of registers: the register bank with the MBIST
+engine, the symbol path, each lane, and the sample registers at the east edge.
+Every copy is cleared at once by ``rst_n`` and loads the synchronizer's output,
+so all groups leave reset on the same edge, the third rising edge of ``clk``
+after ``rst_n`` rises. What the reset clears is unchanged. One synchronizer
+driving every reset pin across the strip missed recovery by 0.193 ns at the
+sample registers in the sign-off of run ``top-route-1``. With a copy placed
+among the registers of each group, the long wire runs from the synchronizer to
+the copy's data input, which has a whole cycle.
+
+The register handshake's core end has its own synchronizer, released on the
+second edge. A request that it takes reaches the register bank no earlier than
+three edges later, so the bank has left reset by then.
 
 Top-level latency
 -----------------

@@ -87,7 +87,7 @@ All eleven runs together simulate about 2.6 ms and take about 3.4 s.
    * - ``test=slips``
      - +1 and -1 slips at rate 0.1, a slip dropped while another waits, slip
        writes swept across the fetch that applies the one before, and many
-       slips at rate 0.5 with the FIFO level held and no underflow
+       slips at rate 0.5 with the FIFO level held at 4 and no underflow
    * - ``test=loops``
      - symbols that straddle the loop's end, the shortest pattern of 24 bits,
        and the whole 65,536-bit pattern memory through its loop end

@@ -14,7 +14,7 @@ from filter_lane import (  # noqa: E402
 
 LANES = 4
 DEPTH = 16
-FETCH_LATENCY = 4
+FETCH_LATENCY = 5
 BROADCAST_LATENCY = 10
 START_LATENCY = 12
 RATE_LIMIT = 0x80000000
@@ -284,7 +284,7 @@ class Playback:
                     self.underflow = True
             self.window = self.window[pops:] + popped
 
-        # Deliver the fetch issued four cycles ago
+        # Deliver the fetch issued FETCH_LATENCY cycles ago
         if self.in_flight and self.in_flight[0][0] == self.cycle - FETCH_LATENCY:
             self.fifo.extend(self.in_flight.popleft()[1])
 

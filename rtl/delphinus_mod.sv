@@ -35,6 +35,10 @@ module delphinus_mod
 );
 
   logic                core_rst_n;
+  logic                control_rst_n;
+  logic                symbol_rst_n;
+  logic [3:0]          lane_rst_n;
+  logic                sample_rst_n;
   logic                mbist_mode_sync;
 
   logic                access_valid;
@@ -109,9 +113,68 @@ module delphinus_mod
     .rst_n_sync (core_rst_n)
   );
 
+  // Copy the core reset next to each group of registers
+  // Every copy releases on the edge after the synchronizer, so all groups leave reset together.
+  // The long wires then carry the copies' data inputs, which have a whole cycle, not reset pins.
+  reset_copy u_control_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_n_sync (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_copy (control_rst_n)
+  );
+
+  reset_copy u_symbol_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_n_sync (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_copy (symbol_rst_n)
+  );
+
+  reset_copy u_lane0_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_n_sync (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_copy (lane_rst_n[0])
+  );
+
+  reset_copy u_lane1_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_n_sync (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_copy (lane_rst_n[1])
+  );
+
+  reset_copy u_lane2_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_n_sync (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_copy (lane_rst_n[2])
+  );
+
+  reset_copy u_lane3_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_n_sync (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_copy (lane_rst_n[3])
+  );
+
+  reset_copy u_sample_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_n_sync (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_copy (sample_rst_n)
+  );
+
   sync_bit u_mbist_mode_sync (
     .clk   (clk),
-    .rst_n (core_rst_n),
+    .rst_n (control_rst_n),
     .d     (mbist_mode),
     .q     (mbist_mode_sync)
   );
@@ -138,7 +201,7 @@ module delphinus_mod
 
   reg_bank u_reg_bank (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (control_rst_n),
     .access_valid     (access_valid),
     .access_we        (access_we),
     .access_addr      (access_addr),
@@ -188,7 +251,7 @@ module delphinus_mod
   // Memory test
   mbist_engine u_mbist (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (control_rst_n),
     .start      (mbist_start),
     .busy       (mbist_busy),
     .done       (mbist_result_done),
@@ -210,7 +273,7 @@ module delphinus_mod
   // Symbol path
   symbol_path u_symbol_path (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (symbol_rst_n),
     .scan_en         (scan_en),
     .cfg_bits        (cfg_bits),
     .cfg_table       (cfg_table),
@@ -259,7 +322,7 @@ module delphinus_mod
   // Filter lanes, west to east
   filter_lane u_lane0 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (lane_rst_n[0]),
     .win_sym    (win_sym),
     .win_offset (win_offset[1:0]),
     .win_frac   (win_frac[15:0]),
@@ -289,7 +352,7 @@ module delphinus_mod
 
   filter_lane u_lane1 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (lane_rst_n[1]),
     .win_sym    (win_sym),
     .win_offset (win_offset[3:2]),
     .win_frac   (win_frac[31:16]),
@@ -319,7 +382,7 @@ module delphinus_mod
 
   filter_lane u_lane2 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (lane_rst_n[2]),
     .win_sym    (win_sym),
     .win_offset (win_offset[5:4]),
     .win_frac   (win_frac[47:32]),
@@ -349,7 +412,7 @@ module delphinus_mod
 
   filter_lane u_lane3 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (lane_rst_n[3]),
     .win_sym    (win_sym),
     .win_offset (win_offset[7:6]),
     .win_frac   (win_frac[63:48]),
@@ -378,8 +441,8 @@ module delphinus_mod
   );
 
   // Register the samples at the east edge
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk or negedge sample_rst_n) begin
+    if (!sample_rst_n) begin
       dac_data <= '0;
       dac_valid <= 1'b0;
     end else begin

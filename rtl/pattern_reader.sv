@@ -82,12 +82,20 @@ module pattern_reader (
   logic        align_repeat;
   logic [63:0] word_low;
   logic [22:0] word_high;
-  logic [86:0] fetched;
+  logic        head_loaded;
+  logic [23:0] head;
+
+  // shift stage
+  logic        shift_valid;
+  logic [86:0] shift_word;
+  logic [6:0]  shift_first_data;
+  logic [6:0]  shift_second_data;
+  logic [4:0]  shift_first_head;
+  logic [4:0]  shift_second_head;
+  logic        shift_repeat;
   logic [31:0] head_extended;
   logic [7:0]  first_code;
   logic [7:0]  second_code;
-  logic        head_loaded;
-  logic [23:0] head;
 
   // SRAM ports
   logic [7:0]  sram_address [4];
@@ -140,7 +148,7 @@ module pattern_reader (
   endfunction
 
   // Count fetches in flight
-  assign in_flight = 3'(address_valid) + 3'(read_valid) + 3'(align_valid) + 3'(code_valid);
+  assign in_flight = 3'(address_valid) + 3'(read_valid) + 3'(align_valid) + 3'(shift_valid) + 3'(code_valid);
 
   // Fetch while two more symbols fit
   assign fetch = ~clear & (({1'b0, fifo_level} + {2'b0, in_flight, 1'b0}) <= 6'd14);
@@ -302,13 +310,9 @@ module pattern_reader (
     end
   end
 
-  // Align both codes
+  // Select both words
   assign word_low = pin_data[align_bank];
   assign word_high = pin_data[align_bank + 2'd1][22:0];
-  assign fetched = {word_high, word_low};
-  assign head_extended = {head, 8'd0};
-  assign first_code = extract_code(fetched, align_first_data, head_extended, align_first_head, cfg_bits);
-  assign second_code = extract_code(fetched, align_second_data, head_extended, align_second_head, cfg_bits);
 
   // Copy the pattern head from the first fetch
   always_ff @(posedge clk or negedge rst_n) begin
@@ -323,6 +327,38 @@ module pattern_reader (
     end
   end
 
+  // Register the selected words before the shifters
+  // The bank multiplexer spans the four SRAMs, and with the shifters behind it the path missed
+  // setup by 0.781 ns at top-route-1, so the words get a stage of their own.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_valid <= 1'b0;
+      shift_first_data <= '0;
+      shift_second_data <= '0;
+      shift_first_head <= '0;
+      shift_second_head <= '0;
+      shift_repeat <= 1'b0;
+    end else begin
+      shift_valid <= align_valid & ~clear;
+      shift_first_data <= align_first_data;
+      shift_second_data <= align_second_data;
+      shift_first_head <= align_first_head;
+      shift_second_head <= align_second_head;
+      shift_repeat <= align_repeat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (align_valid) begin
+      shift_word <= {word_high, word_low};
+    end
+  end
+
+  // Align both codes
+  assign head_extended = {head, 8'd0};
+  assign first_code = extract_code(shift_word, shift_first_data, head_extended, shift_first_head, cfg_bits);
+  assign second_code = extract_code(shift_word, shift_second_data, head_extended, shift_second_head, cfg_bits);
+
   // Register the codes, repeating the last one for a -1 slip
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -330,9 +366,9 @@ module pattern_reader (
       code_first <= '0;
       code_second <= '0;
     end else begin
-      code_valid <= align_valid & ~clear;
-      if (align_valid) begin
-        code_first <= align_repeat ? code_second : first_code;
+      code_valid <= shift_valid & ~clear;
+      if (shift_valid) begin
+        code_first <= shift_repeat ? code_second : first_code;
         code_second <= second_code;
       end
     end

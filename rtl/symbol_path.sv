@@ -77,6 +77,7 @@ module symbol_path
   logic [15:0] head_first;
   logic [15:0] head_second;
   logic [4:0]  fifo_level;
+  logic [15:0] const_entry;
 
   // Pattern memory and bit alignment
   pattern_reader u_reader (
@@ -120,8 +121,15 @@ module symbol_path
     .const_we        (const_we),
     .const_index     (const_index),
     .const_wdata     (const_wdata),
-    .const_rdata     (const_rdata)
+    .const_rdata     (const_entry)
   );
+
+  // Register the table entry for the register port
+  // The port samples its read data two cycles after it sets the address, so this register
+  // costs no time; it splits the index decode from the read multiplexer (-0.949 ns at top-route-1).
+  always_ff @(posedge clk) begin
+    const_rdata <= const_entry;
+  end
 
   // Elastic FIFO
   symbol_fifo u_fifo (
