@@ -600,6 +600,61 @@ Final netlists
 A scan shift simulation flushes every chain on the final netlist. MBIST must
 pass in a simulation of the final netlist of all levels.
 
+Own checks
+----------
+
+The sign-off command times each level alone, does not hold the layout to the
+floorplan, and judges each level's drop against its own share. Scripts in
+``scripts/`` cover the rest. ``make checks`` runs them on the final layouts
+and sign-off's runs, and ``make floorplan-check`` runs the floorplan check.
+Each check also has a test that feeds it a bad input and expects it to fail
+(``make checks-test``).
+
+Flat timing
+~~~~~~~~~~~
+
+``make flat-timing`` links sign-off's final netlist of the top with four copies
+of the lane's, and reads the top's SPEF and the lane's SPEF once for each copy.
+It reports setup and hold at the slow and at the fast corner in the functional
+mode, with the clocks propagated, and the worst path through each lane port.
+
+Sign-off extracts 1.12 times the nominal capacitance at the slow corner and
+0.88 times at the fast corner, and writes the factor in the SPEF's
+``*C_UNIT`` line. The check takes such a file as it is. Without sign-off's
+runs, it times the flow's netlists with the flow's nominal extraction, scaled
+by the same factors. Any other factor fails the check.
+
+Every driver of a net must have parasitics, so the check fails on any driver
+whose net the SPEF lacks. The dummy loads of the clock trees (``clkload*``)
+drive no net. OpenSTA still counts their outputs as drivers without
+parasitics, so the check lists them apart and passes them. A lane output that
+the top leaves open (``smp_valid`` of ``u_lane1`` to ``u_lane3``) loses its
+SPEF port node with a warning. Every other SPEF warning fails the check.
+
+.. list-table:: Flat timing of ``route-3`` and ``top-route-1`` on sign-off's workload runs
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Drivers without parasitics
+   * - slow, 1.12 times nominal capacitance
+     - -0.949 ns
+     - -22.890 ns
+     - +0.025 ns
+     - 337, all on no net (33 at the top, 76 in each lane)
+   * - fast, 0.88 times nominal capacitance
+     - +2.165 ns
+     - 0
+     - -0.008 ns
+     - 337, all on no net
+
+Both corners fail on slack. No net lacks parasitics. The test times the
+design without parasitics, with the core clock at 3.0 ns, with one loaded
+net taken out of the lane's SPEF (the check then names its driver in each of
+the four copies), and with a lane SPEF at 1.5 times nominal capacitance.
+
 Status of the figures
 ---------------------
 

@@ -62,12 +62,14 @@ mbist-sim: $(call check_netlist,delphinus_mod) $(call check_netlist,filter_lane)
 	$(PYTHON) scripts/mbist_sim.py --netlist $(call check_netlist,delphinus_mod) \
 	  --lane-netlist $(call check_netlist,filter_lane) --out $(CHECKS_DIR)/mbist --threads $(THREADS)
 
-# Flat timing at the slow and the fast corner, one session each, from sign-off's netlists and parasitics.
+# Flat timing at the slow and the fast corner, one session each, from sign-off's netlists and parasitics,
+# else from the flow's netlists and extraction scaled as sign-off scales it.
 # FLAT_TIMING_FLAGS=--no-parasitics lets a development run without them pass.
 FLAT_TIMING_VARIANT ?= workload
 flat_timing_inputs = --top-signoff $(call signoff_out,delphinus_mod,$(FLAT_TIMING_VARIANT)) \
   --lane-signoff $(call signoff_out,filter_lane,$(FLAT_TIMING_VARIANT)) \
-  --top-netlist $(call check_netlist,delphinus_mod) --lane-netlist $(call check_netlist,filter_lane)
+  --top-netlist $(call check_netlist,delphinus_mod) --lane-netlist $(call check_netlist,filter_lane) \
+  --top-spef build/delphinus_mod/$(CHECK_STAGE).spef --lane-spef build/filter_lane/$(CHECK_STAGE).spef
 
 flat-timing: $(call check_netlist,delphinus_mod) $(call check_netlist,filter_lane) \
   build/kit/$(CHECK_SRAM)_slow_1p08V_125C.lib build/kit/$(CHECK_SRAM)_fast_1p32V_m55C.lib
@@ -107,7 +109,8 @@ checks-test-mbist: $(call check_netlist,delphinus_mod) $(call check_netlist,filt
 checks-test-flat: $(call check_netlist,delphinus_mod) $(call check_netlist,filter_lane) \
   build/kit/$(CHECK_SRAM)_slow_1p08V_125C.lib
 	tests/flat_timing_bad_inputs.sh $(call check_netlist,delphinus_mod) $(call check_netlist,filter_lane) \
-	  $(CHECKS_DIR)/tests/flat_timing
+	  $(CHECKS_DIR)/tests/flat_timing $(call signoff_out,delphinus_mod,$(FLAT_TIMING_VARIANT)) \
+	  $(call signoff_out,filter_lane,$(FLAT_TIMING_VARIANT))
 
 checks-test-ir:
 	tests/ir_sum_over_limit.sh

@@ -30,8 +30,53 @@ read_sdc $::env(FLAT_SDC)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
+
+# List every driver without parasitics, with the net that it drives
 if {$::env(FLAT_TOP_SPEF) ne "" || $::env(FLAT_LANE_SPEF) ne ""} {
-  report_parasitic_annotation
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set section none
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} {
+      puts $line
+      continue
+    }
+    if {![regexp {^ (\S+)$} $line -> name]} {
+      puts $line
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$section ne "unannotated"} {
+      puts "ANNOTATION partial $name"
+      continue
+    }
+    if {$pin eq "NULL" || $pin eq ""} {
+      puts "ANNOTATION unknown $name"
+      continue
+    }
+
+    # Take a port's net from its terminal, since the port pin itself has none
+    if {[$pin is_top_level_port]} {
+      set net [[$pin term] net]
+    } else {
+      set net [$pin net]
+    }
+    if {$net eq "NULL" || $net eq ""} {
+      puts "ANNOTATION unconnected $name"
+    } else {
+      puts "ANNOTATION missing $name [get_full_name $net]"
+    }
+  }
+
+  # Name the lane pins that the top leaves open, whose SPEF port nodes have nothing to join
+  foreach lane $lanes {
+    foreach pin [get_pins $lane/*] {
+      if {[$pin net] eq "NULL" || [$pin net] eq ""} {
+        puts "OPEN [get_full_name $pin]"
+      }
+    }
+  }
 }
 
 # Report slack over the whole hierarchy
