@@ -655,6 +655,56 @@ design without parasitics, with the core clock at 3.0 ns, with one loaded
 net taken out of the lane's SPEF (the check then names its driver in each of
 the four copies), and with a lane SPEF at 1.5 times nominal capacitance.
 
+Floorplan check
+~~~~~~~~~~~~~~~
+
+The floorplan keeps standard cells 7.56 um from the pin edge of each SRAM and
+lane. Before global route the top's flow removes the keep-out under each
+lane, so that the antenna diode of each lane input can stand next to its pin.
+The first row under a lane's pins may then hold only these cells:
+
+* antenna diodes (``sg13g2_antennanp``) on the net of an input of that lane,
+* repeaters, a buffer or an inverter whose output reaches only lane inputs and
+  diodes, through buffers and inverters alone.
+
+Any other cell in that row fails the check, because it takes the place of a
+diode and pushes it away from its pin. Each SRAM must keep a keep-out of one
+row along its pins. The lane's utilization must lie within 1 point of 53% on
+the final layout.
+
+.. list-table:: Row under the lanes' pins in ``top-route-1``
+   :header-rows: 1
+
+   * - Lane
+     - Diodes
+     - Repeaters
+     - Other cells
+   * - ``u_lane0``
+     - 232
+     - 1
+     - 1
+   * - ``u_lane1``
+     - 211
+     - 25
+     - 4
+   * - ``u_lane2``
+     - 232
+     - 0
+     - 1
+   * - ``u_lane3``
+     - 232
+     - 0
+     - 0
+
+The top fails on six cells that the route stage's repair placed there: five
+buffers of the strip's long wires (``wire14989``, ``wire14990``,
+``wire14995``, ``wire14998``, ``wire15213``) and the hold buffer
+``hold15159`` on ``u_lane1/smp_q[2]``. Under ``u_lane1`` they and its repeaters
+left room for 211 of its 232 input diodes. The lane of ``route-3`` fails on
+its utilization of 54.0%. The test moves every cell but the diodes out of the
+rows under the lanes, which must pass, and then puts one of the top's scan
+flops under ``u_lane3``, which must fail and be named.
+
 Status of the figures
 ---------------------
 

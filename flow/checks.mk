@@ -16,6 +16,7 @@ signoff_out = build/signoff/$(1)-$(2)
 
 .PHONY: checks scan-sim xcheck mbist-sim flat-timing ir-sum floorplan-check
 .PHONY: checks-test checks-test-scan checks-test-xcheck checks-test-mbist checks-test-flat checks-test-ir
+.PHONY: checks-test-floorplan
 .PHONY: sram-share checks-test-sram
 
 checks: scan-sim-filter_lane scan-sim-delphinus_mod xcheck mbist-sim flat-timing ir-sum sram-share
@@ -94,7 +95,7 @@ sram-share:
 
 # Each check seen to fail on a bad input
 checks-test: checks-test-scan checks-test-xcheck checks-test-mbist checks-test-flat checks-test-ir checks-test-sram \
-  checks-test-handoff
+  checks-test-handoff checks-test-floorplan
 
 checks-test-scan: $(call check_netlist,filter_lane)
 	tests/scan_shift_broken_chain.sh $(call check_netlist,filter_lane) $(CHECKS_DIR)/tests/scan
@@ -117,6 +118,10 @@ checks-test-ir:
 
 checks-test-sram:
 	tests/sram_share_datasheet_power.sh $(CHECKS_DIR)/tests/sram_share
+
+checks-test-floorplan:
+	$(OPENROAD) -exit -no_splash -threads $(THREADS) -python tests/floorplan_lane_pin_row.py \
+	  build/delphinus_mod/$(CHECK_STAGE).odb $(CHECKS_DIR)/tests/floorplan
 
 .PHONY: checks-test-handoff
 checks-test-handoff:

@@ -18,6 +18,8 @@ PLACED_TOLERANCE_PCT = 15.0
 CHANNEL_MAX_UM = 30.0
 CHAIN_MAX_FLOPS = 800
 SIGNAL_TOP_LAYER = "TopMetal1"
+LANE_CELL = "filter_lane"
+DIODE_CELL = "sg13g2_antennanp"
 LANE_CHAINS = 4
 TOP_CHAINS = 5
 
@@ -148,6 +150,71 @@ def pin_edge(inst):
     return max(sides, key=sides.get)
 
 
+def reaches_lane_inputs(net):
+    """Whether a net leads, through buffers and inverters, to lane input pins and antenna diodes alone."""
+    lane_pins, waiting, seen = 0, [net], set()
+    while waiting:
+        net = waiting.pop()
+        if net is None or net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        if net.getBTerms():
+            return False
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            if inst.getMaster().getName() == LANE_CELL:
+                lane_pins += 1
+            elif is_pass_through(inst):
+                waiting.append(output_net(inst))
+            elif inst.getMaster().getName() != DIODE_CELL:
+                return False
+    return lane_pins > 0
+
+
+def row_under_pins(layout, lane):
+    """The first standard cell row below a lane's south pin edge, up to that edge, across the lane's width."""
+    box = lane.getBBox()
+    tops = [row.getBBox() for row in layout.block.getRows() if row.getBBox().yMax() <= box.yMin()
+            and row.getBBox().xMin() < box.xMax() and box.xMin() < row.getBBox().xMax()]
+    if not tops:
+        return None
+    highest = max(tops, key=lambda row: row.yMax())
+    return odb.Rect(box.xMin(), highest.yMin(), box.xMax(), box.yMin())
+
+
+def check_lane_pin_row(layout, lane):
+    """Cells in the row under a lane's pins other than its input diodes and the repeaters of lane inputs."""
+    band = row_under_pins(layout, lane)
+    if band is None:
+        return [f"{lane.getName()} has no row under its pins"], "no row"
+    inputs = [iterm for iterm in lane.getITerms() if iterm.getNet() is not None and iterm.isInputSignal()]
+    lane_nets = {iterm.getNet().getName() for iterm in inputs}
+    diodes = repeaters = 0
+    problems = []
+    for inst in layout.cells:
+        if not overlaps(inst.getBBox(), band):
+            continue
+        master = inst.getMaster()
+        if master.getType() in ("CORE_SPACER", "CORE_WELLTAP") or "fill" in master.getName():
+            continue
+        if master.getName() == DIODE_CELL:
+            nets = {iterm.getNet().getName() for iterm in inst.getITerms() if iterm.getNet() is not None}
+            if nets & lane_nets:
+                diodes += 1
+                continue
+            problems.append(f"{inst.getName()} is a diode under {lane.getName()} on "
+                            f"{', '.join(sorted(nets)) or 'no net'}, which is no input of it")
+            continue
+        if is_pass_through(inst) and reaches_lane_inputs(output_net(inst)):
+            repeaters += 1
+            continue
+        problems.append(f"{inst.getName()} ({master.getName()}) lies in the row under the pins of {lane.getName()}")
+    return problems, (f"{lane.getName()} row under its pins: {diodes} diodes for {len(inputs)} inputs, "
+                      f"{repeaters} repeaters")
+
+
 def check_keepouts(layout, stage):
     problems, notes = [], []
     blocked = blockage_boxes(layout)
@@ -163,6 +230,13 @@ def check_keepouts(layout, stage):
     row_height = layout.block.getRows()[0].getSite().getHeight()
     core = layout.block.getCoreArea()
     for inst in layout.macros:
+        # The row under a lane's pins holds its input diodes and the repeaters of its inputs, and no keep-out
+        if inst.getMaster().getName() == LANE_CELL:
+            found, text = check_lane_pin_row(layout, inst)
+            if stage != "global":
+                problems += found
+            notes.append(f"{text}, {len(found)} other cells")
+            continue
         box = inst.getBBox()
         edge = pin_edge(inst)
         band = {
@@ -181,7 +255,7 @@ def check_keepouts(layout, stage):
     text = f"{len(blocked)} keep-outs, {len(intruders)} of {len(layout.cells)} cells in them"
     if stage == "global":
         text += " (global placement is not legal yet, so these are only counted)"
-    text += "; " + ", ".join(notes[:4]) + (f" and {len(notes) - 4} more" if len(notes) > 4 else "")
+    text += "; " + ", ".join(notes)
     return problems, text
 
 
