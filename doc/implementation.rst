@@ -705,6 +705,54 @@ its utilization of 54.0%. The test moves every cell but the diodes out of the
 rows under the lanes, which must pass, and then puts one of the top's scan
 flops under ``u_lane3``, which must fail and be named.
 
+Summed IR drop
+~~~~~~~~~~~~~~
+
+``make ir-sum`` adds the worst static drop of the top and of a lane under the
+virus, for each rail, and checks 1.25 times the sum against 2% of 1.2 V
+(24.0 mV). It also prints each level against its share, 1.2% for the top and
+0.4% for a lane.
+
+Sign-off's power analysis weights an SRAM's read state by the separate
+probabilities of its enables. A pattern SRAM that is read at half the clock
+edges is therefore charged about 25.0 pJ a read against the Liberty's 49.6 pJ,
+and the top's current is read low. ``make sram-share`` counts each SRAM's reads
+over the power run's own window, and writes the power that the report leaves
+out (49.6 pJ times the reads, less the energy charged, for each SRAM that is
+short). ``make ir-sum`` reads that figure from the same run and scales each
+level's drops by the ratio of its power with and without it, since static drop
+is linear in current. This takes the missing current to spread like the rest.
+The pattern SRAMs lie near the south taps and the worst node lies under the
+lanes, so the scaled figure probably overstates their part. The margin cannot
+cover the missing power, since the sum is already over the limit, so it is
+added.
+
+.. list-table:: Summed drop of ``route-3`` and ``top-route-1`` under the virus
+   :header-rows: 1
+
+   * - Rail
+     - Top
+     - Lane
+     - 1.25 times the sum
+     - Of 1.2 V
+   * - VDD
+     - 45.9 mV at ``u_lane2``
+     - 1.15 mV
+     - 58.76 mV
+     - 4.896%
+   * - VSS
+     - 33.3 mV at ``u_lane1``
+     - 0.949 mV
+     - 42.85 mV
+     - 3.571%
+
+The top's virus run misses 3.292 mW of its 327.892 mW, so its drops are taken
+1.010 times. The lane's SRAMs are read at nearly every edge and are charged in
+full, so its drops stand. Without the addition the sums were 4.849% and
+3.536%. The test feeds the check reports and summaries within the limit, a lane
+over it, a top summary whose missing power takes the sum over it, a run that
+did not finish, and a missing or mismatched summary.
+
 Status of the figures
 ---------------------
 

@@ -19,7 +19,7 @@ signoff_out = build/signoff/$(1)-$(2)
 .PHONY: checks-test-floorplan
 .PHONY: sram-share checks-test-sram
 
-checks: scan-sim-filter_lane scan-sim-delphinus_mod xcheck mbist-sim flat-timing ir-sum sram-share
+checks: scan-sim-filter_lane scan-sim-delphinus_mod xcheck mbist-sim flat-timing sram-share ir-sum
 
 # Netlists without fill and decap, from each level's database
 define netlist_rule
@@ -79,10 +79,13 @@ flat-timing: $(call check_netlist,delphinus_mod) $(call check_netlist,filter_lan
 	    --out $(CHECKS_DIR)/flat_timing || status=1; \
 	done; exit $$status
 
-# Static IR drop of both levels' virus runs, added per rail
+# Static IR drop of both levels' virus runs, each scaled by the SRAM reads that
+# its power report leaves out, as sram-share writes them, and added per rail
 ir-sum:
 	$(PYTHON) scripts/ir_sum.py --top-report $(call signoff_out,delphinus_mod,virus)/report.json \
-	  --lane-report $(call signoff_out,filter_lane,virus)/report.json
+	  --lane-report $(call signoff_out,filter_lane,virus)/report.json \
+	  --top-sram-share $(CHECKS_DIR)/sram_share/delphinus_mod-virus/summary.json \
+	  --lane-sram-share $(CHECKS_DIR)/sram_share/filter_lane-virus/summary.json
 
 # SRAM power of every power run against the Liberty's read energy times the reads in its window
 SRAM_SHARE_RUNS := filter_lane-workload filter_lane-virus delphinus_mod-workload delphinus_mod-virus

@@ -516,7 +516,7 @@ def judge(liberty, probes, srams, window_ns):
         raise CheckError("the BIST port's read energy differs from the functional port's")
 
     failures = []
-    totals = {"energy": 0.0, "reads": 0, "expected": 0.0, "other": 0.0}
+    totals = {"energy": 0.0, "reads": 0, "expected": 0.0, "other": 0.0, "missing": 0.0, "missing_bound": 0.0}
     for instance, sram in sorted(srams.items()):
         probe = probes[instance]
 
@@ -575,6 +575,8 @@ def judge(liberty, probes, srams, window_ns):
         totals["reads"] += reads
         totals["expected"] += expected_pj
         totals["other"] += bound_pj
+        totals["missing"] += max(0.0, expected_pj - energy_pj)
+        totals["missing_bound"] += max(0.0, expected_pj + bound_pj - energy_pj)
     return read_pj, totals, failures
 
 
@@ -610,6 +612,25 @@ def main():
         tell(f"all SRAMs: {totals['energy']:.0f} pJ for {totals['reads']} reads, "
              f"{totals['energy'] / totals['reads']:.2f} pJ a read; {read_pj} pJ x reads = {totals['expected']:.0f} pJ, "
              f"other states at most {totals['other']:.0f} pJ")
+
+    # Write the power that the report leaves out, for the summed IR drop
+    window_ns = window[1] - window[0]
+    summary = {
+        "run": f"{arguments.level}-{arguments.variant}",
+        "power_mw": figures["power_mw"],
+        "window_ns": window_ns,
+        "reads": totals["reads"],
+        "read_pj": read_pj,
+        "charged_pj": totals["energy"],
+        "missing_mw": totals["missing"] / window_ns,
+        "missing_bound_mw": totals["missing_bound"] / window_ns,
+        "failures": failures,
+    }
+    summary_path = os.path.join(arguments.out, "summary.json")
+    with open(summary_path, "w") as handle:
+        json.dump(summary, handle, indent=1)
+    tell(f"reads missing from the report: {summary['missing_mw']:.3f} mW, at most {summary['missing_bound_mw']:.3f} mW "
+         f"with the other states' bound, of {figures['power_mw']:.3f} mW; written to {summary_path}")
     if failures:
         raise CheckError("; ".join(failures))
     tell("PASS")

@@ -42,8 +42,22 @@ with open(f"{folder}/power/instances.tsv", "w") as handle:
 PYTHON
 }
 
+# Read the missing read power from the summary of the last run, and compare it with a bound
+missing() {
+  local relation=$1 bound=$2 value
+  value=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["missing_mw"])' "$out/sim/summary.json" 2>&1)
+  if ! awk -v value="$value" -v bound="$bound" -v relation="$relation" \
+      'BEGIN { exit !(value ~ /^[0-9.eE+-]+$/ && (relation == "below" ? value < bound : value > bound)) }'; then
+    echo "sram share: FAIL, the summary gives $value mW of missing reads, not $relation $bound"
+    status=1
+  else
+    echo "sram share: summary gives $value mW of missing reads, $relation $bound"
+  fi
+}
+
 echo "sram share: the lane's virus power run as sign-off reported it"
 expect pass "$good" "PASS"
+missing below 0.001
 
 # Add the datasheet's 72.56 uW/MHz at 133.3 MHz to every SRAM, which counts its reads twice
 echo "sram share: the datasheet's write-through figure added to every SRAM"
@@ -65,6 +79,7 @@ for row in rows:
 report["figures"]["macro_power_mw"] /= 2
 '
 expect fail "$out/halved" "pJ a read, outside"
+missing above 10
 
 # Take out the per-instance report, the window and the run's corner, and garble one row
 echo "sram share: incomplete and unreadable reports"
