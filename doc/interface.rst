@@ -387,7 +387,7 @@ ignored and sets ``WRITE_REJECTED``. When the timing starts to run, it takes
 
 With ``TRIG_EN`` set, every change that moves the output is tied to a trigger
 event, so the output is a fixed function of the trigger's cycle. The first
-valid sample appears on ``dac_data`` 11 rising edges of ``clk`` after the edge
+valid sample appears on ``dac_data`` 12 rising edges of ``clk`` after the edge
 that samples ``trig_in`` high for the starting event.
 
 Requests that meet

@@ -102,7 +102,7 @@ All eleven runs together simulate about 2.6 ms and take about 3.4 s.
        swept times and as a 15 ns pulse, and an access in the first cycle after
        each reset
    * - ``test=trigger``
-     - an early trigger that is flagged and does not start, a start exactly 11
+     - an early trigger that is flagged and does not start, a start exactly 12
        edges after its trigger, ``rst_n`` in mid-stream, a rate change and a
        slip on one event, and a stop written across the starting event
    * - ``test=mbist``
