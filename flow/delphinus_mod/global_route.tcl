@@ -22,7 +22,10 @@ foreach blockage [$block getBlockages] {
     }
   }
 }
+set freed_boxes {}
 foreach blockage $freed {
+  set box [$blockage getBBox]
+  lappend freed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   odb::dbBlockage_destroy $blockage
 }
 puts "Antennas: [llength $freed] keep-outs under the lanes freed for the diodes"
@@ -61,5 +64,37 @@ puts "Antennas: $count diodes beside the lanes' pins and the gates they drive"
 global_connect
 detailed_placement
 check_placement -verbose
+
+# Fix the diodes and repeaters in those rows and close the gaps between them
+# again, so that later repair buffers keep out of the rows. A blockage over
+# the fixed cells themselves would fail the placement check.
+set fixed 0
+set gaps 0
+foreach box $freed_boxes {
+  lassign $box x0 y0 x1 y1
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    if { [$cell xMin] >= $x0 && [$cell xMax] <= $x1 && [$cell yMin] >= $y0 && [$cell yMin] < $y1
+         && ![[$inst getMaster] isBlock] } {
+      $inst setPlacementStatus FIRM
+      dict lappend taken [$cell yMin] [list [$cell xMin] [$cell xMax]]
+      incr fixed
+    }
+  }
+  for { set y $y0 } { $y + $row_height <= $y1 } { incr y $row_height } {
+    set x $x0
+    set cells [expr { [dict exists $taken $y] ? [lsort -integer -index 0 [dict get $taken $y]] : {} }]
+    foreach cell [concat $cells [list [list $x1 $x1]]] {
+      lassign $cell cell_x0 cell_x1
+      if { $cell_x0 > $x } {
+        odb::dbBlockage_create $block $x $y $cell_x0 [expr { $y + $row_height }]
+        incr gaps
+      }
+      set x [expr { max($x, $cell_x1) }]
+    }
+  }
+}
+puts "Antennas: $fixed cells fixed in the rows under the lanes, $gaps gaps between them closed"
 
 source $::env(FLOW_LIB)/pre_global_route.tcl
