@@ -445,14 +445,19 @@ The drops of the two levels add, and the limit is shared out between them.
      - Share
      - At 1.2 V
    * - top, taps to each lane's TopMetal1 pins
-     - 1.0%
-     - 12.0 mV
+     - 1.2%
+     - 14.4 mV
    * - lane, its TopMetal1 pins to its cells
-     - 0.6%
-     - 7.2 mV
+     - 0.4%
+     - 4.8 mV
    * - both, at the virus's power
      - 1.6%
      - 19.2 mV
+
+The top takes the larger share because its current crosses the die from ten
+taps, while a lane's runs at most half its height in its own straps. The first
+full pass measured 0.10% in a lane (run ``route-3``) and 3.78% at the top (run
+``top-route-1``), with the first grid.
 
 The top's analysis is fed at its ten taps only. It joins the shapes of a lane's
 supply pin with near-zero resistance, so the drop along the lane's own
