@@ -105,7 +105,7 @@ sources.VSS = [
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func", "mbist"]
-reason = "each reset is asserted at once and released through a two-stage reset synchronizer in each domain that it clears"
+reason = "each reset is asserted at once and released through a two-stage reset synchronizer in each domain that it clears, and the core reset then through one register beside each group of registers"
 
 [[crossing]]
 scheme = "other"
