@@ -263,25 +263,21 @@ def workload_setup(banks):
                  rate=0x80000000)
 
 
-def virus_setup(banks):
-    """Offset 256-QAM corners of alternating sign, with the phase moving a row a cycle."""
-    corner_plus = qam_code(15, 15, 8)
-    corner_minus = qam_code(-15, -15, 8)
-    return Setup(pattern=codes_to_pattern([corner_plus, corner_minus] * 8, 8), banks=banks,
-                 bits=8, offset=True, rate=0x7FC00000)
+def virus_setup(banks, rate=0x7FC00000):
+    """Offset 256-QAM corners in pairs of one sign, with the phase moving a row a cycle.
 
-
-def virus_half_setup(banks):
-    """The virus's corners at rate 0.5, in pairs, so every window symbol changes sign a cycle.
-
-    At 0.5 the phase stands still and the coefficients with it. The window moves two symbols
-    a cycle, so the virus's own order, whose sign changes every symbol, would hold it still too.
+    The window moves two symbols a cycle, so pairs make every window symbol change sign in
+    every cycle. Corners whose sign changed every symbol would hold the window still.
     """
     corner_plus = qam_code(15, 15, 8)
     corner_minus = qam_code(-15, -15, 8)
     codes = [corner_plus, corner_plus, corner_minus, corner_minus] * 4
-    return Setup(pattern=codes_to_pattern(codes, 8), banks=banks, bits=8, offset=True,
-                 rate=0x80000000)
+    return Setup(pattern=codes_to_pattern(codes, 8), banks=banks, bits=8, offset=True, rate=rate)
+
+
+def virus_half_setup(banks):
+    """The virus at rate 0.5, where the phase and the coefficients stand still."""
+    return virus_setup(banks, rate=0x80000000)
 
 
 def case_workload(banks):
@@ -313,17 +309,16 @@ def case_virus(banks):
     case.command(COEF, TABLE_ALTERNATING)
     setup = virus_setup(banks)
 
-    # the phase returns after 256 cycles with an odd symbol count, so the stream repeats after 512
-    cycles = 600
-    result = play(setup, cycles + 512)
+    # the stream repeats only after 4,096 cycles, so every checked cycle has its own word
+    cycles = 2400
+    result = play(setup, cycles)
     words = result.dac_words()
-    assert words[cycles - 512:cycles] == words[cycles:cycles + 512]
     fetches = sum(record.fetch for record in result.records[40:])
     assert fetches >= 0.99 * (len(result.records) - 40)
     case.writes(setup_register_writes(setup))
     case.arm(True)
     first = case.add_expect(words[:cycles])
-    case.command(START_TRIGGER, first, cycles, 512, 2400)
+    case.command(START_TRIGGER, first, cycles, 0, cycles)
     case.command(WAIT_CHECK)
     case.command(FIGURES)
     case.stop()
@@ -929,6 +924,14 @@ def lane_playback(name, setup, cycles):
     return stretch
 
 
+def sign_changes(stretch):
+    """Share of cycles in which every window symbol changes sign, over a stretch."""
+    steady = stretch[lane.WINDOW_SYMBOLS:]
+    flips = [all((a[0] > 0) != (b[0] > 0) for a, b in zip(before.window, after.window))
+             for before, after in zip(steady, steady[1:])]
+    return sum(flips) / len(flips)
+
+
 def window_toggles(stretch):
     """Window bits that change from one cycle to the next, on average over a stretch."""
     windows = [lane.pack_window(lane_input.window) for lane_input in stretch[lane.WINDOW_SYMBOLS:]]
@@ -1008,17 +1011,17 @@ def main():
     lane_playback("lane_workload", workload_setup(banks), LANE_PLAYBACK_CYCLES)
     stretch = lane_playback("lane_virus", virus_setup(virus_banks), LANE_PLAYBACK_CYCLES)
 
-    # the virus moves lane 0 by one table row in every cycle
+    # the virus moves lane 0 by one table row in every cycle, and flips its window in all but
+    # the one cycle of 256 that pops a single symbol
     rows = [lane_input.frac >> 8 for lane_input in stretch]
     assert all((before - after) % lane.PHASES == 1 for before, after in zip(rows, rows[1:]))
+    assert sign_changes(stretch) >= 0.99
     print(f"  lane_virus: {window_toggles(stretch):.1f} of {WINDOW_BITS} window bits toggle")
 
     # at rate 0.5 lane 0's phase stands, and every symbol of its window changes sign a cycle
     stretch = lane_playback("lane_virus_half", virus_half_setup(virus_banks), LANE_PLAYBACK_CYCLES)
     assert all(lane_input.frac == stretch[0].frac for lane_input in stretch)
-    steady = stretch[lane.WINDOW_SYMBOLS:]
-    assert all(all((a[0] > 0) != (b[0] > 0) for a, b in zip(before.window, after.window))
-               for before, after in zip(steady, steady[1:]))
+    assert sign_changes(stretch) == 1.0
     print(f"  lane_virus_half: {window_toggles(stretch):.1f} of {WINDOW_BITS} window bits toggle")
 
     print("writing top-level cases")
