@@ -71,12 +71,12 @@ All eleven runs together simulate about 2.6 ms and take about 3.4 s.
        sample rate, symbol rate and through-bus latency figures and the
        activity window for power
    * - ``test=virus``
-     - offset 256-QAM corners of alternating sign on the alternating table, at
+     - offset 256-QAM corners in pairs of one sign on the alternating table, at
        a rate that moves every lane by one table row a cycle, with pattern reads
-       in every cycle and a through bus that toggles every bit
+       in every cycle and a through bus that toggles every bit, 2,400 cycles
+       checked
    * - ``test=virus_half``
-     - the virus at rate 0.5, with its corner symbols in pairs of one sign, so
-       that every window symbol changes sign in every cycle
+     - the same virus at rate 0.5, where the phase stands
    * - ``test=formats``
      - computed QAM at 1 to 8 bits a symbol with every code, and table
        constellations (16-APSK, 32-APSK, offset QPSK, random tables at 8 and 1
@@ -167,7 +167,9 @@ playback can keep busy switches in every cycle.
      - the highest rate, so the reader fetches and the timing pops two symbols
        in nearly every cycle
    * - symbols
-     - full-scale 256-QAM corners, (120, 120) and (-120, -120)
+     - full-scale 256-QAM corners, (120, 120) and (-120, -120), in pairs of
+       one sign, so that every window symbol changes sign as the window moves
+       two symbols a cycle
    * - coefficients
      - the alternating table in ``coef.hex``: coefficient 1023 and slope 15,
        or -1024 and -16, with the sign changing from tap to tap and from row
@@ -183,27 +185,49 @@ so the virus is run at both and the higher power is the one signed off.
 
    * - Run
      - ``RATE``
-     - Pattern
      - What switches
    * - ``test=virus``
      - 0x7FC00000 (0.5 - 1/1024)
-     - corners whose sign changes every symbol
      - every lane's phase moves one table row a cycle, so the coefficient SRAM
-       outputs, interpolators and products switch. The window moves two
-       symbols a cycle over a sign that repeats every two symbols, so it holds
-       (0.3 of lane 0's 144 window bits toggle a cycle).
+       outputs and interpolators switch. The window changes sign in 255
+       cycles of 256, the one that pops a single symbol aside (71.9 of lane
+       0's 144 window bits toggle a cycle).
    * - ``test=virus_half``
      - 0x80000000 (0.5)
-     - corners in pairs of one sign
      - the phase stands, so every lane reads the same rows and its
-       coefficients hold. Every window symbol changes sign in every cycle
-       (72 of 144 bits), so the selected symbols and the products switch.
+       coefficients hold. The window changes sign in every cycle (72 of 144
+       bits).
 
-No pattern makes both the coefficients and the window change sign in every
-cycle with the products switching too, because a product of two factors that
-change sign together holds its value. The generator checks each run's property
-on the model (the phase step, the fetch in at least 99% of cycles, the sign of
-every window symbol) and prints the window toggles.
+Where a coefficient and its symbol change sign together, the product keeps
+its value, but the multiplier's inputs and partial products still switch.
+Corners whose sign changes every symbol would hold the window still instead
+(0.3 bits a cycle), and they draw less. Sign-off's power check alone, on the
+first pass's netlists (runs ``route-3`` and ``top-route-1``), gave these
+figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stimulus
+     - Lane
+     - Top with four lanes
+   * - 0x7FC00000, sign changing every symbol
+     - 63.45 mW
+     - 327.9 mW
+   * - 0x7FC00000, pairs (``test=virus``)
+     - 64.80 mW
+     - 336.9 mW
+   * - 0x80000000, pairs (``test=virus_half``)
+     - 59.05 mW
+     - 317.1 mW
+
+The top's figures add four times the lane's to the top's own power, 74.1 mW,
+77.7 mW and 80.9 mW in the same order. So on the first pass the virus at
+0x7FC00000 is the higher one.
+
+The generator checks each run's property on the model (the phase step, the
+fetch in at least 99% of cycles, the cycles in which every window symbol
+changes sign) and prints the window toggles.
 
 ``make signoff`` runs sign-off for every variant. To run the virus at 0.5
 alone, run the lane first, since the top counts each lane with its own run's
