@@ -203,8 +203,10 @@ grid. At the released width of 3,905.28 um the taps move to about 390.5,
 1,171.6, 1,952.6, 2,733.7 and 3,514.8 um.
 
 The virus is run at two rates, as Verification, section Power virus,
-describes, and the higher of its two powers is the one signed off. The
-columns above are those of the virus at 0x7FC00000.
+describes, and the higher of its two powers is the one signed off. The virus
+columns above come from the first pass's virus, whose corners changed sign
+every symbol. The released virus takes them in pairs, and on the same layout
+it draws 336.9 mW, about 3% more, at 0x7FC00000.
 
 Grid layers
 ~~~~~~~~~~~
@@ -524,6 +526,7 @@ its figure.
      - 32 off-grid markers on the TopMetal2 tap pins of the top, nothing else
    * - power of the pattern SRAMs
      - read low by sign-off's power analysis, as described under Supply
-   * - virus at rate 0.5
-     - not yet run through the power check, so the virus figures are those of
-       0x7FC00000
+   * - virus stimulus
+     - the whole sign-off runs used the earlier virus; the released virus and
+       the virus at 0.5 went through the power check alone (336.9 and
+       317.1 mW), not through the IR analysis

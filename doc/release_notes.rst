@@ -129,8 +129,9 @@ points:
   repair after routing.
 - The top places the register that captures each pattern SRAM output beside
   the SRAM's pins, and drives every lane input from a repeater under its pin.
-- The virus also runs at rate 0.5 (``virus_half``), and the higher of its two
-  powers is signed off.
+- The virus takes its corners in pairs of one sign, so that the window
+  switches with the coefficients, and it also runs at rate 0.5
+  (``virus_half``). The higher of its two powers is signed off.
 
 Known limits
 ------------
