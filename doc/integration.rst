@@ -51,7 +51,7 @@ checkout's inputs. ``SHA256SUMS`` beside it lets you check a copy with
        -40 C, each written in a session of its own corner
    * - netlist
      - ``LEVEL.v``
-     - final Verilog netlist; the top's instantiates ``filter_lane`` four
+     - final Verilog netlist. The top's instantiates ``filter_lane`` four
        times
    * - SPEF
      - ``LEVEL.spef``
@@ -527,6 +527,6 @@ its figure.
    * - power of the pattern SRAMs
      - read low by sign-off's power analysis, as described under Supply
    * - virus stimulus
-     - the whole sign-off runs used the earlier virus; the released virus and
+     - The whole sign-off runs used the earlier virus. The released virus and
        the virus at 0.5 went through the power check alone (336.9 and
        317.1 mW), not through the IR analysis
