@@ -261,10 +261,11 @@ power, shared out between the two levels, whose drops add.
      - 0.4% (4.8 mV)
      - 0.096% (1.15 mV, run ``route-3``)
      - 0.079% (0.95 mV)
-   * - sum at 1.25 times the virus
+   * - sum at 1.25 times the virus, with the SRAM reads that sign-off's
+       power leaves out
      - 2.0% (24 mV)
-     - 4.849% (``make ir-sum``)
-     - 3.536%
+     - 4.896% (``make ir-sum``)
+     - 3.571%
 
 The first pass misses the top's share, because its north taps reached the
 lanes only through the ring.
@@ -521,7 +522,7 @@ its figure.
    * - antennas
      - one net in the lane and two in the top
    * - static IR drop
-     - 4.849% on VDD at 1.25 times the virus, against 2%
+     - 4.896% on VDD at 1.25 times the virus, against 2%
    * - DRC
      - 32 off-grid markers on the TopMetal2 tap pins of the top, nothing else
    * - power of the pattern SRAMs

@@ -121,6 +121,11 @@ points:
 - The lane computes its product over two cycles, because the single-cycle
   16 x 8 multiply missed setup by 0.721 ns. Lane latency is 9 cycles, and the
   first sample follows a starting trigger by 12 edges of ``clk``.
+- The top registers the constellation table's read entry ahead of the
+  register bank's read multiplexer, gives the pattern reader's word selection
+  a stage of its own (fetch latency 5 cycles), and releases the core reset
+  through a registered copy beside each register group, because these paths
+  missed setup and recovery in the first pass.
 - Both levels are built at the outlines derived at RTL freeze, the lane at
   938.88 x 1,372.14 um and the top at 3,905.28 x 1,954.26 um.
 - The IR-drop limit is shared as 1.2% for the top and 0.4% for a lane at the
