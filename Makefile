@@ -243,7 +243,7 @@ signoff-build:
 # views, the sign-off command at both levels for both power variants, the
 # lane's before the top's, whose levels check reads them, then the own checks.
 # Every run goes on after a failure, and the target fails if any did.
-SIGNOFF_VARIANTS := workload virus
+SIGNOFF_VARIANTS := workload virus virus_half
 SIGNOFF_JOBS := $(shell echo $$(( $(THREADS) / 2 > 0 ? $(THREADS) / 2 : 1 )))
 .PHONY: signoff signoff-runs
 signoff: signoff-build
@@ -276,6 +276,7 @@ ci-flow: filter_lane-globalplace
 clean:
 	rm -rf $(addprefix build/,$(LEVELS))
 
-# Own checks beside sign-off, and continuous integration
+# Own checks beside sign-off, hand-off views, and continuous integration
+include flow/handoff.mk
 include flow/checks.mk
 include .ci/ci.mk

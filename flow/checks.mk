@@ -88,7 +88,8 @@ ir-sum:
 	  --lane-sram-share $(CHECKS_DIR)/sram_share/filter_lane-virus/summary.json
 
 # SRAM power of every power run against the Liberty's read energy times the reads in its window
-SRAM_SHARE_RUNS := filter_lane-workload filter_lane-virus delphinus_mod-workload delphinus_mod-virus
+SRAM_SHARE_RUNS := filter_lane-workload filter_lane-virus filter_lane-virus_half \
+  delphinus_mod-workload delphinus_mod-virus delphinus_mod-virus_half
 
 sram-share:
 	@status=0; for run in $(SRAM_SHARE_RUNS); do \
