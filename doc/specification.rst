@@ -395,3 +395,280 @@ reader fetches in every cycle, so the block plays 266.7 MBd at 533.3 MS/s. A
 rate of 0x7FC00000 (0.5 - 1/1024) moves every lane's phase by one table row a
 cycle, which toggles the coefficient SRAM outputs and the interpolators; the
 power virus uses it for that reason.
+
+Power grid
+----------
+
+The top's grid takes each rail from its five taps and delivers it to a lane at
+two rows of vias only: under the north bars, near the lanes' north edges, and
+under the feed bars along their south edges. Between the two rows the current
+runs in the lane's own TopMetal1 straps, and the lane's analysis counts that
+drop. TopMetal2 carries power only. ``flow/delphinus_mod/pdn.tcl`` draws the
+grid and ``flow/delphinus_mod/taps.tcl`` adds the taps, their spurs and the
+fingers of the south feed.
+
+Structure
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shape
+     - Layer
+     - Width
+     - Place
+   * - ring, VDD outside
+     - TopMetal1 and TopMetal2
+     - 10 um, 4 um apart
+     - 4 um outside the core
+   * - north bar, VSS
+     - TopMetal2
+     - 40 um
+     - 20 um to 60 um below the lanes' north edge
+   * - north bar, VDD
+     - TopMetal2
+     - 40 um
+     - 6 um below the VSS bar
+   * - south feed bar, VSS
+     - TopMetal2
+     - 24 um
+     - 14 um below to 10 um above the lanes' south edge
+   * - south feed bars, VDD
+     - TopMetal2
+     - 20 um
+     - 6 um above and 6 um below the VSS feed bar, joined by a 10 um finger
+       over every third VDD pin of each lane
+   * - strip straps
+     - TopMetal2
+     - 15 um
+     - each net every 48 um, below the south VDD feed bar down to the core's
+       edge
+   * - strip straps
+     - TopMetal1
+     - 10 um
+     - each net every 50 um, over the strip and the channels
+   * - rails
+     - Metal1
+     - 0.44 um
+     - every row
+   * - SRAM straps
+     - Metal5
+     - 2 um
+     - every 10 um over each pattern SRAM
+
+The VSS feed bar covers the lanes' first two rows, where each lane's root clock
+buffer sits under a TopMetal1 strap, and it reaches below the lanes' edge to
+the ends of the strip's TopMetal1 straps. TopMetal2 fills 62% of the strip,
+within the kit's 70% density limit.
+
+Taps
+~~~~
+
+Each tap is a 30 x 2 um TopMetal2 pin at the die's edge, on a 30 um spur that
+runs into the grid. A spur crosses the other net's ring side and stripes
+through 6 um gaps. In the north a spur ends on its net's bar. In the south it
+ends on its net's fourth strip strap, so that it feeds the straps over the
+SRAMs directly. Tap centres are the tenths of the die width rounded onto the
+5 nm manufacturing grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fraction of width
+     - x
+     - VDD
+     - VSS
+   * - 1/10
+     - 390.530 um
+     - north
+     - south
+   * - 3/10
+     - 1,171.585 um
+     - south
+     - north
+   * - 5/10
+     - 1,952.640 um
+     - north
+     - south
+   * - 7/10
+     - 2,733.695 um
+     - south
+     - north
+   * - 9/10
+     - 3,514.750 um
+     - north
+     - south
+
+Feed points
+~~~~~~~~~~~
+
+A lane is fed where a TopMetal1 to TopMetal2 via of the top lands on one of its
+TopMetal1 pins. ``scripts/power_sources.py`` reads these vias from the top's
+database, keeps the points that every lane has, and prints them in the lane's
+coordinates for the lane's configuration. A VDD spur of the north edge cuts
+one VSS crossing out of the lane below it, so the common set is a little
+smaller than a lane's own. Fewer ideal sources can only raise the drop, so the
+lane's analysis bounds all four lanes. The top's analysis is fed at the centres
+of the ten tap pins, which the script prints from the same database.
+
+Currents and resistances
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The currents come from the sign-off power of the first full pass: 327.9 mW for
+the top under the virus (run ``top-route-1``), of which 63.4 mW is each lane's
+(run ``route-3``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Current of a rail
+     - At the virus
+     - At 1.25 times the virus
+   * - whole top
+     - 273 mA
+     - 342 mA
+   * - one lane
+     - 52.8 mA
+     - 66.0 mA
+   * - strip
+     - 61.9 mA
+     - 77.4 mA
+   * - a tap, on average
+     - 54.6 mA
+     - 68.3 mA
+
+The kit's technology LEF gives 14.5 mOhm/sq for TopMetal2, 21 mOhm/sq for
+TopMetal1, 135 mOhm/sq for Metal1, 2.2 Ohm a TopVia2 cut and 4.0 Ohm a TopVia1
+cut. Sign-off uses the same values. The flow's own layer settings differ
+(Metal1 ten times higher, both TopVias ten times lower), so any analysis of
+your own must set these values first.
+
+Drop of the lane
+~~~~~~~~~~~~~~~~
+
+A lane has 18 or 19 TopMetal1 straps of each net, 6 um wide and 50 um apart.
+Its feed rows are 1,260 um apart for VDD and 1,327 um for VSS. A strap that
+carries an even share of the lane's current (18 straps taken) and is fed at
+both ends drops *I R* / 8 at its middle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Current a strap
+     - Strap resistance
+     - Drop at the virus
+   * - VDD
+     - 2.93 mA
+     - 4.41 Ohm
+     - 1.62 mV
+   * - VSS
+     - 2.94 mA
+     - 4.64 Ohm
+     - 1.70 mV
+
+The rails and via stacks add about 1.15 mV, which is what the lane's sign-off
+measured when it was fed at every 100 um (0.096%, run ``route-3``). So a lane is
+expected to drop about 2.9 mV (0.24%) at the virus and 0.30% at 1.25 times it,
+against its 0.4% share.
+
+Drop of the top
+~~~~~~~~~~~~~~~
+
+In the north, half of each lane's current enters the bars, 28.1 uA a micron.
+The VDD bar carries it 781 um each way from each of its three spurs, and each
+VSS bar segment 781 um from its one spur. A 40 um bar then drops 3.1 mV, and a
+spur's 56 mOhm (VDD) or 34 mOhm (VSS) adds about 2 mV, so the north bars come
+to about 5 mV at the virus.
+
+In the south, each of the three VSS taps spreads about 91 mA into the strip.
+The strip's straps act as a sheet of 70 mOhm/sq for one net (TopMetal2 at 31%
+east to west, TopMetal1 at 20% north to south). Spreading from the spur's
+reach of about 100 um to half the tap spacing (640 um) costs
+*I* ρ / π · ln 6.4 = 3.8 mV, and the spur itself about 4 mV, so the south comes to
+about 8 mV at the virus. This is the top's largest term. The VDD side has two
+south taps but sends part of its current through the three north taps.
+
+Computed figures
+~~~~~~~~~~~~~~~~
+
+The grid was drawn on the placement of run ``top-route-1`` (its outline and
+the lane's abstract of run ``route-3``) and analysed with OpenROAD's
+``analyze_power_grid`` under the virus's instance power from the sign-off of
+``top-route-1``, 63.4 mW for each lane, the kit's resistances and the ten taps
+as sources. The same analysis of the first grid gave 3.82% and 2.78%, against
+sign-off's 3.78% and 2.75%. The lane was analysed on its layout of run
+``route-3`` (4 um straps), fed only at its feed points, under its virus
+instance power (48.6 mW), and the figure is scaled to 63.4 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - At the virus
+     - At 1.25 times the virus
+     - Share at the virus
+   * - top
+     - VDD
+     - 4.3 mV (0.36%)
+     - 0.45%
+     - 1.2%
+   * - top
+     - VSS
+     - 8.2 mV (0.69%)
+     - 0.86%
+     - 1.2%
+   * - lane
+     - VDD
+     - 3.8 mV (0.32%)
+     - 0.40%
+     - 0.4%
+   * - lane
+     - VSS
+     - 3.4 mV (0.28%)
+     - 0.35%
+     - 0.4%
+   * - sum
+     - VDD
+     - 0.68%
+     - 0.85%
+     - 1.6%
+   * - sum
+     - VSS
+     - 0.97%
+     - 1.21%
+     - 1.6%
+
+Both grids pass ``check_power_grid`` on that placement. The lane's 6 um straps
+lower its strap term by a third against the 4 um straps analysed here.
+
+Why the two figures bound the drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is a linear resistor network. Solve a lane once with its feed points
+held at the supply and its cells drawing their current: that is the lane's
+figure. The real lane differs only in the voltages at its feed points, and the
+difference that this makes at any cell is a weighted mean of the feed points'
+drops, with weights that are positive and add up to one. So no lane cell drops
+more than the worst feed point plus the lane's figure. The feed points are
+nodes of the top's network, and the top's figure is its worst node, so the sum
+of the two figures bounds the drop at every lane cell. A cell of the strip is
+bounded by the top's figure alone.
+
+This holds exactly if the top's analysis gives the feed points' real voltages.
+It does not quite, because sign-off's top analysis lumps each lane's current
+into its pins, and so divides a lane's current between the north and south
+rows by its own rule. The analysis above drew almost all of the VSS current of
+the lanes through the south feed, and over a third of the VDD current through
+the north bars. A lane's own analysis divides it about evenly, which moves
+current from the south feed, the top's worst path, to the north bars, whose
+hand estimate is lower. That shift is estimated, not computed.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+Sign-off's own ``ir`` check has not run on this grid, which needs a routed top.
+DRC has not run on it, and the routing of the strip with the wider TopMetal1
+straps is not yet known. The lane's figures rest on its layout before the 6 um
+straps.

@@ -9,7 +9,6 @@ import odb
 NETS = ("VDD", "VSS")
 LANE_MASTER = "filter_lane"
 TAP_LAYER = "TopMetal2"
-STRAP_LAYER = "TopMetal2"
 LANE_PIN_LAYER = "TopMetal1"
 POINTS_PER_LINE = 4
 
@@ -18,6 +17,19 @@ def read_block(path):
     database = odb.dbDatabase.create()
     odb.read_db(database, path)
     return database.getChip().getBlock()
+
+
+def net_vias(block, net_name, bottom_name, top_name):
+    """Boxes of a supply net's special vias between two layers, in database units."""
+    boxes = []
+    for swire in block.findNet(net_name).getSWires():
+        for box in swire.getWires():
+            if not box.isVia():
+                continue
+            via = box.getTechVia() or box.getBlockVia()
+            if via.getBottomLayer().getName() == bottom_name and via.getTopLayer().getName() == top_name:
+                boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return boxes
 
 
 def net_wires(block, net_name, layer_name):
@@ -65,7 +77,7 @@ def merge_stripes(boxes):
 
 
 def top_taps(block):
-    """Centre of each tap pin on the TopMetal2 ring, checked to lie on the net's wires."""
+    """Centre of each tap pin at the die's edge, checked to lie on the net's TopMetal2 wires."""
     taps = {}
     for net_name in NETS:
         wires = net_wires(block, net_name, TAP_LAYER)
@@ -93,8 +105,12 @@ def to_lane(instance, master_box, box):
     return (x0 + master_box[0], y0 + master_box[1], x1 + master_box[0], y1 + master_box[1])
 
 
-def lane_crossings(top, lane):
-    """Centres of the overlaps of the top's TopMetal2 straps with each lane's TopMetal1 pins, in lane coordinates."""
+def lane_feeds(top, lane):
+    """Centres of the top's TopMetal1 to TopMetal2 vias that land on each lane's TopMetal1 pins, in lane coordinates.
+
+    Only these vias carry the top's current into a lane, so a lane strap that the top's metal
+    merely passes over is no feed point.
+    """
     die = lane.getDieArea()
     master_box = (die.xMin(), die.yMin(), die.xMax(), die.yMax())
     instances = [inst for inst in top.getInsts() if inst.getMaster().getName() == LANE_MASTER]
@@ -104,19 +120,27 @@ def lane_crossings(top, lane):
     for instance in sorted(instances, key=lambda inst: inst.getName()):
         points = {}
         for net_name in NETS:
-            straps = [to_lane(instance, master_box, box) for box in net_wires(top, net_name, STRAP_LAYER)]
+            vias = [to_lane(instance, master_box, box) for box in net_vias(top, net_name, LANE_PIN_LAYER, TAP_LAYER)]
             pins = merge_stripes(pin_boxes(lane, net_name, LANE_PIN_LAYER))
-            found = {centre(box) for strap in straps for pin in pins if (box := overlap(strap, pin))}
-            points[net_name] = sorted(found)
+            points[net_name] = sorted({centre(via) for via in vias if any(overlap(via, pin) for pin in pins)})
+            if not points[net_name]:
+                sys.exit(f"power_sources: FAIL, no {net_name} via of the top lands on {instance.getName()}")
         by_lane[instance.getName()] = points
         counts = ", ".join(f"{len(points[net])} {net}" for net in NETS)
-        print(f"power_sources: {instance.getName()}: {counts} crossings", file=sys.stderr)
+        print(f"power_sources: {instance.getName()}: {counts} feed vias", file=sys.stderr)
 
-    # Take the lane with the fewest feed points, which is the worst fed
-    name = min(by_lane, key=lambda lane_name: (sum(len(points) for points in by_lane[lane_name].values()), lane_name))
-    alike = all(points == by_lane[name] for points in by_lane.values())
-    print(f"power_sources: {'all lanes alike, ' if alike else ''}feed points of {name}", file=sys.stderr)
-    return by_lane[name]
+    # Keep the points that every lane has: fewer ideal sources only raise the drop, so the
+    # one analysis bounds every lane
+    common = {}
+    for net_name in NETS:
+        sets = [set(points[net_name]) for points in by_lane.values()]
+        common[net_name] = sorted(set.intersection(*sets))
+        if not common[net_name]:
+            sys.exit(f"power_sources: FAIL, the lanes share no {net_name} feed point")
+        dropped = max(len(points) for points in sets) - len(common[net_name])
+        print(f"power_sources: {len(common[net_name])} {net_name} feed points common to all lanes, {dropped} left out",
+              file=sys.stderr)
+    return common
 
 
 def microns(block, points, layer):
@@ -162,7 +186,7 @@ def main():
     top, lane = read_block(args.top), read_block(args.lane)
     levels = {
         "top": {net: microns(top, points, TAP_LAYER) for net, points in top_taps(top).items()},
-        "lane": {net: microns(lane, points, LANE_PIN_LAYER) for net, points in lane_crossings(top, lane).items()},
+        "lane": {net: microns(lane, points, LANE_PIN_LAYER) for net, points in lane_feeds(top, lane).items()},
     }
 
     if args.check:

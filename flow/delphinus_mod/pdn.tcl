@@ -9,25 +9,68 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Run a TopMetal2 strap along the lanes' first row, one row above their south
-# edge, where each lane's root clock buffer sits under a TopMetal1 strap; the
-# straps of both nets alternate every 50 um from the core's edge
-set row_height 3.78
-set lane_row [expr { [dbu_to_um [[[find_macro filter_lane u_lane0] getBBox] yMin]] + 1.5 * $row_height }]
-lassign [core_box] core_x0 core_y0
-set strap_offset [format %.3f [expr { fmod($lane_row - $core_y0, 100.0) }]]
+# Find the lanes' south and north edges, as offsets from the core's south edge
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+set lane_box [[find_macro filter_lane u_lane0] getBBox]
+set lane_south [expr { [dbu_to_um [$lane_box yMin]] - $core_y0 }]
+set lane_north [expr { [dbu_to_um [$lane_box yMax]] - $core_y0 }]
 
-# Ring on TopMetal1 and TopMetal2 around the core, which takes the taps on its
-# north and south sides; Metal1 rails and TopMetal1 straps over the strip;
-# TopMetal2 straps across the strip and every lane
+# Ring around the core on TopMetal1 and TopMetal2, which pdngen draws with VDD
+# outside; taps.tcl runs the taps' spurs across it
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 4.0 \
   -core_offsets 4.0
+
+# Metal1 rails and TopMetal1 straps over the strip and the channels
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.0 -offset 10.0 \
+add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 50.0 -offset 10.0 \
   -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 100.0 -offset $strap_offset \
+
+# North bars across the lanes' north ends, where the lanes' TopMetal1 pins
+# end: VSS outside, fed at its two north taps, and VDD inside, fed at its three
+# through gaps in the VSS bar. Note that pdngen keeps a strap's centre one
+# width below the core's edge, so the VSS bar stops 20 um short of the lanes'
+# edge. Bars of the two nets stand 6 um apart, since pdngen drops a strap that
+# lies 4 um from a wide one.
+set vss_north_width 40.0
+set vdd_north_width 40.0
+set bar_spacing 6.0
+set vss_north [expr { $lane_north - $vss_north_width }]
+set vdd_north [expr { $vss_north - $vss_north_width / 2 - $bar_spacing - $vdd_north_width / 2 }]
+add_pdn_stripe -grid core -layer TopMetal2 -nets VSS -width $vss_north_width \
+  -offset $vss_north -pitch 1000.0 -number_of_straps 1 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -nets VDD -width $vdd_north_width \
+  -offset $vdd_north -pitch 1000.0 -number_of_straps 1 -extend_to_core_ring
+
+# South feed of the lanes: a VSS bar across the lanes' south edge, which covers
+# the first two rows, where each lane's root clock buffer sits under a
+# TopMetal1 strap, and reaches 14 um into the strip, where the strip's
+# TopMetal1 straps end. VDD bars lie on either side of it, and taps.tcl joins
+# them through gaps in the VSS bar.
+set feed_width 20.0
+set vss_feed_width 24.0
+set vss_feed [expr { $lane_south - 2.0 }]
+set vdd_feed_step [expr { ($feed_width + $vss_feed_width) / 2 + $bar_spacing }]
+add_pdn_stripe -grid core -layer TopMetal2 -nets VSS -width $vss_feed_width \
+  -offset $vss_feed -pitch 1000.0 -number_of_straps 1 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -nets VDD -width $feed_width \
+  -offset [expr { $vss_feed + $vdd_feed_step }] -pitch 1000.0 -number_of_straps 1 \
   -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -nets VDD -width $feed_width \
+  -offset [expr { $vss_feed - $vdd_feed_step }] -pitch 1000.0 -number_of_straps 1 \
+  -extend_to_core_ring
+
+# TopMetal2 straps across the strip below the feed bars, 15 um wide, each net
+# every 48 um, which is 62% of TopMetal2 against the kit's 70% density limit
+set strip_width 15.0
+set strip_pitch 48.0
+set strip_top [expr { $vss_feed - $vdd_feed_step - $feed_width / 2 - $bar_spacing \
+  - $strip_width / 2 - $strip_pitch / 2 }]
+set strip_pairs [expr { int(floor(($strip_top - $strip_width / 2 - 4.0) / $strip_pitch)) + 1 }]
+set strip_first [expr { $strip_top - ($strip_pairs - 1) * $strip_pitch }]
+add_pdn_stripe -grid core -layer TopMetal2 -width $strip_width -pitch $strip_pitch \
+  -offset $strip_first -number_of_straps $strip_pairs -starts_with POWER -extend_to_core_ring
+
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -37,6 +80,7 @@ add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 10.0 -offset 4.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
-# Lanes: TopMetal2 straps land on their TopMetal1 pins
+# Lanes: the bars land on their TopMetal1 pins, and only there does the top
+# feed a lane
 define_pdn_grid -macro -name lanes -cells filter_lane -voltage_domains CORE
 add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
