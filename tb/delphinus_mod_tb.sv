@@ -6,7 +6,7 @@ module delphinus_mod_tb;
 
   localparam int COMMAND_WORDS = 4096;
   localparam int EXPECT_WORDS = 8192;
-  localparam int COEF_WORDS = 3 * 1024;
+  localparam int COEF_WORDS = 4 * 1024;
   localparam int START_LATENCY = 12;
   localparam int ACCESS_LIMIT = 400;
   localparam int REPORT_LIMIT = 12;
@@ -37,6 +37,7 @@ module delphinus_mod_tb;
   localparam logic [7:0] OP_TRIGGER_BACKGROUND = 8'h16;
   localparam logic [7:0] OP_PATTERN_FILL = 8'h17;
   localparam logic [7:0] OP_START_SAMPLED = 8'h18;
+  localparam logic [7:0] OP_TEST_MODE = 8'h19;
 
   // Registers used by the scenarios
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -44,6 +45,7 @@ module delphinus_mod_tb;
   localparam logic [11:0] ADDR_FORMAT = 12'h002;
   localparam logic [11:0] ADDR_RATE = 12'h003;
   localparam logic [11:0] ADDR_STATUS = 12'h006;
+  localparam logic [11:0] ADDR_MBIST = 12'h007;
   localparam logic [11:0] ADDR_FIFO_LEVEL = 12'h009;
   localparam logic [11:0] ADDR_CONST = 12'h020;
   localparam logic [11:0] ADDR_COEF = 12'h400;
@@ -411,8 +413,15 @@ module delphinus_mod_tb;
   task automatic scenario_reset_playback();
     $display("bench: rst_n during playback");
     @(negedge clk);
+    if (dac_valid !== 1'b1)
+      fail("no valid sample before rst_n in mid-playback");
     #(clk_period_ns * 0.3);
     rst_n = 1'b0;
+
+    // Check before the next edge, since the reset is asserted asynchronously
+    #(1.0);
+    if (dac_valid !== 1'b0 || dac_data !== '0)
+      fail("dac output not cleared at once by rst_n");
     repeat (6) begin
       @(negedge clk);
       if (dac_valid !== 1'b0 || dac_data !== '0)
@@ -584,6 +593,76 @@ module delphinus_mod_tb;
     reg_expect(ADDR_CONST + 12'd6, 32'(counter), 32'hFFFF);
   endtask
 
+  // Edges from the end of an rst_n pulse to mbist_done, with mbist_mode held high through it
+  task automatic mbist_after_reset(input bit bypass, output int edges);
+    @(negedge clk);
+    test_mode = bypass;
+    rst_n = 1'b0;
+    mbist_mode = 1'b1;
+    repeat (4) begin
+      @(negedge clk);
+      if (dac_valid !== 1'b0 || dac_data !== '0 || mbist_done !== 1'b0 || mbist_fail !== 1'b0)
+        fail($sformatf("outputs not cleared by rst_n with test_mode %b", bypass));
+    end
+    #(1.1);
+    rst_n = 1'b1;
+    edges = 0;
+    do begin
+      @(posedge clk);
+      #(0.1);
+      edges++;
+    end while (mbist_done !== 1'b1 && edges < 4000);
+    if (mbist_done !== 1'b1)
+      fail($sformatf("no mbist_done after a reset with test_mode %b", bypass));
+    @(negedge clk);
+    mbist_mode = 1'b0;
+  endtask
+
+  // Raise a read during a 15 ns reset pulse, so that it starts on the first reg_clk edge after it
+  task automatic read_across_pulse(input bit register_domain, input logic [11:0] address,
+                                   input logic [31:0] value);
+    @(posedge reg_clk);
+    fork
+      reg_expect(address, value, 32'hFFFF);
+      begin
+        #(10.0);
+        if (register_domain)
+          reg_rst_n = 1'b0;
+        else
+          rst_n = 1'b0;
+        #(15.0);
+        if (register_domain)
+          reg_rst_n = 1'b1;
+        else
+          rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // Resets with test_mode high, which bypasses the reset synchronizers and the core's copies
+  task automatic scenario_test_mode_reset();
+    int synchronized;
+    int bypassed;
+    $display("bench: core reset release with and without test_mode");
+    mbist_after_reset(1'b0, synchronized);
+    mbist_after_reset(1'b1, bypassed);
+    $display("bench: mbist_done %0d edges after rst_n rose, %0d with test_mode high", synchronized,
+             bypassed);
+    if (synchronized - bypassed != 3)
+      fail($sformatf("test_mode advanced the core's release by %0d edges, expected 3",
+                     synchronized - bypassed));
+    reg_expect(ADDR_MBIST, 32'h2, 32'h7);
+
+    // A read raised during a short pulse of each reset, after an odd number of accesses
+    $display("bench: short resets with test_mode high, a read raised during each");
+    read_across_pulse(1'b0, ADDR_CONST + 12'd3, 32'h0);
+    counter++;
+    reg_write(ADDR_CONST + 12'd3, 32'(counter));
+    reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+    read_across_pulse(1'b1, ADDR_CONST + 12'd3, 32'(counter));
+    reg_expect(ADDR_MBIST, 32'h0, 32'h7);
+  endtask
+
   task automatic print_figures();
     logic [31:0] rate;
     real elapsed;
@@ -707,6 +786,7 @@ module delphinus_mod_tb;
             24'd1: scenario_reset_playback();
             24'd2: scenario_reset_access();
             24'd3: scenario_reg_reset_access();
+            24'd4: scenario_test_mode_reset();
             default: fail($sformatf("unknown scenario %0d", a));
           endcase
         end
@@ -716,6 +796,11 @@ module delphinus_mod_tb;
         OP_RESET_PULSE: begin
           $display("bench: %s pulse of %0.1f ns", a[0] ? "reg_rst_n" : "rst_n", real'(b) / 1000.0);
           reset_pulse(a[0], real'(b) / 1000.0);
+        end
+        OP_TEST_MODE: begin
+          @(negedge clk);
+          test_mode = a[0];
+          $display("bench: test_mode %b", test_mode);
         end
         OP_TRIGGER_NOW: begin
           @(negedge clk);
@@ -738,7 +823,7 @@ module delphinus_mod_tb;
       clk_period_ns = period;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    thru_toggle = test_name == "virus";
+    thru_toggle = test_name == "virus" || test_name == "virus_half";
     $display("bench: test %s, clk period %0.3f ns", test_name, clk_period_ns);
 
     // Read the case

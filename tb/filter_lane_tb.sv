@@ -83,7 +83,7 @@ module filter_lane_tb;
   // Bench data
   logic [WIN_BITS+19:0] inputs [VECTORS];
   logic [24:0]  outputs [VECTORS];
-  logic [31:0]  coef_words [3 * 1024];
+  logic [31:0]  coef_words [4 * 1024];
   string        test_name = "";
   int           errors = 0;
   int           input_count = 0;
@@ -415,6 +415,8 @@ module filter_lane_tb;
         load_table(TABLE_RRC, TABLE_RANDOM);
         reset_in_stream();
         run_vectors("lane");
+        load_table(TABLE_RANDOM, TABLE_RRC);
+        run_vectors("lane_saturation");
       end
       "mbist": begin
         run_mbist();
@@ -430,6 +432,10 @@ module filter_lane_tb;
       "virus": begin
         load_table(TABLE_ALTERNATING, TABLE_ALTERNATING);
         run_vectors("lane_virus", 1'b1);
+      end
+      "virus_half": begin
+        load_table(TABLE_ALTERNATING, TABLE_ALTERNATING);
+        run_vectors("lane_virus_half", 1'b1);
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -54,16 +54,19 @@ READ_EITHER = 0x15
 TRIGGER_BACKGROUND = 0x16
 PATTERN_FILL = 0x17
 START_SAMPLED = 0x18
+TEST_MODE = 0x19
 
 # Coefficient tables in coef.hex
 TABLE_RRC = 0
 TABLE_ALTERNATING = 1
 TABLE_RANDOM = 2
+TABLE_ROUNDING = 3
 
 # Bench scenarios
 SCENARIO_RESET_PLAYBACK = 1
 SCENARIO_RESET_ACCESS = 2
 SCENARIO_REG_RESET_ACCESS = 3
+SCENARIO_TEST_MODE_RESET = 4
 
 ALL = 0xFFFFFFFF
 ACCESS_COMMANDS = (WRITE, READ, READ_RANGE, READ_EITHER)
@@ -197,7 +200,28 @@ def coefficient_tables():
     rng = random.Random(7)
     random_fields = [[lane.join_field(rng.randint(-1024, 1023), rng.randint(-16, 15))
                       for _ in range(lane.SPAN)] for _ in range(lane.PHASES)]
-    return [lane.rrc_fields(), lane.alternating_fields(), random_fields]
+    return [lane.rrc_fields(), lane.alternating_fields(), random_fields, rounding_fields()]
+
+
+def rounding_fields():
+    """Fields whose sums lie exactly on a rounding step for any window of alternating +1 and -1.
+
+    Every slope is -16, so a tap interpolates to 16c - low, and a balanced window cancels the
+    low part. One coefficient of each row is an odd multiple of 64 and the others are multiples
+    of 128, so every sum is 1024 modulo 2048 and a product one LSB low moves the sample.
+    """
+    rng = random.Random(15)
+    fields = []
+    for phase in range(lane.PHASES):
+        row = []
+        for tap in range(lane.SPAN):
+            if tap == phase % lane.SPAN:
+                coefficient = 64 * rng.choice(range(-15, 16, 2))
+            else:
+                coefficient = 128 * rng.randint(-8, 7)
+            row.append(lane.join_field(coefficient, -16))
+        fields.append(row)
+    return fields
 
 
 def ring_points(count, radius, start):
@@ -346,7 +370,7 @@ def case_virus_half(banks):
     return case
 
 
-def case_formats(banks):
+def case_formats(banks, rounding_banks):
     case = Case("formats", 10000, 3)
     case.command(COEF, TABLE_RRC)
     rates = {1: 0.23, 2: 0.31, 3: 0.37, 4: 0.41, 5: 0.45, 6: 0.5, 7: 0.5, 8: 0.5}
@@ -380,6 +404,22 @@ def case_formats(banks):
         cycles = int(len(setup.pattern) // setup.bits / (4 * rate)) + 24
         case.segment(setup, min(cycles, 160))
         case.read(FORMAT, setup.format_value)
+        case.stop()
+
+    # Symbols of +1 and -1 in turn on the rounding table, plain and offset, so that every sample
+    # of every lane and rail lies on a rounding step
+    case.command(COEF, TABLE_ROUNDING)
+    steps = [(1, 1), (-1, -1)] + [(0, 0)] * 30
+    for offset, rate in ((False, 0.37), (True, 0.29)):
+        setup = Setup(pattern=[0, 1] * 12, banks=rounding_banks, bits=1, table=True, offset=offset,
+                      rate=rate_of(rate), constellation=steps)
+        result = case.segment(setup, 200)
+        sums = [total for record in result.records for lane_input in record.lanes if lane_input.valid
+                for total in lane.lane_totals(rounding_banks, lane_input.window, lane_input.offset,
+                                              lane_input.frac, lane_input.mode)]
+        on_step = sum(total % 2048 == 1024 for total in sums) / len(sums)
+        assert on_step >= 0.9
+        print(f"  formats: {100 * on_step:.1f}% of the rounding table's sums on a step, offset {offset}")
         case.stop()
     return case
 
@@ -708,6 +748,29 @@ def case_resets(banks):
     case.command(SCENARIO, SCENARIO_RESET_ACCESS)
     case.command(SCENARIO, SCENARIO_REG_RESET_ACCESS)
     case.read(ID, ID_VALUE)
+
+    # Both resets in mid-playback again with test_mode high and scan_en low, where each acts
+    # on the flip-flops directly and the core leaves reset on the first edge
+    case.command(TEST_MODE, 1)
+    restore = [(FORMAT, setup.format_value), (PATLEN, len(setup.pattern) - 1), (RATE, setup.rate)]
+    case.writes(restore)
+    case.segment(setup, 150, configure=False)
+    case.command(SCENARIO, SCENARIO_RESET_PLAYBACK)
+    case.writes(restore)
+    case.arm(True)
+    first = case.add_expect(result.dac_words())
+    case.command(START_TRIGGER, first, 400, 0, 400)
+    case.command(WAIT_EDGE, 100)
+    case.command(RESET_PULSE, 1, 55000)
+    case.read(RATE, setup.rate)
+    case.read(CTRL, CTRL_PLAY | CTRL_TRIG_EN, 0x3)
+    case.command(WAIT_CHECK)
+    case.stop()
+
+    # The release edge against the synchronized one, and short pulses of each reset
+    case.command(SCENARIO, SCENARIO_TEST_MODE_RESET)
+    case.command(TEST_MODE, 0)
+    case.read(ID, ID_VALUE)
     return case
 
 
@@ -900,6 +963,76 @@ def lane_cases(tables):
     write_lane_vectors("lane_bist", inputs, outputs)
 
 
+# sums rounded to these values lie on either side of each saturation limit
+SATURATION_EDGES = (2046, 2047, 2048, 2049, -2047, -2048, -2049, -2050)
+
+
+def lane_saturation(tables):
+    """Samples at, just past and far past both limits of each rail.
+
+    The root-raised-cosine taps add up to less than twice the peak, so that table never
+    saturates. The I pairs take the random table here, and in plain mode both rails read them.
+    """
+    rng = random.Random(14)
+    banks = lane.CoefficientBanks.from_fields(tables[TABLE_RANDOM], tables[TABLE_RRC])
+    inputs = []
+
+    def add(window, offset, frac, valid=1, mode=0):
+        inputs.append(lane.LaneInput(window, offset, frac, valid, mode))
+
+    def idle(count):
+        for _ in range(count):
+            add([(0, 0)] * lane.WINDOW_SYMBOLS, 0, 0, 0, 0)
+
+    def aligned(offset, frac, direction_i, direction_q, magnitudes):
+        """Window whose I and Q symbols follow the sign of each I-pair tap, in a direction."""
+        window = [(rng.randint(-128, 127), rng.randint(-128, 127))
+                  for _ in range(lane.WINDOW_SYMBOLS)]
+        phase, low = frac >> 8, frac & 0xFF
+        for tap in range(lane.SPAN):
+            sign = 1 if lane.interpolate(banks.field("I", phase, tap), low) >= 0 else -1
+            window[offset + 1 + tap] = tuple(max(-128, min(127, sign * direction * magnitude))
+                                             for direction, magnitude
+                                             in ((direction_i, magnitudes[tap][0]),
+                                                 (direction_q, magnitudes[tap][1])))
+        return window
+
+    def rounded(window, offset, frac, mode):
+        return [(total + 1024) >> 11 for total in lane.lane_totals(banks, window, offset, frac, mode)]
+
+    # Full scale both ways, I and Q opposite in plain mode, I alone in offset mode
+    idle(4)
+    full = [(128, 128)] * lane.SPAN
+    for offset in range(3):
+        for mode in (0, 1):
+            for direction in (1, -1):
+                frac = rng.getrandbits(16)
+                add(aligned(offset, frac, direction, -direction, full), offset, frac, 1, mode)
+    idle(2)
+
+    # Sums on either side of each limit, found by search
+    wanted = {(rail, edge) for rail in (0, 1) for edge in SATURATION_EDGES}
+    trials = 0
+    while wanted:
+        trials += 1
+        if trials > 200000:
+            sys.exit(f"no lane input found for rounded sums {sorted(wanted)}")
+        offset, frac = rng.randint(0, 2), rng.getrandbits(16)
+        direction_i, direction_q = rng.choice((1, -1)), rng.choice((1, -1))
+        magnitudes = [(rng.randint(40, 128), rng.randint(40, 128)) for _ in range(lane.SPAN)]
+        window = aligned(offset, frac, direction_i, direction_q, magnitudes)
+        found = {(rail, value) for rail, value in enumerate(rounded(window, offset, frac, 0))} & wanted
+        if found:
+            add(window, offset, frac, 1, 0)
+            wanted -= found
+    idle(12)
+
+    outputs = [lane.lane_output(banks, lane_input) for lane_input in inputs]
+    samples = {sample for output in outputs if output[0] for sample in output[1:]}
+    assert {2047, -2048} <= samples
+    write_lane_vectors("lane_saturation", inputs, outputs)
+
+
 # running cycles of the lane's playback runs: whole periods of both streams (64 and 512 cycles)
 LANE_PLAYBACK_CYCLES = 2560
 
@@ -1008,6 +1141,7 @@ def main():
 
     print("writing lane vectors")
     lane_cases(tables)
+    lane_saturation(tables)
     lane_playback("lane_workload", workload_setup(banks), LANE_PLAYBACK_CYCLES)
     stretch = lane_playback("lane_virus", virus_setup(virus_banks), LANE_PLAYBACK_CYCLES)
 
@@ -1026,7 +1160,7 @@ def main():
 
     print("writing top-level cases")
     cases = [case_workload(banks), case_virus(virus_banks), case_virus_half(virus_banks),
-             case_formats(banks), case_offset_rates(banks), case_slips(banks), case_loops(banks),
+             case_formats(banks, lane.CoefficientBanks.from_fields(tables[TABLE_ROUNDING])), case_offset_rates(banks), case_slips(banks), case_loops(banks),
              case_registers(banks), case_resets(banks), case_trigger(banks), case_mbist(banks)]
     for case in cases:
         case.save()
