@@ -446,7 +446,8 @@ Structure
    * - strip straps
      - TopMetal1
      - 10 um
-     - each net every 50 um, over the strip and the channels
+     - each net every 50 um, over the strip and the channels, with via stacks
+       to the rails of 10 cuts (4 um)
    * - rails
      - Metal1
      - 0.44 um
@@ -458,8 +459,12 @@ Structure
 
 The VSS feed bar covers the lanes' first two rows, where each lane's root clock
 buffer sits under a TopMetal1 strap, and it reaches below the lanes' edge to
-the ends of the strip's TopMetal1 straps. TopMetal2 fills 62% of the strip,
-within the kit's 70% density limit.
+the ends of the strip's TopMetal1 straps. The supply fills at most 68.2% of
+TopMetal2 and 49.5% of TopMetal1 in any 200 um window of the floorplan, within
+the kit's 70% density limit. The top routes almost no signals on TopMetal1
+(2,262 um in run ``top-route-1``). The via stacks from the rails stay 4 um
+wide, so the strip's TopMetal1 straps block no more Metal2 and Metal4 tracks
+than the first grid's 4 um straps.
 
 Taps
 ~~~~
@@ -586,7 +591,8 @@ The strip's straps act as a sheet of 70 mOhm/sq for one net (TopMetal2 at 31%
 east to west, TopMetal1 at 20% north to south). Spreading from the spur's
 reach of about 100 um to half the tap spacing (640 um) costs
 *I* ρ / π · ln 6.4 = 3.8 mV, and the spur itself about 4 mV, so the south comes to
-about 8 mV at the virus. This is the top's largest term. The VDD side has two
+about 8 mV at the virus. This is the top's largest term, and the rails and via
+stacks of the strip add about 1 mV to it. The VDD side has two
 south taps but sends part of its current through the three north taps.
 
 Computed figures
@@ -611,13 +617,13 @@ instance power (48.6 mW), and the figure is scaled to 63.4 mW.
      - Share at the virus
    * - top
      - VDD
-     - 4.3 mV (0.36%)
-     - 0.45%
+     - 5.0 mV (0.42%)
+     - 0.52%
      - 1.2%
    * - top
      - VSS
-     - 8.2 mV (0.69%)
-     - 0.86%
+     - 9.1 mV (0.76%)
+     - 0.95%
      - 1.2%
    * - lane
      - VDD
@@ -631,13 +637,13 @@ instance power (48.6 mW), and the figure is scaled to 63.4 mW.
      - 0.4%
    * - sum
      - VDD
-     - 0.68%
-     - 0.85%
+     - 0.74%
+     - 0.92%
      - 1.6%
    * - sum
      - VSS
-     - 0.97%
-     - 1.21%
+     - 1.04%
+     - 1.30%
      - 1.6%
 
 Both grids pass ``check_power_grid`` on that placement. The lane's 6 um straps

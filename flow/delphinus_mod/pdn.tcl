@@ -71,7 +71,9 @@ set strip_first [expr { $strip_top - ($strip_pairs - 1) * $strip_pitch }]
 add_pdn_stripe -grid core -layer TopMetal2 -width $strip_width -pitch $strip_pitch \
   -offset $strip_first -number_of_straps $strip_pairs -starts_with POWER -extend_to_core_ring
 
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Keep the via stacks from the rails to 10 cuts, 4 um, so that the wide
+# TopMetal1 straps block no more Metal2 and Metal4 tracks than 4 um straps would
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 10
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Metal5 straps over each pattern SRAM, across its Metal4 supply pins
