@@ -89,15 +89,16 @@ workload = "test=$variant"
 from_ns = "activity_start_ns"
 to_ns = "activity_end_ns"
 
-# Supply taps on the TopMetal2 ring, five a rail, at the centres of the tap pins that
-# taps.tcl places. Printed by scripts/power_sources.py from both levels' databases.
+# Supply taps: the centres of the ten TopMetal2 tap pins at the die's north and
+# south edges that taps.tcl places. Printed by scripts/power_sources.py from both
+# levels' databases.
 sources.VDD = [
-  ["TopMetal2", 387.264, 1931.9], ["TopMetal2", 1161.792, 7.24], ["TopMetal2", 1936.32, 1931.9], ["TopMetal2", 2710.848, 7.24],
-  ["TopMetal2", 3485.376, 1931.9],
+  ["TopMetal2", 390.53, 1953.26], ["TopMetal2", 1171.585, 1.0], ["TopMetal2", 1952.64, 1953.26], ["TopMetal2", 2733.695, 1.0],
+  ["TopMetal2", 3514.75, 1953.26],
 ]
 sources.VSS = [
-  ["TopMetal2", 387.264, 21.24], ["TopMetal2", 1161.792, 1917.9], ["TopMetal2", 1936.32, 21.24], ["TopMetal2", 2710.848, 1917.9],
-  ["TopMetal2", 3485.376, 21.24],
+  ["TopMetal2", 390.53, 1.0], ["TopMetal2", 1171.585, 1953.26], ["TopMetal2", 1952.64, 1.0], ["TopMetal2", 2733.695, 1953.26],
+  ["TopMetal2", 3514.75, 1.0],
 ]
 
 # Resets
