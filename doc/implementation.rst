@@ -381,23 +381,22 @@ Grid of the lane
 ~~~~~~~~~~~~~~~~
 
 The lane routes on Metal1 to TopMetal1. Its grid has Metal1 rails under the
-cells, upright TopMetal1 straps that are its supply pins, and horizontal Metal5
-straps over each SRAM that cross the SRAM's upright Metal4 supply pins.
+cells, upright TopMetal1 straps 6 um wide at a 50 um pitch that are its supply
+pins, and horizontal Metal5 straps over each SRAM that cross the SRAM's upright
+Metal4 supply pins. The straps run the lane's full height, so that the top can
+reach them at both ends.
 
 Grid of the top
 ~~~~~~~~~~~~~~~
 
-The top uses every layer and keeps TopMetal2 for power only. Its horizontal
-TopMetal2 straps run across the die and join every lane's TopMetal1 pins where
-they cross. The strip has Metal1 rails and TopMetal1 straps like a lane, and
-Metal5 straps over the pattern SRAMs.
+The top uses every layer and keeps TopMetal2 for power only. The supply comes
+from five taps per rail on TopMetal2 at the die's north and south edges, at one
+tenth, three tenths, five tenths, seven tenths and nine tenths of the width. At
+each place VDD and VSS lie on opposite edges, and the edges alternate from one
+place to the next. Each tap pin is 30 um wide at the die's edge and is centred
+on the 5 nm grid.
 
-The supply comes from five taps per rail on TopMetal2, along the north and
-south edges at one tenth, three tenths, five tenths, seven tenths and nine
-tenths of the width. At each place VDD and VSS lie on opposite edges, and the
-edges alternate from one place to the next.
-
-.. list-table:: Supply taps (x at the estimated width of 3,754 um)
+.. list-table:: Supply taps of the frozen outline (die 3,905.28 um wide)
    :header-rows: 1
 
    * - Fraction of width
@@ -406,30 +405,41 @@ edges alternate from one place to the next.
      - VSS
      - Lane at that x
    * - 1/10
-     - 375 um
+     - 390.530 um
      - north
      - south
      - ``u_lane0``
    * - 3/10
-     - 1,126 um
+     - 1,171.585 um
      - south
      - north
      - ``u_lane1``
    * - 5/10
-     - 1,877 um
+     - 1,952.640 um
      - north
      - south
-     - centre channel
+     - channel between ``u_lane1`` and ``u_lane2``
    * - 7/10
-     - 2,628 um
+     - 2,733.695 um
      - south
      - north
      - ``u_lane2``
    * - 9/10
-     - 3,379 um
+     - 3,514.750 um
      - north
      - south
      - ``u_lane3``
+
+The grid delivers the supply to each lane at two rows of vias only. TopMetal2
+bars, 40 um wide, run along the lanes' north ends and are fed straight from the
+north taps. A VSS feed bar, 24 um wide, covers the lanes' first two rows, with
+VDD bars on either side joined to the lanes' VDD straps by fingers. The strip
+has Metal1 rails, TopMetal1 straps 10 um wide at a 50 um pitch, TopMetal2
+straps 15 um wide every 48 um for each net, and Metal5 straps over the pattern
+SRAMs. The TopMetal1 and TopMetal2 ring lies 4 um outside the core. Between the
+two rows of vias the top has no metal over a lane, so the current there runs in
+the lane's own straps. The specification derives the widths and pitches from
+the current and the shares.
 
 IR-drop shares
 ~~~~~~~~~~~~~~
@@ -462,8 +472,10 @@ full pass measured 0.10% in a lane (run ``route-3``) and 3.78% at the top (run
 The top's analysis is fed at its ten taps only. It joins the shapes of a lane's
 supply pin with near-zero resistance, so the drop along the lane's own
 TopMetal1 does not show there. The lane's analysis is therefore fed only at the
-points where the top's TopMetal2 straps land on its TopMetal1 pins, and that
-drop falls in the lane's share. A script adds the top's drop at each lane's
+top's vias on its TopMetal1 pins in the two feed rows, kept where all four
+lanes have one, and the drop along the straps between the rows falls in the
+lane's share. ``scripts/power_sources.py`` prints both levels' sources from the
+databases. A script adds the top's drop at each lane's
 feed points to that lane's worst drop and checks the sum against 1.6%. Both
 levels must meet their shares with the throughput workload and with the
 virus.
@@ -478,8 +490,8 @@ SRAMs then draw about 18 x 49.6 pJ / 7.5 ns = 119 mW at the typical corner. The
 SRAM share of each power report is checked against 49.6 pJ times the reads that
 its run counts.
 
-Absolute drop has not been computed yet, since strap widths and pitches are
-still open. They are chosen in the grid scripts and recorded with the runs.
+The specification's power grid section estimates each level's drop from the
+strap widths and pitches, and the runs record the drop that sign-off measures.
 
 Power virus
 -----------
