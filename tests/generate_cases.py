@@ -370,7 +370,7 @@ def case_virus_half(banks):
     return case
 
 
-def case_formats(banks, rounding_banks):
+def case_formats(banks, rounding_banks, alternating_banks):
     case = Case("formats", 10000, 3)
     case.command(COEF, TABLE_RRC)
     rates = {1: 0.23, 2: 0.31, 3: 0.37, 4: 0.41, 5: 0.45, 6: 0.5, 7: 0.5, 8: 0.5}
@@ -420,6 +420,20 @@ def case_formats(banks, rounding_banks):
         on_step = sum(total % 2048 == 1024 for total in sums) / len(sums)
         assert on_step >= 0.9
         print(f"  formats: {100 * on_step:.1f}% of the rounding table's sums on a step, offset {offset}")
+        case.stop()
+
+    # Full-scale symbols in turn on the alternating table, where every product of a sum has one
+    # sign, so that every lane and rail saturates both ways
+    case.command(COEF, TABLE_ALTERNATING)
+    corners = [(127, 127), (-128, -128)] + [(0, 0)] * 30
+    for offset, rate in ((False, 0.41), (True, 0.33)):
+        setup = Setup(pattern=[0, 1] * 12, banks=alternating_banks, bits=1, table=True,
+                      offset=offset, rate=rate_of(rate), constellation=corners)
+        result = case.segment(setup, 160)
+        for index in range(4):
+            for rail in range(2):
+                samples = {cycle[index][rail] for cycle in result.samples}
+                assert {2047, -2048} <= samples, f"lane {index} rail {rail} does not saturate"
         case.stop()
     return case
 
@@ -1159,8 +1173,10 @@ def main():
     print(f"  lane_virus_half: {window_toggles(stretch):.1f} of {WINDOW_BITS} window bits toggle")
 
     print("writing top-level cases")
+    rounding_banks = lane.CoefficientBanks.from_fields(tables[TABLE_ROUNDING])
     cases = [case_workload(banks), case_virus(virus_banks), case_virus_half(virus_banks),
-             case_formats(banks, lane.CoefficientBanks.from_fields(tables[TABLE_ROUNDING])), case_offset_rates(banks), case_slips(banks), case_loops(banks),
+             case_formats(banks, rounding_banks, virus_banks), case_offset_rates(banks),
+             case_slips(banks), case_loops(banks),
              case_registers(banks), case_resets(banks), case_trigger(banks), case_mbist(banks)]
     for case in cases:
         case.save()
