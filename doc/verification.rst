@@ -29,8 +29,10 @@ The generator writes these files:
    * - File
      - Contents
    * - ``coef.hex``
-     - three coefficient tables in register order: root-raised-cosine,
-       full-scale fields of alternating sign, random fields
+     - four coefficient tables in register order: root-raised-cosine,
+       full-scale fields of alternating sign, random fields, and the rounding
+       table, whose sums lie on a rounding step for symbols of +1 and -1 in
+       turn
    * - ``NAME.cmd.hex``
      - the command list of top-level run ``NAME``: register accesses with
        expected read data, polls, trigger pulses on given edges, reset pulses,
@@ -58,7 +60,7 @@ low.
 Runs of the top
 ---------------
 
-All eleven runs together simulate about 2.6 ms and take about 3.4 s.
+All eleven runs together simulate about 2.8 ms and take about 3 s.
 
 .. list-table::
    :header-rows: 1
@@ -78,9 +80,13 @@ All eleven runs together simulate about 2.6 ms and take about 3.4 s.
    * - ``test=virus_half``
      - the same virus at rate 0.5, where the phase stands
    * - ``test=formats``
-     - computed QAM at 1 to 8 bits a symbol with every code, and table
+     - computed QAM at 1 to 8 bits a symbol with every code, table
        constellations (16-APSK, 32-APSK, offset QPSK, random tables at 8 and 1
-       bits)
+       bits), symbols of +1 and -1 in turn on the rounding table, plain and
+       offset, so that nearly every sample of every lane and rail lies exactly
+       on a rounding step and a product one LSB low changes it, and full-scale
+       symbols in turn on the alternating table, which saturate every lane and
+       rail both ways
    * - ``test=offset_rates``
      - offset 16-QAM through seven rate changes taken at trigger events, rates
        written above 0.5, and offset 8-QAM with a free start
@@ -97,10 +103,15 @@ All eleven runs together simulate about 2.6 ms and take about 3.4 s.
        running with the stream unchanged, and trigger events that act on
        nothing, with ``reg_clk`` at 40 ns
    * - ``test=resets``
-     - ``rst_n`` in mid-playback with the tables kept, ``reg_rst_n`` in
-       mid-playback with the stream undisturbed, each reset in mid-access at
-       swept times and as a 15 ns pulse, and an access in the first cycle after
-       each reset
+     - ``rst_n`` in mid-playback with the tables kept and the outputs cleared
+       before the next edge, ``reg_rst_n`` in mid-playback with the stream
+       undisturbed, each reset in mid-access at swept times and as a 15 ns
+       pulse, and an access in the first cycle after each reset. Both resets in
+       mid-playback are then repeated with ``test_mode`` high and ``scan_en``
+       low. With ``mbist_mode`` held high through a reset, ``mbist_done`` must
+       rise exactly 3 edges earlier with ``test_mode`` high than without it,
+       and a read raised during a short pulse of each reset must return the
+       right data.
    * - ``test=trigger``
      - an early trigger that is flagged and does not start, a start exactly 12
        edges after its trigger, ``rst_n`` in mid-stream, a rate change and a
@@ -114,7 +125,7 @@ All eleven runs together simulate about 2.6 ms and take about 3.4 s.
 Runs of the lane
 ----------------
 
-All five runs together simulate about 0.14 ms and take about 0.1 s.
+All five runs together simulate about 0.16 ms and take about 0.1 s.
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +139,8 @@ All five runs together simulate about 0.14 ms and take about 0.1 s.
        root-raised-cosine table in the I pairs and the random table in the Q
        pairs, and the lane latency figure. Before them, ``rst_n`` falls
        between two edges in mid-stream, which must clear the outputs at once
-       and drop every sample in flight.
+       and drop every sample in flight. After them, the random table in the
+       I pairs takes both rails to, just past and far past both limits.
    * - ``test=mbist``
      - March C- through the ``bist_`` port, flags from cycle *c* + 4 on a
        compare with the wrong background, ``bist_clear``, two rows set to ones
@@ -246,12 +258,18 @@ while you work on the benches. Run a level's draw with:
 
 .. code-block:: sh
 
-   signoff run signoff/filter_lane.toml -j 4 --only mutants --out build/mutants/filter_lane
+   signoff run signoff/filter_lane.toml -j 2 --only lock,design,bench,coverage,mutants --out build/mutants/filter_lane
 
 ``mutants/mutants.csv`` under the output folder gives each mutant's change and
 verdict, and ``mutants/runs/NUMBER.log.cmd`` repeats the run that caught it.
 Add ``--seed 2`` for a second draw. A survivor gets a better test. The RTL is
 never changed to remove one.
+
+The draws below are those of the RTL with the two-cycle product, the pattern
+reader's added stage, the registered table entry and the reset copies. The
+lane's draws ran on commit de08efa and the top's on commit 7549ddb, whose RTL
+is the same. Mutants that a proof showed to change no output are replaced by
+sign-off and are not counted.
 
 .. list-table:: Caught mutants (all modules, control logic)
    :header-rows: 1
@@ -261,10 +279,42 @@ never changed to remove one.
      - ``--seed 2``
    * - ``filter_lane``
      - 29 of 30, 17 of 20
-     - 29 of 30, 13 of 20 (bar 14)
+     - 30 of 30, 13 of 20 (bar 14)
    * - ``delphinus_mod``
      - 29 of 30, 19 of 20
-     - 27 of 30, 20 of 20
+     - 26 of 30, 20 of 20
+
+On the benches of the first pass, the top's draws of this RTL left four
+mutants that a port can show, and the runs now catch them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Test that catches it
+   * - ``dac_data`` not reset (top, default 18)
+     - ``test=resets`` checks ``dac_data`` and ``dac_valid`` before the next
+       edge after ``rst_n`` falls in mid-playback, since the reset is asserted
+       asynchronously.
+   * - bit 0 of the low product of lane 3's tap 5 on the I rail stuck at 0
+       (top, default 23)
+     - ``test=formats`` plays symbols of +1 and -1 in turn on the rounding
+       table, so that a product one LSB low changes nearly every sample of
+       every lane and rail.
+   * - lane 2's upper Q limit read as 2046 (top, ``--seed 2`` 8)
+     - ``test=formats`` plays full-scale symbols in turn on the alternating
+       table, which saturates every lane and rail both ways.
+   * - the ``test_mode`` bypass of the reset copies (found by reasoning; it
+       shows only with ``test_mode`` high)
+     - ``test=resets`` holds ``mbist_mode`` high through a reset and checks
+       that ``mbist_done`` rises exactly 3 edges earlier with ``test_mode``
+       high than without it.
+
+The lane's second draw caught the I rail's upper limit read as 2046 once its
+``test=vectors`` run saturated the I rail. The root-raised-cosine table in the
+I pairs never reaches a limit, so that run now loads the random table into
+the I pairs for its last vectors.
 
 Every survivor left in these draws is listed below. At the lane the second
 draw misses its control bar by one, because seven of its twenty control
@@ -294,7 +344,7 @@ makes any output differ in any cycle.
        Only a valid input while ``bist_en`` is high would load the pins without
        a read, and playback and MBIST never meet (Interface, Memory test and
        Requests that meet).
-   * - lane, default 103 and 104, ``--seed 2`` 28, 98, 100 and 105
+   * - lane, default 103 and 104, ``--seed 2`` 98, 100 and 105
      - ``rtl/filter_lane.sv``: the load enable of the I or Q read-data
        registers high in more cycles (``capture_i`` or ``capture_q`` without
        its table-write, valid or BIST-enable term, or stuck high)
@@ -309,7 +359,7 @@ makes any output differ in any cycle.
      - ``rtl/filter_lane.sv``: ``read_q`` high in invalid offset-mode cycles
      - The extra read of the Q pair goes into a sample whose ``win_valid`` was
        low, which is zero, and the next valid sample reads again.
-   * - top, default 27, ``--seed 2`` 19
+   * - top, default 30, ``--seed 2`` 21
      - ``rtl/mbist_engine.sv``: ``MBIST_FAIL`` bit 1 stuck at 0, or
        ``rtl/filter_lane.sv``: lane 0's fail flags cleared in every cycle
      - Both show only when an SRAM fails March C-. With working SRAMs no
@@ -318,7 +368,7 @@ makes any output differ in any cycle.
        runs. The lane's bench sets the fail flags on purpose through the
        ``bist_`` port, and the MBIST simulation of the netlists with a stuck
        SRAM bit shows ``mbist_fail``.
-   * - top, default 96
+   * - top, default 97
      - ``rtl/mbist_engine.sv``: ``bist_men`` high outside the March elements
      - The SRAMs are read on their BIST ports in the idle cycles around the
        rise and fall of ``bist_en``, with compares off. The data reaches no
@@ -328,15 +378,30 @@ makes any output differ in any cycle.
      - After a core reset in mid-test a compare in flight can set a lane's
        flag. The engine takes the lanes' flags only at the end of a run, and
        every run clears them first.
-   * - top, ``--seed 2`` 14
+   * - top, ``--seed 2`` 13
      - ``rtl/sync_bit.sv``: first stage of the acknowledge synchronizer in
        ``u_reg_port`` not reset
-     - Either reset holds this synchronizer in reset for at least two
-       ``reg_clk`` edges, and on each of them the first stage loads the core's
-       acknowledge toggle, which the same reset holds at 0. So the stage is 0
-       when the reset ends, as if it had been cleared. Only with ``test_mode``
-       high, which bypasses the reset synchronizers for scan, can a reset end
-       without such an edge.
+     - With ``test_mode`` low, either reset holds this synchronizer in reset
+       for at least two ``reg_clk`` edges, and on each of them the first stage
+       loads the core's acknowledge toggle, which the same reset holds at 0.
+       With ``test_mode`` high, a pulse between two ``reg_clk`` edges after an
+       odd number of accesses leaves the stage at 1, and a request raised
+       during the pulse is acknowledged one ``reg_clk`` edge early. At the
+       port's 25 MHz the core has returned the read data by then, since it
+       needs about four ``clk`` cycles of the 40 ns, so the data and the
+       handshake are those of a correct access. ``test=resets`` makes exactly
+       this access with both resets, and a copy of the design with this
+       mutant planted passes it.
+   * - top, ``--seed 2`` 17
+     - ``rtl/reset_copy.sv``: the symbol path's reset copy
+       (``u_symbol_reset``) not reset
+     - The symbol path then enters reset on the first ``clk`` edge after
+       ``rst_n`` falls, one step later than the other groups, and leaves it
+       with them. Its extra step reaches only the register bank, the lanes
+       and the sample registers, which are in reset already, and the reset
+       then clears the symbol path itself. No pattern SRAM is written in that
+       step, because writes come from the register bank, which is in reset.
+       With ``test_mode`` high the copy is bypassed.
 
 Known weaknesses
 ----------------
