@@ -37,7 +37,7 @@
     "files": ["tb/delphinus_mod_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "plusargs": ["+test=workload", "+test=virus", "+test=formats", "+test=offset_rates", "+test=slips",
+    "plusargs": ["+test=workload", "+test=virus", "+test=virus_half", "+test=formats", "+test=offset_rates", "+test=slips",
                  "+test=loops", "+test=registers", "+test=resets", "+test=trigger", "+test=mbist"]
   },
   "spec": "doc/specification.rst",
