@@ -110,6 +110,16 @@ DRC are given once the run reaches a stage that measures them.
      - 0
      - 0
      - 339,812
+   * - ``closure-1``
+     - a1fd7b6
+     - ``filter_lane``
+     - detailed route, stopped at 128 violations
+     - -0.574 extracted
+     - -2.959
+     - -0.012 fast
+     - 0
+     - 128, not converging
+     - 290,435 at global route
 
 Cell areas count every placed standard cell, buffers and scan flip-flops included,
 without the SRAMs
@@ -128,3 +138,4 @@ Records
    route-4
    top-grt-1
    top-route-1
+   closure-1
