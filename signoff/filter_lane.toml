@@ -79,138 +79,31 @@ workload = "test=$variant"
 from_ns = "activity_start_ns"
 to_ns = "activity_end_ns"
 
-# Feed points where the top's TopMetal2 straps land on the lane's TopMetal1 pins, so that the
-# drop along TopMetal1 counts at this level. All four lanes see the same crossings. Printed by
-# scripts/power_sources.py from both levels' databases.
+# Feed points: the top's TopMetal1 to TopMetal2 vias on the lane's TopMetal1 pins,
+# under the north bars and the south feed bars, kept where all four lanes have
+# one, so that the drop along the lane's straps between the two rows counts at
+# this level. Printed by scripts/power_sources.py from both levels' databases.
 sources.VDD = [
-  ["TopMetal1", 39.8, 55.67], ["TopMetal1", 39.8, 155.67], ["TopMetal1", 39.8, 255.67], ["TopMetal1", 39.8, 355.67],
-  ["TopMetal1", 39.8, 455.67], ["TopMetal1", 39.8, 555.67], ["TopMetal1", 39.8, 655.67], ["TopMetal1", 39.8, 755.67],
-  ["TopMetal1", 39.8, 855.67], ["TopMetal1", 39.8, 955.67], ["TopMetal1", 39.8, 1055.67], ["TopMetal1", 39.8, 1155.67],
-  ["TopMetal1", 39.8, 1255.67], ["TopMetal1", 89.8, 55.67], ["TopMetal1", 89.8, 155.67], ["TopMetal1", 89.8, 255.67],
-  ["TopMetal1", 89.8, 355.67], ["TopMetal1", 89.8, 455.67], ["TopMetal1", 89.8, 555.67], ["TopMetal1", 89.8, 655.67],
-  ["TopMetal1", 89.8, 755.67], ["TopMetal1", 89.8, 855.67], ["TopMetal1", 89.8, 955.67], ["TopMetal1", 89.8, 1055.67],
-  ["TopMetal1", 89.8, 1155.67], ["TopMetal1", 89.8, 1255.67], ["TopMetal1", 139.8, 55.67], ["TopMetal1", 139.8, 155.67],
-  ["TopMetal1", 139.8, 255.67], ["TopMetal1", 139.8, 355.67], ["TopMetal1", 139.8, 455.67], ["TopMetal1", 139.8, 555.67],
-  ["TopMetal1", 139.8, 655.67], ["TopMetal1", 139.8, 755.67], ["TopMetal1", 139.8, 855.67], ["TopMetal1", 139.8, 955.67],
-  ["TopMetal1", 139.8, 1055.67], ["TopMetal1", 139.8, 1155.67], ["TopMetal1", 139.8, 1255.67], ["TopMetal1", 189.8, 55.67],
-  ["TopMetal1", 189.8, 155.67], ["TopMetal1", 189.8, 255.67], ["TopMetal1", 189.8, 355.67], ["TopMetal1", 189.8, 455.67],
-  ["TopMetal1", 189.8, 555.67], ["TopMetal1", 189.8, 655.67], ["TopMetal1", 189.8, 755.67], ["TopMetal1", 189.8, 855.67],
-  ["TopMetal1", 189.8, 955.67], ["TopMetal1", 189.8, 1055.67], ["TopMetal1", 189.8, 1155.67], ["TopMetal1", 189.8, 1255.67],
-  ["TopMetal1", 239.8, 55.67], ["TopMetal1", 239.8, 155.67], ["TopMetal1", 239.8, 255.67], ["TopMetal1", 239.8, 355.67],
-  ["TopMetal1", 239.8, 455.67], ["TopMetal1", 239.8, 555.67], ["TopMetal1", 239.8, 655.67], ["TopMetal1", 239.8, 755.67],
-  ["TopMetal1", 239.8, 855.67], ["TopMetal1", 239.8, 955.67], ["TopMetal1", 239.8, 1055.67], ["TopMetal1", 239.8, 1155.67],
-  ["TopMetal1", 239.8, 1255.67], ["TopMetal1", 289.8, 55.67], ["TopMetal1", 289.8, 155.67], ["TopMetal1", 289.8, 255.67],
-  ["TopMetal1", 289.8, 355.67], ["TopMetal1", 289.8, 455.67], ["TopMetal1", 289.8, 555.67], ["TopMetal1", 289.8, 655.67],
-  ["TopMetal1", 289.8, 755.67], ["TopMetal1", 289.8, 855.67], ["TopMetal1", 289.8, 955.67], ["TopMetal1", 289.8, 1055.67],
-  ["TopMetal1", 289.8, 1155.67], ["TopMetal1", 289.8, 1255.67], ["TopMetal1", 339.8, 55.67], ["TopMetal1", 339.8, 155.67],
-  ["TopMetal1", 339.8, 255.67], ["TopMetal1", 339.8, 355.67], ["TopMetal1", 339.8, 455.67], ["TopMetal1", 339.8, 555.67],
-  ["TopMetal1", 339.8, 655.67], ["TopMetal1", 339.8, 755.67], ["TopMetal1", 339.8, 855.67], ["TopMetal1", 339.8, 955.67],
-  ["TopMetal1", 339.8, 1055.67], ["TopMetal1", 339.8, 1155.67], ["TopMetal1", 339.8, 1255.67], ["TopMetal1", 389.8, 55.67],
-  ["TopMetal1", 389.8, 155.67], ["TopMetal1", 389.8, 255.67], ["TopMetal1", 389.8, 355.67], ["TopMetal1", 389.8, 455.67],
-  ["TopMetal1", 389.8, 555.67], ["TopMetal1", 389.8, 655.67], ["TopMetal1", 389.8, 755.67], ["TopMetal1", 389.8, 855.67],
-  ["TopMetal1", 389.8, 955.67], ["TopMetal1", 389.8, 1055.67], ["TopMetal1", 389.8, 1155.67], ["TopMetal1", 389.8, 1255.67],
-  ["TopMetal1", 439.8, 55.67], ["TopMetal1", 439.8, 155.67], ["TopMetal1", 439.8, 255.67], ["TopMetal1", 439.8, 355.67],
-  ["TopMetal1", 439.8, 455.67], ["TopMetal1", 439.8, 555.67], ["TopMetal1", 439.8, 655.67], ["TopMetal1", 439.8, 755.67],
-  ["TopMetal1", 439.8, 855.67], ["TopMetal1", 439.8, 955.67], ["TopMetal1", 439.8, 1055.67], ["TopMetal1", 439.8, 1155.67],
-  ["TopMetal1", 439.8, 1255.67], ["TopMetal1", 489.8, 55.67], ["TopMetal1", 489.8, 155.67], ["TopMetal1", 489.8, 255.67],
-  ["TopMetal1", 489.8, 355.67], ["TopMetal1", 489.8, 455.67], ["TopMetal1", 489.8, 555.67], ["TopMetal1", 489.8, 655.67],
-  ["TopMetal1", 489.8, 755.67], ["TopMetal1", 489.8, 855.67], ["TopMetal1", 489.8, 955.67], ["TopMetal1", 489.8, 1055.67],
-  ["TopMetal1", 489.8, 1155.67], ["TopMetal1", 489.8, 1255.67], ["TopMetal1", 539.8, 55.67], ["TopMetal1", 539.8, 155.67],
-  ["TopMetal1", 539.8, 255.67], ["TopMetal1", 539.8, 355.67], ["TopMetal1", 539.8, 455.67], ["TopMetal1", 539.8, 555.67],
-  ["TopMetal1", 539.8, 655.67], ["TopMetal1", 539.8, 755.67], ["TopMetal1", 539.8, 855.67], ["TopMetal1", 539.8, 955.67],
-  ["TopMetal1", 539.8, 1055.67], ["TopMetal1", 539.8, 1155.67], ["TopMetal1", 539.8, 1255.67], ["TopMetal1", 589.8, 55.67],
-  ["TopMetal1", 589.8, 155.67], ["TopMetal1", 589.8, 255.67], ["TopMetal1", 589.8, 355.67], ["TopMetal1", 589.8, 455.67],
-  ["TopMetal1", 589.8, 555.67], ["TopMetal1", 589.8, 655.67], ["TopMetal1", 589.8, 755.67], ["TopMetal1", 589.8, 855.67],
-  ["TopMetal1", 589.8, 955.67], ["TopMetal1", 589.8, 1055.67], ["TopMetal1", 589.8, 1155.67], ["TopMetal1", 589.8, 1255.67],
-  ["TopMetal1", 639.8, 55.67], ["TopMetal1", 639.8, 155.67], ["TopMetal1", 639.8, 255.67], ["TopMetal1", 639.8, 355.67],
-  ["TopMetal1", 639.8, 455.67], ["TopMetal1", 639.8, 555.67], ["TopMetal1", 639.8, 655.67], ["TopMetal1", 639.8, 755.67],
-  ["TopMetal1", 639.8, 855.67], ["TopMetal1", 639.8, 955.67], ["TopMetal1", 639.8, 1055.67], ["TopMetal1", 639.8, 1155.67],
-  ["TopMetal1", 639.8, 1255.67], ["TopMetal1", 689.8, 55.67], ["TopMetal1", 689.8, 155.67], ["TopMetal1", 689.8, 255.67],
-  ["TopMetal1", 689.8, 355.67], ["TopMetal1", 689.8, 455.67], ["TopMetal1", 689.8, 555.67], ["TopMetal1", 689.8, 655.67],
-  ["TopMetal1", 689.8, 755.67], ["TopMetal1", 689.8, 855.67], ["TopMetal1", 689.8, 955.67], ["TopMetal1", 689.8, 1055.67],
-  ["TopMetal1", 689.8, 1155.67], ["TopMetal1", 689.8, 1255.67], ["TopMetal1", 739.8, 55.67], ["TopMetal1", 739.8, 155.67],
-  ["TopMetal1", 739.8, 255.67], ["TopMetal1", 739.8, 355.67], ["TopMetal1", 739.8, 455.67], ["TopMetal1", 739.8, 555.67],
-  ["TopMetal1", 739.8, 655.67], ["TopMetal1", 739.8, 755.67], ["TopMetal1", 739.8, 855.67], ["TopMetal1", 739.8, 955.67],
-  ["TopMetal1", 739.8, 1055.67], ["TopMetal1", 739.8, 1155.67], ["TopMetal1", 739.8, 1255.67], ["TopMetal1", 789.8, 55.67],
-  ["TopMetal1", 789.8, 155.67], ["TopMetal1", 789.8, 255.67], ["TopMetal1", 789.8, 355.67], ["TopMetal1", 789.8, 455.67],
-  ["TopMetal1", 789.8, 555.67], ["TopMetal1", 789.8, 655.67], ["TopMetal1", 789.8, 755.67], ["TopMetal1", 789.8, 855.67],
-  ["TopMetal1", 789.8, 955.67], ["TopMetal1", 789.8, 1055.67], ["TopMetal1", 789.8, 1155.67], ["TopMetal1", 789.8, 1255.67],
-  ["TopMetal1", 839.8, 55.67], ["TopMetal1", 839.8, 155.67], ["TopMetal1", 839.8, 255.67], ["TopMetal1", 839.8, 355.67],
-  ["TopMetal1", 839.8, 455.67], ["TopMetal1", 839.8, 555.67], ["TopMetal1", 839.8, 655.67], ["TopMetal1", 839.8, 755.67],
-  ["TopMetal1", 839.8, 855.67], ["TopMetal1", 839.8, 955.67], ["TopMetal1", 839.8, 1055.67], ["TopMetal1", 839.8, 1155.67],
-  ["TopMetal1", 839.8, 1255.67], ["TopMetal1", 889.8, 55.67], ["TopMetal1", 889.8, 155.67], ["TopMetal1", 889.8, 255.67],
-  ["TopMetal1", 889.8, 355.67], ["TopMetal1", 889.8, 455.67], ["TopMetal1", 889.8, 555.67], ["TopMetal1", 889.8, 655.67],
-  ["TopMetal1", 889.8, 755.67], ["TopMetal1", 889.8, 855.67], ["TopMetal1", 889.8, 955.67], ["TopMetal1", 889.8, 1055.67],
-  ["TopMetal1", 889.8, 1155.67], ["TopMetal1", 889.8, 1255.67],
+  ["TopMetal1", 39.8, 26.0], ["TopMetal1", 39.8, 1286.14], ["TopMetal1", 89.8, 26.0], ["TopMetal1", 89.8, 1286.14],
+  ["TopMetal1", 139.8, 26.0], ["TopMetal1", 139.8, 1286.14], ["TopMetal1", 189.8, 26.0], ["TopMetal1", 189.8, 1286.14],
+  ["TopMetal1", 239.8, 26.0], ["TopMetal1", 239.8, 1286.14], ["TopMetal1", 289.8, 26.0], ["TopMetal1", 289.8, 1286.14],
+  ["TopMetal1", 339.8, 26.0], ["TopMetal1", 339.8, 1286.14], ["TopMetal1", 389.8, 26.0], ["TopMetal1", 389.8, 1286.14],
+  ["TopMetal1", 439.8, 26.0], ["TopMetal1", 439.8, 1286.14], ["TopMetal1", 489.8, 26.0], ["TopMetal1", 489.8, 1286.14],
+  ["TopMetal1", 539.8, 26.0], ["TopMetal1", 539.8, 1286.14], ["TopMetal1", 589.8, 26.0], ["TopMetal1", 589.8, 1286.14],
+  ["TopMetal1", 639.8, 26.0], ["TopMetal1", 639.8, 1286.14], ["TopMetal1", 689.8, 26.0], ["TopMetal1", 689.8, 1286.14],
+  ["TopMetal1", 739.8, 26.0], ["TopMetal1", 739.8, 1286.14], ["TopMetal1", 789.8, 26.0], ["TopMetal1", 789.8, 1286.14],
+  ["TopMetal1", 839.8, 26.0], ["TopMetal1", 839.8, 1286.14], ["TopMetal1", 889.8, 26.0], ["TopMetal1", 889.8, 1286.14],
 ]
 sources.VSS = [
-  ["TopMetal1", 14.8, 5.67], ["TopMetal1", 14.8, 105.67], ["TopMetal1", 14.8, 205.67], ["TopMetal1", 14.8, 305.67],
-  ["TopMetal1", 14.8, 405.67], ["TopMetal1", 14.8, 505.67], ["TopMetal1", 14.8, 605.67], ["TopMetal1", 14.8, 705.67],
-  ["TopMetal1", 14.8, 805.67], ["TopMetal1", 14.8, 905.67], ["TopMetal1", 14.8, 1005.67], ["TopMetal1", 14.8, 1105.67],
-  ["TopMetal1", 14.8, 1205.67], ["TopMetal1", 14.8, 1305.67], ["TopMetal1", 64.8, 5.67], ["TopMetal1", 64.8, 105.67],
-  ["TopMetal1", 64.8, 205.67], ["TopMetal1", 64.8, 305.67], ["TopMetal1", 64.8, 405.67], ["TopMetal1", 64.8, 505.67],
-  ["TopMetal1", 64.8, 605.67], ["TopMetal1", 64.8, 705.67], ["TopMetal1", 64.8, 805.67], ["TopMetal1", 64.8, 905.67],
-  ["TopMetal1", 64.8, 1005.67], ["TopMetal1", 64.8, 1105.67], ["TopMetal1", 64.8, 1205.67], ["TopMetal1", 64.8, 1305.67],
-  ["TopMetal1", 114.8, 5.67], ["TopMetal1", 114.8, 105.67], ["TopMetal1", 114.8, 205.67], ["TopMetal1", 114.8, 305.67],
-  ["TopMetal1", 114.8, 405.67], ["TopMetal1", 114.8, 505.67], ["TopMetal1", 114.8, 605.67], ["TopMetal1", 114.8, 705.67],
-  ["TopMetal1", 114.8, 805.67], ["TopMetal1", 114.8, 905.67], ["TopMetal1", 114.8, 1005.67], ["TopMetal1", 114.8, 1105.67],
-  ["TopMetal1", 114.8, 1205.67], ["TopMetal1", 114.8, 1305.67], ["TopMetal1", 164.8, 5.67], ["TopMetal1", 164.8, 105.67],
-  ["TopMetal1", 164.8, 205.67], ["TopMetal1", 164.8, 305.67], ["TopMetal1", 164.8, 405.67], ["TopMetal1", 164.8, 505.67],
-  ["TopMetal1", 164.8, 605.67], ["TopMetal1", 164.8, 705.67], ["TopMetal1", 164.8, 805.67], ["TopMetal1", 164.8, 905.67],
-  ["TopMetal1", 164.8, 1005.67], ["TopMetal1", 164.8, 1105.67], ["TopMetal1", 164.8, 1205.67], ["TopMetal1", 164.8, 1305.67],
-  ["TopMetal1", 214.8, 5.67], ["TopMetal1", 214.8, 105.67], ["TopMetal1", 214.8, 205.67], ["TopMetal1", 214.8, 305.67],
-  ["TopMetal1", 214.8, 405.67], ["TopMetal1", 214.8, 505.67], ["TopMetal1", 214.8, 605.67], ["TopMetal1", 214.8, 705.67],
-  ["TopMetal1", 214.8, 805.67], ["TopMetal1", 214.8, 905.67], ["TopMetal1", 214.8, 1005.67], ["TopMetal1", 214.8, 1105.67],
-  ["TopMetal1", 214.8, 1205.67], ["TopMetal1", 214.8, 1305.67], ["TopMetal1", 264.8, 5.67], ["TopMetal1", 264.8, 105.67],
-  ["TopMetal1", 264.8, 205.67], ["TopMetal1", 264.8, 305.67], ["TopMetal1", 264.8, 405.67], ["TopMetal1", 264.8, 505.67],
-  ["TopMetal1", 264.8, 605.67], ["TopMetal1", 264.8, 705.67], ["TopMetal1", 264.8, 805.67], ["TopMetal1", 264.8, 905.67],
-  ["TopMetal1", 264.8, 1005.67], ["TopMetal1", 264.8, 1105.67], ["TopMetal1", 264.8, 1205.67], ["TopMetal1", 264.8, 1305.67],
-  ["TopMetal1", 314.8, 5.67], ["TopMetal1", 314.8, 105.67], ["TopMetal1", 314.8, 205.67], ["TopMetal1", 314.8, 305.67],
-  ["TopMetal1", 314.8, 405.67], ["TopMetal1", 314.8, 505.67], ["TopMetal1", 314.8, 605.67], ["TopMetal1", 314.8, 705.67],
-  ["TopMetal1", 314.8, 805.67], ["TopMetal1", 314.8, 905.67], ["TopMetal1", 314.8, 1005.67], ["TopMetal1", 314.8, 1105.67],
-  ["TopMetal1", 314.8, 1205.67], ["TopMetal1", 314.8, 1305.67], ["TopMetal1", 364.8, 5.67], ["TopMetal1", 364.8, 105.67],
-  ["TopMetal1", 364.8, 205.67], ["TopMetal1", 364.8, 305.67], ["TopMetal1", 364.8, 405.67], ["TopMetal1", 364.8, 505.67],
-  ["TopMetal1", 364.8, 605.67], ["TopMetal1", 364.8, 705.67], ["TopMetal1", 364.8, 805.67], ["TopMetal1", 364.8, 905.67],
-  ["TopMetal1", 364.8, 1005.67], ["TopMetal1", 364.8, 1105.67], ["TopMetal1", 364.8, 1205.67], ["TopMetal1", 364.8, 1305.67],
-  ["TopMetal1", 414.8, 5.67], ["TopMetal1", 414.8, 105.67], ["TopMetal1", 414.8, 205.67], ["TopMetal1", 414.8, 305.67],
-  ["TopMetal1", 414.8, 405.67], ["TopMetal1", 414.8, 505.67], ["TopMetal1", 414.8, 605.67], ["TopMetal1", 414.8, 705.67],
-  ["TopMetal1", 414.8, 805.67], ["TopMetal1", 414.8, 905.67], ["TopMetal1", 414.8, 1005.67], ["TopMetal1", 414.8, 1105.67],
-  ["TopMetal1", 414.8, 1205.67], ["TopMetal1", 414.8, 1305.67], ["TopMetal1", 464.8, 5.67], ["TopMetal1", 464.8, 105.67],
-  ["TopMetal1", 464.8, 205.67], ["TopMetal1", 464.8, 305.67], ["TopMetal1", 464.8, 405.67], ["TopMetal1", 464.8, 505.67],
-  ["TopMetal1", 464.8, 605.67], ["TopMetal1", 464.8, 705.67], ["TopMetal1", 464.8, 805.67], ["TopMetal1", 464.8, 905.67],
-  ["TopMetal1", 464.8, 1005.67], ["TopMetal1", 464.8, 1105.67], ["TopMetal1", 464.8, 1205.67], ["TopMetal1", 464.8, 1305.67],
-  ["TopMetal1", 514.8, 5.67], ["TopMetal1", 514.8, 105.67], ["TopMetal1", 514.8, 205.67], ["TopMetal1", 514.8, 305.67],
-  ["TopMetal1", 514.8, 405.67], ["TopMetal1", 514.8, 505.67], ["TopMetal1", 514.8, 605.67], ["TopMetal1", 514.8, 705.67],
-  ["TopMetal1", 514.8, 805.67], ["TopMetal1", 514.8, 905.67], ["TopMetal1", 514.8, 1005.67], ["TopMetal1", 514.8, 1105.67],
-  ["TopMetal1", 514.8, 1205.67], ["TopMetal1", 514.8, 1305.67], ["TopMetal1", 564.8, 5.67], ["TopMetal1", 564.8, 105.67],
-  ["TopMetal1", 564.8, 205.67], ["TopMetal1", 564.8, 305.67], ["TopMetal1", 564.8, 405.67], ["TopMetal1", 564.8, 505.67],
-  ["TopMetal1", 564.8, 605.67], ["TopMetal1", 564.8, 705.67], ["TopMetal1", 564.8, 805.67], ["TopMetal1", 564.8, 905.67],
-  ["TopMetal1", 564.8, 1005.67], ["TopMetal1", 564.8, 1105.67], ["TopMetal1", 564.8, 1205.67], ["TopMetal1", 564.8, 1305.67],
-  ["TopMetal1", 614.8, 5.67], ["TopMetal1", 614.8, 105.67], ["TopMetal1", 614.8, 205.67], ["TopMetal1", 614.8, 305.67],
-  ["TopMetal1", 614.8, 405.67], ["TopMetal1", 614.8, 505.67], ["TopMetal1", 614.8, 605.67], ["TopMetal1", 614.8, 705.67],
-  ["TopMetal1", 614.8, 805.67], ["TopMetal1", 614.8, 905.67], ["TopMetal1", 614.8, 1005.67], ["TopMetal1", 614.8, 1105.67],
-  ["TopMetal1", 614.8, 1205.67], ["TopMetal1", 614.8, 1305.67], ["TopMetal1", 664.8, 5.67], ["TopMetal1", 664.8, 105.67],
-  ["TopMetal1", 664.8, 205.67], ["TopMetal1", 664.8, 305.67], ["TopMetal1", 664.8, 405.67], ["TopMetal1", 664.8, 505.67],
-  ["TopMetal1", 664.8, 605.67], ["TopMetal1", 664.8, 705.67], ["TopMetal1", 664.8, 805.67], ["TopMetal1", 664.8, 905.67],
-  ["TopMetal1", 664.8, 1005.67], ["TopMetal1", 664.8, 1105.67], ["TopMetal1", 664.8, 1205.67], ["TopMetal1", 664.8, 1305.67],
-  ["TopMetal1", 714.8, 5.67], ["TopMetal1", 714.8, 105.67], ["TopMetal1", 714.8, 205.67], ["TopMetal1", 714.8, 305.67],
-  ["TopMetal1", 714.8, 405.67], ["TopMetal1", 714.8, 505.67], ["TopMetal1", 714.8, 605.67], ["TopMetal1", 714.8, 705.67],
-  ["TopMetal1", 714.8, 805.67], ["TopMetal1", 714.8, 905.67], ["TopMetal1", 714.8, 1005.67], ["TopMetal1", 714.8, 1105.67],
-  ["TopMetal1", 714.8, 1205.67], ["TopMetal1", 714.8, 1305.67], ["TopMetal1", 764.8, 5.67], ["TopMetal1", 764.8, 105.67],
-  ["TopMetal1", 764.8, 205.67], ["TopMetal1", 764.8, 305.67], ["TopMetal1", 764.8, 405.67], ["TopMetal1", 764.8, 505.67],
-  ["TopMetal1", 764.8, 605.67], ["TopMetal1", 764.8, 705.67], ["TopMetal1", 764.8, 805.67], ["TopMetal1", 764.8, 905.67],
-  ["TopMetal1", 764.8, 1005.67], ["TopMetal1", 764.8, 1105.67], ["TopMetal1", 764.8, 1205.67], ["TopMetal1", 764.8, 1305.67],
-  ["TopMetal1", 814.8, 5.67], ["TopMetal1", 814.8, 105.67], ["TopMetal1", 814.8, 205.67], ["TopMetal1", 814.8, 305.67],
-  ["TopMetal1", 814.8, 405.67], ["TopMetal1", 814.8, 505.67], ["TopMetal1", 814.8, 605.67], ["TopMetal1", 814.8, 705.67],
-  ["TopMetal1", 814.8, 805.67], ["TopMetal1", 814.8, 905.67], ["TopMetal1", 814.8, 1005.67], ["TopMetal1", 814.8, 1105.67],
-  ["TopMetal1", 814.8, 1205.67], ["TopMetal1", 814.8, 1305.67], ["TopMetal1", 864.8, 5.67], ["TopMetal1", 864.8, 105.67],
-  ["TopMetal1", 864.8, 205.67], ["TopMetal1", 864.8, 305.67], ["TopMetal1", 864.8, 405.67], ["TopMetal1", 864.8, 505.67],
-  ["TopMetal1", 864.8, 605.67], ["TopMetal1", 864.8, 705.67], ["TopMetal1", 864.8, 805.67], ["TopMetal1", 864.8, 905.67],
-  ["TopMetal1", 864.8, 1005.67], ["TopMetal1", 864.8, 1105.67], ["TopMetal1", 864.8, 1205.67], ["TopMetal1", 864.8, 1305.67],
-  ["TopMetal1", 914.8, 5.67], ["TopMetal1", 914.8, 105.67], ["TopMetal1", 914.8, 205.67], ["TopMetal1", 914.8, 305.67],
-  ["TopMetal1", 914.8, 405.67], ["TopMetal1", 914.8, 505.67], ["TopMetal1", 914.8, 605.67], ["TopMetal1", 914.8, 705.67],
-  ["TopMetal1", 914.8, 805.67], ["TopMetal1", 914.8, 905.67], ["TopMetal1", 914.8, 1005.67], ["TopMetal1", 914.8, 1105.67],
-  ["TopMetal1", 914.8, 1205.67], ["TopMetal1", 914.8, 1305.67],
+  ["TopMetal1", 14.8, 5.0], ["TopMetal1", 14.8, 1332.14], ["TopMetal1", 64.8, 5.0], ["TopMetal1", 64.8, 1332.14],
+  ["TopMetal1", 114.8, 5.0], ["TopMetal1", 114.8, 1332.14], ["TopMetal1", 164.8, 5.0], ["TopMetal1", 164.8, 1332.14],
+  ["TopMetal1", 214.8, 5.0], ["TopMetal1", 214.8, 1332.14], ["TopMetal1", 264.8, 5.0], ["TopMetal1", 264.8, 1332.14],
+  ["TopMetal1", 314.8, 5.0], ["TopMetal1", 314.8, 1332.14], ["TopMetal1", 364.8, 5.0], ["TopMetal1", 414.8, 5.0],
+  ["TopMetal1", 414.8, 1332.14], ["TopMetal1", 464.8, 5.0], ["TopMetal1", 464.8, 1332.14], ["TopMetal1", 514.8, 5.0],
+  ["TopMetal1", 514.8, 1332.14], ["TopMetal1", 564.8, 5.0], ["TopMetal1", 614.8, 5.0], ["TopMetal1", 614.8, 1332.14],
+  ["TopMetal1", 664.8, 5.0], ["TopMetal1", 664.8, 1332.14], ["TopMetal1", 714.8, 5.0], ["TopMetal1", 714.8, 1332.14],
+  ["TopMetal1", 764.8, 5.0], ["TopMetal1", 764.8, 1332.14], ["TopMetal1", 814.8, 5.0], ["TopMetal1", 814.8, 1332.14],
+  ["TopMetal1", 864.8, 5.0], ["TopMetal1", 864.8, 1332.14], ["TopMetal1", 914.8, 5.0], ["TopMetal1", 914.8, 1332.14],
 ]
 
 # Unread inputs
