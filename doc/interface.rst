@@ -147,8 +147,8 @@ Trigger
 
 ``trig_in`` is sampled on every rising edge of ``clk``. A trigger event is a
 cycle in which the sampled value is 1 and the value sampled one edge earlier
-was 0. Trigger events act only while ``CTRL.TRIG_EN`` is 1. See Playback
-control for what an event does.
+was 0. A core reset clears both samples. Trigger events act only while
+``CTRL.TRIG_EN`` is 1. See Playback control for what an event does.
 
 Register port
 -------------
@@ -164,12 +164,33 @@ The register port is a four-phase request and acknowledge on ``reg_clk``:
    ``reg_rdata`` holds the data while ``reg_ack`` is high.
 3. You lower ``reg_req``. You must keep the request inputs stable until you see
    ``reg_ack`` high.
-4. The block lowers ``reg_ack`` on the edge after it sees ``reg_req`` low. You
-   can raise ``reg_req`` again once ``reg_ack`` is low.
+4. The block lowers ``reg_ack`` on the first ``reg_clk`` edge that samples
+   ``reg_req`` low. You can raise ``reg_req`` again once ``reg_ack`` is low.
 
+The block takes a request on the first ``reg_clk`` edge that samples
+``reg_req`` high while ``reg_ack`` is low and no request is pending.
 ``reg_rdata`` is zero whenever ``reg_ack`` is low, and after a write. Addresses
-are word addresses. An access takes about 2 ``reg_clk`` cycles plus 3 ``clk``
-cycles each way, so its length is not fixed.
+are word addresses.
+
+The length of an access is not fixed, because the request and the acknowledge
+each cross a two-stage synchronizer. The core answers on the fifth ``clk`` edge
+after the ``reg_clk`` edge that takes the request, and ``reg_ack`` rises on the
+third ``reg_clk`` edge after that answer. At 25 MHz and 133.3 MHz, where five
+``clk`` periods fit in one ``reg_clk`` period, ``reg_ack`` therefore rises on
+the third ``reg_clk`` edge after the edge that takes the request, and falls on
+the next edge if you lower ``reg_req`` at once. From raising ``reg_req`` to
+seeing ``reg_ack`` low, the accesses of run ``test=registers`` of the top's
+bench took at most 27 ``clk`` cycles with ``reg_clk`` at 40 ns.
+
+Register timing
+~~~~~~~~~~~~~~~
+
+The core carries out each access in one ``clk`` cycle. In this guide, the
+cycle in which an access lands is the next one: a written register holds its
+new value from that cycle on, a read returns the values that the registers
+hold in that cycle, and the playback control acts on a command written to
+``CTRL``, ``RATE`` or ``SLIP`` in that cycle. So a read always sees every write
+that was acknowledged before it.
 
 Resets of the register port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -180,14 +201,23 @@ reset clears both ends at once, since each end is reset by ``rst_n`` and
 domain's synchronizer. So:
 
 - While ``rst_n`` is low, and until the core domain has left reset,
-  ``reg_ack`` stays low and no request is taken. A request that you hold
-  through the reset is carried out once, after both domains have left reset,
-  and then acknowledged. A request that was acknowledged before the reset is
-  never repeated.
+  ``reg_ack`` stays low and no request is taken. A write that the core had
+  carried out before ``rst_n`` fell is undone by the reset, except a write to
+  ``COEF`` or ``PATTERN``, which stays in the SRAM.
 - While ``reg_rst_n`` is low, ``reg_ack`` and ``reg_rdata`` are low and the
   core registers keep their values. A request that was pending when
-  ``reg_rst_n`` fell is dropped if the core had not yet started it, and is
-  carried out but not acknowledged if it had.
+  ``reg_rst_n`` fell is dropped if the core had not yet carried it out, and
+  stays done without an acknowledge if it had. If ``reg_rst_n`` falls in the
+  very ``clk`` cycle in which the core carries out a write, the register can
+  load the new value or keep the old one, so hold your accesses while you
+  reset the register port.
+- The handshake keeps nothing across a reset. After either reset, a
+  ``reg_req`` that is still high when the ``reg_clk`` end leaves reset is taken
+  as a new request, carried out once and acknowledged, whether or not the same
+  request was carried out or acknowledged before the reset. So a request that
+  you hold through a reset is done after it, and a request whose acknowledge
+  you saw before the reset is done again unless you lower ``reg_req`` before
+  the ``reg_clk`` end leaves reset.
 - A reset pulse of any length that reaches the flip-flops clears both ends,
   because the clear is asynchronous in both domains.
 
@@ -253,7 +283,9 @@ Unlisted addresses read as zero and ignore writes.
      - ``FIFO_LEVEL``
      - R
      - 0
-     - bits 4:0 symbols in the elastic FIFO
+     - bits 4:0 symbols in the elastic FIFO: 16 once ready, and at ``RATE``
+       0x80000000 falling by 2 a cycle from the start to 4 in the seventh
+       running cycle, then holding 4
    * - 0x020 to 0x03F
      - ``CONST[n]``
      - RW, stopped
@@ -272,7 +304,8 @@ Unlisted addresses read as zero and ignore writes.
 
 "Stopped" means that a write is taken only while ``CTRL.PLAY`` is 0 and MBIST
 is not running. Any other write to such a register is ignored, is still
-acknowledged, and sets ``STATUS.WRITE_REJECTED``.
+acknowledged, and sets ``STATUS.WRITE_REJECTED``. Reads are served in every
+state.
 
 ``STATUS`` bits:
 
@@ -299,18 +332,22 @@ acknowledged, and sets ``STATUS.WRITE_REJECTED``.
      - sticky: a trigger event came while armed and not yet ready
    * - 5
      - ``SLIP_DROPPED``
-     - sticky: a slip was written while another was pending, or while not running
+     - sticky: a slip was dropped, as Requests that meet states, or written
+       while not running
    * - 6
      - ``RATE_PENDING``
-     - a rate written with ``TRIG_EN`` set waits for a trigger event
+     - a rate written with ``TRIG_EN`` set while running waits for a trigger
+       event
    * - 7
      - ``SLIP_PENDING``
-     - a slip waits to be applied
+     - a slip waits for a trigger event or for its fetch
    * - 8
      - ``MBIST_REFUSED``
-     - sticky: MBIST was started while armed, and did not run
+     - sticky: MBIST was started while ``CTRL.PLAY`` was 1, and did not run
 
-Write 1 to a sticky bit to clear it. Bits 0, 1, 6 and 7 ignore writes.
+Write 1 to a sticky bit to clear it. If the bit's event comes in the cycle in
+which the core carries out the clear, the bit stays set. Bits 0, 1, 6 and 7
+ignore writes.
 
 Field rules:
 
@@ -325,10 +362,11 @@ Coefficient table
 ~~~~~~~~~~~~~~~~~
 
 Address 0x400 + 512 *b* + 2 *p* + *h* writes half *h* of word *p* (phase 0 to
-255) of bank *b*. Bank 0 holds taps 0 to 3 and bank 1 taps 4 and 5, in its two lower fields. Half 0 is
-bits 31:0 of the 64-bit word and half 1 bits 63:32. A write goes to every lane
-and to both the I and the Q copy of the bank (``I0`` and ``Q0`` for bank 0,
-``I1`` and ``Q1`` for bank 1), so all lanes hold one table.
+255) of bank *b*. Bank 0 holds taps 0 to 3, and bank 1 holds taps 4 and 5 in
+its two lower fields. Half 0 is bits 31:0 of the 64-bit word and half 1 bits
+63:32. A write goes to every lane and to both the I and the Q copy of the bank
+(``I0`` and ``Q0`` for bank 0, ``I1`` and ``Q1`` for bank 1), so all lanes hold
+one table.
 
 Pattern memory
 ~~~~~~~~~~~~~~
@@ -355,7 +393,8 @@ Playback has three states: stopped, armed and running.
    * - ``CTRL.PLAY`` written 0
      - no effect
      - stop
-     - stop: ``dac_valid`` falls, the FIFO and pending slip are cleared
+     - stop: ``dac_valid`` falls, the FIFO and the pending rate and slip are
+       cleared
    * - FIFO holds 16 symbols and ``TRIG_EN`` is 0
      -
      - run
@@ -367,45 +406,74 @@ Playback has three states: stopped, armed and running.
    * - ``RATE`` written, ``TRIG_EN`` 0
      - stored
      - stored
-     - used from the next cycle, with the phase kept
+     - used from the cycle in which the write lands, with the phase kept
    * - ``RATE`` written, ``TRIG_EN`` 1
      - stored
      - stored
-     - stored and pending until the next trigger event
+     - stored and pending until the next trigger event; a later write replaces
+       the pending rate
    * - ``SLIP`` written
      - ``SLIP_DROPPED``
      - ``SLIP_DROPPED``
      - pending, then applied as the specification states
    * - MBIST start
-     - run MBIST
+     - run MBIST, or ignored while MBIST runs
      - refused, ``MBIST_REFUSED``
      - refused, ``MBIST_REFUSED``
 
-``CTRL.PLAY`` written 1 while MBIST runs, or while ``mbist_mode`` is 1, is
-ignored and sets ``WRITE_REJECTED``. When the timing starts to run, it takes
-``RATE`` as its rate, and any pending rate is cleared.
+``CTRL.PLAY`` written 1 while MBIST runs, or while the synchronized
+``mbist_mode`` is 1, is ignored and sets ``WRITE_REJECTED``. The ``TRIG_EN``
+bit of that write is still taken. When the timing starts to run, it takes
+``RATE`` as its rate, and any pending rate is cleared. If ``TRIG_EN`` is
+cleared while a rate or a slip waits for a trigger event, the written
+``RATE`` is used from the cycle in which that write lands, and the slip
+applies to the first fetch after that cycle.
 
 With ``TRIG_EN`` set, every change that moves the output is tied to a trigger
 event, so the output is a fixed function of the trigger's cycle. The first
 valid sample appears on ``dac_data`` 12 rising edges of ``clk`` after the edge
-that samples ``trig_in`` high for the starting event.
+that samples ``trig_in`` high for the starting event. Without ``TRIG_EN``, it
+appears 12 edges after the first edge at which ``STATUS.READY`` is 1. After a
+stop, ``dac_valid`` falls on the 12th rising edge after the edge at which
+``CTRL.PLAY`` becomes 0, and the last valid sample is that of the timing's
+state in the cycle in which the stop lands.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
+Cycles below are those in which a write lands, as Register timing defines
+them.
+
 - A rate change and a slip on one trigger event both take effect. The rate is
   used from the next cycle and the slip applies to the next fetch, as for each
   alone.
-- A second slip written while one is pending is dropped and sets
-  ``SLIP_DROPPED``.
-- A stop (``CTRL.PLAY`` written 0) that lands in the cycle of the starting
-  trigger event wins: playback ends stopped and does not start.
-- A register write and a trigger event in the same ``clk`` cycle: the write is
-  seen by the next event, not this one.
-- Coefficient and pattern writes never meet the lanes' or the reader's reads,
-  because they are taken only while stopped.
+- A ``RATE`` or ``SLIP`` write that lands in cycle *a* is seen by trigger
+  events from cycle *a* + 1 on. An event in cycle *a* or earlier acts on what
+  was pending before, with one exception: if a rate was already pending, an
+  event in cycle *a* takes the ``RATE`` just written, and ``RATE_PENDING``
+  then stays set until the next event, which changes nothing. A write of
+  ``TRIG_EN`` acts on an event in the cycle in which it lands.
+- A slip that lands while another waits or is pending, or in the cycle after
+  the fetch that applied the one before, is dropped and sets
+  ``SLIP_DROPPED``. ``SLIP`` then reads the direction of the one before, or 0.
+- A stop (``CTRL.PLAY`` written 0) that lands in cycle *a* and the starting
+  event in cycle *m*, or the start without ``TRIG_EN`` in cycle *m*: if
+  *m* >= *a*, the stop wins and playback ends stopped without starting. If
+  *m* < *a*, playback runs for *a* - *m* cycles, so ``dac_valid`` is high for
+  *a* - *m* cycles from the 12th edge after the event's edge.
+- Writes to ``FORMAT``, ``PATLEN``, ``CONST``, ``COEF`` and ``PATTERN`` never
+  meet the lanes', the mapper's or the reader's reads, because they are taken
+  only while ``CTRL.PLAY`` is 0. The lanes make their last read two cycles
+  after a stop lands, and the reader its last one in the cycle in which it
+  lands, while the next access lands at least five cycles later at any clock
+  ratio. A ``COEF`` write reaches every lane in the same cycle.
 - MBIST and playback never meet, because each refuses to start while the other
-  is active.
+  is active. If ``CTRL.PLAY`` is written 1 in the cycle in which the
+  synchronized ``mbist_mode`` rises, MBIST runs and the write is refused.
+- While MBIST runs, the register port serves reads, refuses writes that need
+  playback stopped and ``CTRL.PLAY`` written 1 (``WRITE_REJECTED``), drops a
+  slip (``SLIP_DROPPED``), takes ``TRIG_EN``, ``RATE`` and ``STATUS`` writes,
+  and ignores a second start. Lowering ``mbist_mode`` does not stop a run.
 - A register write that lands while a reset of the core domain is asserted is
   not taken. It is carried out after the reset, as described under Resets of
   the register port.
@@ -420,20 +488,28 @@ Resets
      - What it clears
      - What it leaves
    * - ``rst_n``
-     - every core register and the lanes: playback stops, ``dac_valid`` and
-       ``dac_data`` go to zero, MBIST stops with ``mbist_done`` and
-       ``mbist_fail`` low; both ends of the register handshake
+     - every core register and the lanes at once: playback stops, ``dac_valid``
+       and ``dac_data`` go to zero before the next edge, MBIST stops with
+       ``mbist_done`` and ``mbist_fail`` low, ``CONST`` and ``STATUS`` clear;
+       both ends of the register handshake
      - the through bus, the SRAM contents
    * - ``reg_rst_n``
      - both ends of the register handshake, ``reg_ack`` and ``reg_rdata``
      - every core register, playback, MBIST, the through bus
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. The core domain then takes one more register,
-so it leaves reset on the third rising edge of ``clk`` after ``rst_n`` rises,
-and the register domain on the second rising edge of ``reg_clk`` after
-``reg_rst_n`` rises. ``test_mode`` bypasses the synchronizers and that
-register.
+Each reset is asserted asynchronously. ``rst_n`` is released through a
+two-stage synchronizer and then through a register beside each group of core
+registers: the register bank with the MBIST engine, the symbol path, each lane
+and the sample registers. Every group leaves reset on the third rising edge of
+``clk`` after ``rst_n`` rises, so the fourth edge is the first at which a core
+register can change. The register handshake has a synchronizer of its own at
+each end, which takes ``rst_n`` and ``reg_rst_n`` together. Its core end
+leaves reset on the second rising edge of ``clk``, and its ``reg_clk`` end on
+the second rising edge of ``reg_clk``, after the later of the two resets
+rises. A request that the core end takes reaches the register bank no earlier
+than the bank leaves reset. ``test_mode`` bypasses every synchronizer and
+register of both resets, so each group then follows its reset input directly
+and the core leaves reset three ``clk`` edges earlier.
 
 Memory test
 -----------
@@ -442,16 +518,25 @@ MBIST runs March C- on all 20 SRAMs in parallel, at speed on ``clk``:
 ascending write 0; ascending read 0 and write 1; ascending read 1 and write 0;
 descending read 0 and write 1; descending read 1 and write 0; descending read
 0. It starts on a write of 1 to ``MBIST`` bit 0, or when ``mbist_mode`` rises.
-``mbist_mode`` is synchronized to ``clk``. A start while playback is armed or
-running is refused and sets ``STATUS.MBIST_REFUSED``.
+``mbist_mode`` is synchronized to ``clk`` through two stages. A start while
+``CTRL.PLAY`` is 1 is refused and sets ``STATUS.MBIST_REFUSED``. A start while
+MBIST runs is ignored, and lowering ``mbist_mode`` does not stop a run. Only
+``rst_n`` ends a run early.
 
+A run takes 2,560 operation cycles, eight cycles before them and six after.
 ``mbist_done`` rises when the test ends and stays high until the next start or
-a core reset. ``mbist_fail`` is high while ``mbist_done`` is high and any SRAM
-failed. ``MBIST_FAIL`` holds a flag for each SRAM: bits 3:0 for pattern SRAMs
-0 to 3, and bit 4 + 4 *k* + *b* for lane *k*, with *b* = 0 for ``I0``, 1 for
-``I1``, 2 for ``Q0`` and 3 for ``Q1``. A run takes 2,560 operation cycles plus
-a few cycles at each end. Both ports of every SRAM are idle for at least one
-cycle on each side of a change of ``A_BIST_EN``.
+a core reset. It rises on the 2,576th rising edge of ``clk`` after the edge
+that first samples ``mbist_mode`` high, and ``MBIST`` reads done from the
+2,574th cycle after the cycle in which a start written to ``MBIST`` lands. Run
+``test=resets`` of the top's bench measures 2,580 edges from the release of
+``rst_n`` to ``mbist_done`` with ``mbist_mode`` held high, which are these
+2,576 edges and the four of the reset's release.
+
+``mbist_fail`` is high while ``mbist_done`` is high and any SRAM failed.
+``MBIST_FAIL`` holds a flag for each SRAM: bits 3:0 for pattern SRAMs 0 to 3,
+and bit 4 + 4 *k* + *b* for lane *k*, with *b* = 0 for ``I0``, 1 for ``I1``, 2
+for ``Q0`` and 3 for ``Q1``. Both ports of every SRAM are idle for at least
+one cycle on each side of a change of ``A_BIST_EN``.
 
 Scan
 ----
@@ -477,7 +562,7 @@ All lane ports are on the lane's south edge, on ``clk``.
    * - ``clk``, ``rst_n``
      - in
      - 1, 1
-     - clock and synchronized reset from the top
+     - clock, and reset from the top's registered copy for this lane
    * - ``win_sym``
      - in
      - 16 (``SPAN`` + 3)
@@ -501,12 +586,12 @@ All lane ports are on the lane's south edge, on ``clk``.
      - offset mode: Q lags I by half a symbol
    * - ``tbl_we``, ``tbl_bank[3:0]``, ``tbl_addr[7:0]``, ``tbl_wdata[31:0]``, ``tbl_half``
      - in
-     - 45
+     - 46
      - table write; ``tbl_bank`` enables ``I0``, ``I1``, ``Q0``, ``Q1`` (bits 0
        to 3), ``tbl_half`` picks bits 63:32 of the word
    * - ``bist_en``, ``bist_men``, ``bist_we``, ``bist_addr[7:0]``, ``bist_data``, ``bist_cmp``, ``bist_clear``
      - in
-     - 15
+     - 14
      - MBIST command
    * - ``bist_fail[3:0]``
      - out
@@ -526,11 +611,19 @@ register. A sample leaves ``smp_i`` and ``smp_q`` 9 cycles after its inputs
 were at the lane's ports: inputs present in cycle *c* give the output in cycle
 *c* + 9.
 
+``rst_n`` is asserted asynchronously and must be released synchronously to
+``clk``. It clears ``smp_i``, ``smp_q``, ``smp_valid`` and ``bist_fail`` before
+the next edge, drops every sample, table write and MBIST command in flight,
+and keeps the SRAM contents. The first inputs taken after it are those present
+at the first edge after its release.
+
 The table write port writes ``tbl_wdata`` into half ``tbl_half`` of word
-``tbl_addr`` of every bank whose ``tbl_bank`` bit is set. The top issues table
-writes only while playback is stopped. If a table write and a valid input meet
-in one cycle, the write is done and the sample computed from that cycle is
-undefined.
+``tbl_addr`` of every bank whose ``tbl_bank`` bit is set. A write present at
+the ports in cycle *c* is written into the SRAMs at the end of cycle *c* + 1,
+so inputs present in cycle *c* + 1 or later read the new word. The top issues
+table writes only while playback is stopped. If a table write and a valid
+input are present in one cycle, the write is done and the sample computed
+from that cycle is undefined.
 
 A lane MBIST command present at the ports in cycle *c* reaches the SRAMs' BIST
 ports in cycle *c* + 1. ``bist_en`` drives ``A_BIST_EN`` of all four SRAMs.
@@ -538,6 +631,7 @@ ports in cycle *c* + 1. ``bist_en`` drives ``A_BIST_EN`` of all four SRAMs.
 ``bist_addr``, with every data bit equal to ``bist_data``. With ``bist_cmp``
 set, the data read by that command is compared with ``bist_data`` in every bit,
 and a mismatch sets the SRAM's flag in ``bist_fail`` from cycle *c* + 4.
-``bist_clear`` clears the flags. A valid input while ``bist_en`` is high is not
-a legal input: the top never issues one, because playback and MBIST never
-meet.
+``bist_clear`` clears the flags from cycle *c* + 4, in order with the
+compares, and a mismatch of a compare in the same command keeps its flag set.
+A valid input while ``bist_en`` is high is not a legal input: the top never
+issues one, because playback and MBIST never meet.
