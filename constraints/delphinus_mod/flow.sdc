@@ -12,6 +12,11 @@ create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
 set_clock_uncertainty -setup 0.23 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# Transition limit for repair. The kit allows 2.5 ns, at which a long wire can
+# stay legal but slow: at global route a buf_1 on the table broadcast took
+# 4.8 ns. Sign-off judges the kit's limit, not this one.
+set_max_transition 1.2 [current_design]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
