@@ -120,6 +120,16 @@ DRC are given once the run reaches a stage that measures them.
      - 0
      - 128, not converging
      - 290,435 at global route
+   * - ``top-closure-1``
+     - 8e0263e, flow b2a7a09
+     - ``delphinus_mod``
+     - global route, on the lane's global-route views
+     - -0.509
+     - -0.940
+     - +0.042 fast
+     - 0
+     - not run
+     -
 
 Cell areas count every placed standard cell, buffers and scan flip-flops included,
 without the SRAMs
@@ -139,3 +149,4 @@ Records
    top-grt-1
    top-route-1
    closure-1
+   top-closure-1
