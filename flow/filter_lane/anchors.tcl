@@ -1,13 +1,13 @@
 # Filter lane anchors for global placement
 
-# Anchor each tap's aligned symbol register in its band, over the SRAM slice
-# that holds the tap's coefficients, and its held symbol register in the east
-# column beside the band. Left free, the placer drew them and half of each
-# multiplier down to the window registers in the port band, and the product
-# paths crossed bank I0 up to four times (setup -0.574 ns routed). With both
-# over the slice, the window's wires to band B crossed banks Q0 and I1, where
-# Metal4 is closed, and global routing overflowed; from the east column they
-# run beside the banks. The registers are freed after global placement.
+# Anchor the symbol registers of each tap of band A in the band, over the
+# SRAM slice that holds the tap's coefficients. Left free, the placer drew them
+# and half of each multiplier down to the window registers in the port band,
+# and the product paths crossed bank I0 up to four times (setup -0.574 ns
+# routed). Band B is left free: anchored there, over its slices or with the
+# held registers in the east column, the band's wires across banks Q0 and I1,
+# where Metal4 is closed, overflowed global routing (1,633 and over 700).
+# The registers are freed after global placement.
 set block [ord::get_db_block]
 set sram RM_IHPSG13_1P_256x64_c2_bm_bist
 set keep_out 7.56
@@ -15,7 +15,7 @@ set depth 40.0
 
 # Find the centre of each tap's 16 output bits along its bank's pin edge
 set slices [dict create]
-foreach {band rail bank} {a i u_bank_i0 a q u_bank_q0 b i u_bank_i1 b q u_bank_q1} {
+foreach {band rail bank} {a i u_bank_i0 a q u_bank_q0} {
   set macro [find_macro $sram *$bank*]
   set box [$macro getBBox]
   if { $rail eq "i" } {
@@ -33,24 +33,18 @@ foreach {band rail bank} {a i u_bank_i0 a q u_bank_q0 b i u_bank_i1 b q u_bank_q
   }
 }
 
-# Spread each register over its own spot: aligned registers in a row over
-# the slice, held registers in the east column, one row a tap
-lassign [core_box] core_x0 core_y0 core_x1 core_y1
-set column_x [expr { $core_x1 - 50.0 }]
+# Spread each register over its own spot, the held row below the aligned row
 set anchored 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [$inst findITerm CLK] eq "NULL" || ![regexp \
-      {^u_band_([ab])\.g_tap\\?\[(\d)\\?\]\.u_tap_([iq])\.symbol_(held|aligned)\\?\[(\d)} \
+      {^u_band_(a)\.g_tap\\?\[(\d)\\?\]\.u_tap_([iq])\.symbol_(held|aligned)\\?\[(\d)} \
       $name -> band tap rail stage bit] } {
     continue
   }
   lassign [dict get $slices $band$rail$tap] x y
-  if { $stage eq "held" } {
-    set x $column_x
-    set y [expr { $y + ($rail eq "i" ? 1 : -1) * $tap * 2 * $keep_out }]
-  }
   set x [expr { $x + ($bit - 3.5) * 6.0 }]
+  set y [expr { $y + ($stage eq "aligned" ? $keep_out : 0.0) }]
   $inst setLocation [um_to_dbu $x] [um_to_dbu $y]
   $inst setPlacementStatus FIRM
   incr anchored
@@ -58,4 +52,4 @@ foreach inst [$block getInsts] {
 if { $anchored == 0 } {
   utl::error FLW 932 "Anchors: no symbol register of a tap found."
 }
-puts "Anchors: $anchored symbol registers anchored in the east column and over their SRAM slices"
+puts "Anchors: $anchored symbol registers of band A anchored over their SRAM slices"
