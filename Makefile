@@ -117,7 +117,6 @@ FINAL_INPUTS_delphinus_mod := build/filter_lane/6_final.gds
 FINAL_SCRIPTS_delphinus_mod := flow/lib/port_nets.tcl
 GRT_INPUTS_delphinus_mod := flow/delphinus_mod/global_route.tcl
 GRT_INPUTS_filter_lane := flow/filter_lane/global_route.tcl
-FLOORPLAN_INPUTS_filter_lane := flow/filter_lane/anchors.tcl
 
 define level_rules
 .PHONY: $(1)-synth $(1)-floorplan $(1)-globalplace $(1)-place $(1)-timing $(1)-picture

@@ -11,6 +11,12 @@ create_clock -name clk -period 7.5 [get_ports clk]
 set_clock_uncertainty -setup 0.23 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# Transition limit for repair. The kit allows 2.5 ns, so a weak driver on a
+# wire round a bank stays legal until the router's detours and sign-off's
+# 1.12 times capacitance take it over; then the repair after routing has more
+# nets to reroute than the router can settle. Sign-off judges the kit's limit.
+set_max_transition 1.2 [current_design]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

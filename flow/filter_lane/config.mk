@@ -9,12 +9,8 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/filter_lane/flow.sdc
 
 include $(PROJECT_DIR)/flow/common.mk
 
-# Floorplan: the taps' symbol registers anchored for global placement
-export POST_PDN_TCL = $(PROJECT_DIR)/flow/filter_lane/anchors.tcl
-
 # Placement
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/filter_lane/global_place.tcl
 
 # Routing: signals on every layer up to TopMetal1, which also carries the supply pins
 export MAX_ROUTING_LAYER = TopMetal1
