@@ -130,6 +130,36 @@ DRC are given once the run reaches a stage that measures them.
      - 0
      - not run
      -
+   * - ``closure-2``
+     - 1f04e4b
+     - ``filter_lane``
+     - global route, failed
+     -
+     -
+     -
+     - see the record
+     - not run
+     -
+   * - ``closure-3``
+     - 2dfc743
+     - ``filter_lane``
+     - global route, stopped
+     -
+     -
+     -
+     - see the record
+     - not run
+     -
+   * - ``closure-4``
+     - a0a4e80
+     - ``filter_lane``
+     - global route, stopped
+     -
+     -
+     -
+     - see the record
+     - not run
+     -
 
 Cell areas count every placed standard cell, buffers and scan flip-flops included,
 without the SRAMs
@@ -150,3 +180,4 @@ Records
    top-route-1
    closure-1
    top-closure-1
+   closure-2
