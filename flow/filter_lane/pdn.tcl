@@ -9,10 +9,13 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Metal1 rails and TopMetal1 straps, which are the lane's supply pins
+# Metal1 rails and TopMetal1 straps, which are the lane's supply pins. The
+# straps stay 4 um wide: at 6 um they took a fifth of the TopMetal1 tracks that
+# cross the banks, and global routing no longer converged (runs closure-2 to
+# closure-5); fed at both ends they keep the drop within the lane's share.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 50.0 -offset 10.0 \
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.0 -offset 10.0 \
   -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
