@@ -381,7 +381,7 @@ Grid of the lane
 ~~~~~~~~~~~~~~~~
 
 The lane routes on Metal1 to TopMetal1. Its grid has Metal1 rails under the
-cells, upright TopMetal1 straps 6 um wide at a 50 um pitch that are its supply
+cells, upright TopMetal1 straps 4 um wide at a 50 um pitch that are its supply
 pins, and horizontal Metal5 straps over each SRAM that cross the SRAM's upright
 Metal4 supply pins. The straps run the lane's full height, so that the top can
 reach them at both ends.

@@ -551,10 +551,13 @@ your own must set these values first.
 Drop of the lane
 ~~~~~~~~~~~~~~~~
 
-A lane has 18 or 19 TopMetal1 straps of each net, 6 um wide and 50 um apart.
-Its feed rows are 1,260 um apart for VDD and 1,327 um for VSS. A strap that
-carries an even share of the lane's current (18 straps taken) and is fed at
-both ends drops *I R* / 8 at its middle:
+A lane has 18 or 19 TopMetal1 straps of each net, 4 um wide and 50 um apart.
+Straps of 6 um were tried and dropped, since they took a fifth of the
+TopMetal1 tracks that cross the banks and the lane's global routing stopped
+converging (runs ``closure-2`` to ``closure-5``). The feed rows are 1,260 um
+apart for VDD and 1,327 um for VSS. A strap that carries an even share of the
+lane's current (18 straps taken) and is fed at both ends drops *I R* / 8 at
+its middle:
 
 .. list-table::
    :header-rows: 1
@@ -565,17 +568,18 @@ both ends drops *I R* / 8 at its middle:
      - Drop at the virus
    * - VDD
      - 2.93 mA
-     - 4.41 Ohm
-     - 1.62 mV
+     - 6.62 Ohm
+     - 2.42 mV
    * - VSS
      - 2.94 mA
-     - 4.64 Ohm
-     - 1.70 mV
+     - 6.97 Ohm
+     - 2.56 mV
 
 The rails and via stacks add about 1.15 mV, which is what the lane's sign-off
 measured when it was fed at every 100 um (0.096%, run ``route-3``). So a lane is
-expected to drop about 2.9 mV (0.24%) at the virus and 0.30% at 1.25 times it,
-against its 0.4% share.
+expected to drop about 3.7 mV (0.31%) at the virus and 0.39% at 1.25 times it,
+against its 0.4% share. The analysis below of a layout with 4 um straps, fed
+only at the feed points, gave 3.8 mV.
 
 Drop of the top
 ~~~~~~~~~~~~~~~
