@@ -1,5 +1,5 @@
-closure-2 to closure-4: anchored symbol registers, stopped in global routing
-============================================================================
+closure-2 to closure-5: anchored symbol registers, and global routing at the edge
+=================================================================================
 
 Three runs of the lane tried to keep each tap's multiplier on one side of its
 bank, after ``closure-1`` had found the product paths crossing bank I0 four
@@ -48,3 +48,18 @@ meant to leave the repair after routing fewer nets to reroute. The product
 paths' crossing of bank I0 stays, and the setup miss with it; a floorplan with
 the banks' pins facing the port band, or the symbol and table wires given
 their own tracks across the banks, would be the next attempt.
+
+closure-5: without anchors
+--------------------------
+
+The lane then ran as ``closure-1`` had, without anchors, with the flow's
+transition limit of 1.2 ns and hold repaired to 0.1 ns (commit efb7799, 8
+threads). The clock tree met setup (+0.301 ns, hold +0.101 ns fast) with
+about the same cells as ``closure-1`` (22,506 against 22,642). Global routing
+came down to 6 congested tiles at the 25th extra iteration and then rose
+again, to 186 at the 40th, and the run was stopped. ``closure-1`` had
+converged on nearly the same netlist, so the lane's global routing was at the
+edge of its capacity across the banks. The 6 um TopMetal1 straps of this pass
+take a fifth of the TopMetal1 tracks there (6 of 15 in each 50 um against 4),
+so the straps went back to 4 um (run ``closure-6``), which the grid's trial
+gave 0.32% of drop against the lane's 0.4% share.

@@ -160,6 +160,16 @@ DRC are given once the run reaches a stage that measures them.
      - see the record
      - not run
      -
+   * - ``closure-5``
+     - efb7799
+     - ``filter_lane``
+     - global route, stopped
+     - +0.301 at the clock tree
+     - 0
+     - +0.101 fast
+     - 186 tiles, rising
+     - not run
+     -
 
 Cell areas count every placed standard cell, buffers and scan flip-flops included,
 without the SRAMs
