@@ -14,6 +14,10 @@ report_routed_timing "as routed"
 # their estimated length, so their weak drivers then break the slew and
 # capacitance limits. Sign-off holds clock pins to 150 ps at the typical
 # corner, and these wire-bound slews read about the same at the slow one.
+# Judge slew at the kit's limits, as sign-off does: the flow's constraints
+# hold transitions to 1.2 ns only to make the earlier repair buffer long wires,
+# and at that limit this repair took 56 nets and the reroute stalled (closure-6)
+set_max_transition 10.0 [current_design]
 set nets [limit_violations]
 set clock_groups [slow_clock_pins 0.14]
 puts "Repair: [dict size $nets] nets over a slew or capacitance limit"
