@@ -97,4 +97,26 @@ foreach box $freed_boxes {
 }
 puts "Antennas: $fixed cells fixed in the rows under the lanes, $gaps gaps between them closed"
 
+# Keep the top's wires out of each lane's side margins. The lane's router may
+# run wires there, as the routed lane's abstract shows (its obstruction then
+# starts 1.8 um from the west edge, not at the core), while an abstract
+# written earlier leaves the margins open.
+set margin [um_to_dbu 4.8]
+set strips 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "filter_lane" } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] \
+      [expr { [$box xMin] + $margin }] [$box yMax]
+    odb::dbObstruction_create $block $layer [expr { [$box xMax] - $margin }] [$box yMin] \
+      [$box xMax] [$box yMax]
+    incr strips 2
+  }
+}
+puts "Lanes: $strips routing obstructions over the lanes' side margins"
+
 source $::env(FLOW_LIB)/pre_global_route.tcl
