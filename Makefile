@@ -115,6 +115,7 @@ FINAL_INPUTS_delphinus_mod := build/filter_lane/6_final.gds
 
 # Scripts that the final stage runs on a routed level before its final report
 FINAL_SCRIPTS_delphinus_mod := flow/lib/port_nets.tcl
+FINAL_SCRIPTS_filter_lane := flow/lib/port_nets.tcl
 GRT_INPUTS_delphinus_mod := flow/delphinus_mod/global_route.tcl
 GRT_INPUTS_filter_lane := flow/filter_lane/global_route.tcl
 
