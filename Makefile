@@ -72,6 +72,7 @@ route_inputs = $(call stamp,$(1),grt) $(call backend_inputs,$(1)) flow/lib/post_
   flow/lib/routed.tcl flow/lib/eco.tcl
 final_inputs = $(call stamp,$(1),route) $(call backend_inputs,$(1)) $(FINAL_INPUTS_$(1)) $(FINAL_SCRIPTS_$(1))
 routed_picture_inputs = $(call stamp,$(1),final) flow/lib/picture.tcl
+grid_picture_inputs = $(call stamp,$(1),final) flow/lib/picture.tcl
 abstract_inputs = $(call stamp,$(1),final) flow/lib/abstract.tcl flow/lib/parasitics.tcl \
   flow/lib/routed.tcl flow/scripts/scale_spef.py
 
@@ -94,7 +95,8 @@ all: final views
 cts: $(addsuffix -cts,$(LEVELS))
 grt: $(addsuffix -grt,$(LEVELS))
 route: $(addsuffix -route,$(LEVELS))
-final: $(addsuffix -final,$(LEVELS)) $(addsuffix -routed-picture,$(LEVELS))
+final: $(addsuffix -final,$(LEVELS)) $(addsuffix -routed-picture,$(LEVELS)) \
+  $(addsuffix -grid-picture,$(LEVELS))
 
 synth: $(addsuffix -synth,$(LEVELS))
 floorplan: $(addsuffix -floorplan,$(LEVELS))
@@ -121,7 +123,7 @@ GRT_INPUTS_filter_lane := flow/filter_lane/global_route.tcl
 
 define level_rules
 .PHONY: $(1)-synth $(1)-floorplan $(1)-globalplace $(1)-place $(1)-timing $(1)-picture
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-routed-picture
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-routed-picture $(1)-grid-picture
 
 $(1)-synth: $(SRAM_LIBS)
 	@$(call fresh,$(1),synth,build/$(1)/1_2_yosys.v) || { \
@@ -184,6 +186,13 @@ $(1)-final: $(1)-route
 	  $(call orfs,$(1)) do-6_final.sdc do-6_report do-gds && \
 	  $(call stage_timing,$(1),6_final) && \
 	  $(call record,$(1),final,$(call final_outputs,$(1))); }
+
+$(1)-grid-picture: $(1)-final
+	@$(call fresh,$(1),grid_picture,runs/$(1)_grid.png) || { \
+	  DATABASE=$(CURDIR)/build/$(1)/6_final.odb IMAGE=$(CURDIR)/runs/$(1)_grid.png GRID=1 \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_settings -exit \
+	    -threads $(THREADS) flow/lib/picture.tcl && \
+	  $(call record,$(1),grid_picture,runs/$(1)_grid.png); }
 
 $(1)-routed-picture: $(1)-final
 	@$(call fresh,$(1),routed_picture,runs/$(1)_routed.png) || { \

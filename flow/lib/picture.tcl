@@ -10,7 +10,13 @@ proc save_picture {} {
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  if { [info exists ::env(WIRES)] } {
+  if { [info exists ::env(GRID)] } {
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Nets/Power" visible true
+    gui::set_display_controls "Nets/Ground" visible true
+    gui::set_display_controls "Instances/StdCells/*" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+  } elseif { [info exists ::env(WIRES)] } {
     gui::set_display_controls "Nets/*" visible true
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
