@@ -119,4 +119,9 @@ foreach inst [$block getInsts] {
 }
 puts "Lanes: $strips routing obstructions over the lanes' side margins"
 
+# Let global routing end with the few overflows that the strip's worst cuts
+# keep, for the detailed router to clear: top-closure-2 stopped on 4 (one each
+# on Metal2 and Metal3, two on Metal5) after 60 extra iterations
+set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
+
 source $::env(FLOW_LIB)/pre_global_route.tcl
