@@ -170,6 +170,16 @@ DRC are given once the run reaches a stage that measures them.
      - 186 tiles, rising
      - not run
      -
+   * - ``closure-6``
+     - f5aed9d to 97c21cf
+     - ``filter_lane``
+     - GDS, views, sign-off in full
+     - -0.932 (sign-off)
+     - -3.795 (sign-off)
+     - +0.001 fast (sign-off)
+     - 0
+     - 0
+     - 342,464
 
 Cell areas count every placed standard cell, buffers and scan flip-flops included,
 without the SRAMs
@@ -191,3 +201,4 @@ Records
    closure-1
    top-closure-1
    closure-2
+   closure-6
