@@ -536,37 +536,46 @@ the higher power is the one signed off.
 Routing and repair
 ------------------
 
-Both levels are routed on Metal2 to TopMetal1. Repair before routing works on
-the global routes, and the detailed router takes some nets round the banks, or
-along the SRAM pin rows of the top's strip, at several times their estimated
-length. Their weak drivers then slow the nets past a nanosecond or break the
-slew limit, which the global routes never showed.
+Both levels are routed on Metal2 to TopMetal1. Every stage judges timing and
+limits at sign-off's capacitance: the flow reads the kit's wire capacitance at
+1.12 times at the slow corner and 0.88 times at the fast one, for the
+estimates before routing (``parasitics.tcl``) and for the extracted wires after
+it (``scale_spef.py``), so the flow's last figures match sign-off's (the lane's
+setup within 0.001 ns in run ``closure-6``). The flow's constraints also hold
+transitions to 1.2 ns, well inside the kit's 2.5 ns, so that repair before
+routing buffers long wires that would otherwise stay legal but slow. Hold is
+repaired to 0.1 ns after the clock tree and after global routing, since
+detailed routing took 0.06 ns of hold in run ``closure-1``.
 
-The route stage therefore repairs the routed wires in the router's own
-session, after the first detailed route:
+Repair before routing works on the global routes, and the detailed router
+takes some nets round the banks, or along the SRAM pin rows of the top's
+strip, at several times their estimated length. The route stage therefore
+repairs the routed wires in the router's own session, after the first
+detailed route. This is the flow's ECO step on the routed database:
 
-#. Extract the wires with the kit's nominal rules.
-#. Buffer at its driver, with ``sg13g2_buf_8``, every net that breaks a slew or
-   capacitance limit.
+#. Extract the wires with the kit's rules and read them at each corner with
+   sign-off's scaling.
+#. Buffer at its driver, with ``sg13g2_buf_8``, every net that breaks the
+   kit's slew or capacitance limit (not the flow's tighter 1.2 ns: at that
+   limit the repair took 56 nets and the reroute stalled, run ``closure-6``).
 #. Give every group of register clock pins over 0.14 ns of slew a
    ``sg13g2_buf_8`` at their centre. Sign-off holds clock pins to 150 ps at the
    typical corner, and these wire-bound slews read about the same at the slow
    corner.
-#. Hold every other cell in place, legalize the new buffers, route the changed
-   nets again and repair antennas once more.
-
-Note that sign-off reads 1.12 times the nominal capacitance at the slow corner,
-so nets near the slew limit pass this repair and fail sign-off. A broader
-repair, judged at sign-off's capacitance and also taking nets over 1 ns at a
-cell or 0.35 ns at an SRAM input, buffered 319 nets in the lane, and the router
-then stalled at 150 violations (run ``route-4``), so it is not used.
+#. Hold every other cell in place, legalize the new buffers and route the
+   changed nets again.
+#. Repair antennas and route again, up to three rounds, until no net breaks
+   the rule.
 
 The database is written without extracting it again, because extraction drops
 the router's patches and the routing check then fails on minimum area. A
 separate ECO stage on the saved database is not used: a new router session
 stops on the bent pin accesses that the router wrote at the SRAMs' pins
-(``DRT-1010``). The final stage extracts and times the level. The records of runs
-``route-2`` to ``route-4`` tell how this was found.
+(``DRT-1010``). The final stage extracts and times the level, and renames the
+nets that keep a port's name but no longer carry the port, so that the
+netlist writer does not join them to the port in a loop. The records of runs
+``route-2`` to ``route-4`` and ``closure-1`` to ``closure-6`` tell how this was
+found.
 
 Test
 ----
