@@ -8,10 +8,14 @@ edge. This page tells you what you need to place it on the chip, feed it and
 bring it up. The ports and registers are specified in Interface, and the
 floorplan and power grid in Implementation.
 
-Figures marked "first pass" come from the first routed layouts, run
-``route-3`` of the lane and run ``top-route-1`` of the top, and are replaced by
-those of the released layouts. The release notes name the runs of each
-delivery.
+Every measured figure on this page names the run that produced it. The
+lane's figures come from run ``closure-6``, its layout at the outline of RTL
+freeze. The top at that outline (run ``top-closure-2``) is still being routed,
+so the top's measured figures are still those of the first pass, run
+``top-route-1``, which was built at the earlier outline with the earlier grid
+and the lanes of run ``route-3``. They are marked "first pass
+(``top-route-1``)" and will be replaced by the figures of the released top. The
+release notes name the runs of each delivery.
 
 Views
 -----
@@ -25,7 +29,7 @@ command line:
 .. code-block:: sh
 
    make views
-   make handoff RUN_filter_lane=route-3 RUN_delphinus_mod=top-route-1
+   make handoff RUN_filter_lane=closure-6 RUN_delphinus_mod=top-closure-2
 
 ``build/handoff/manifest.json`` lists every file with its size and SHA-256,
 the run of each level, the commit of the checkout, whether its working tree
@@ -87,11 +91,12 @@ Outline and pins
 ----------------
 
 The block is a 2:1 rectangle with its four lanes along the north edge and its
-own logic in a strip along the south edge. The first pass built it at
-3,872.64 x 1,939.14 um (run ``top-route-1``). The release is built at the
-outline derived at RTL freeze, 3,905.28 x 1,954.26 um, with lanes of
-938.88 x 1,372.14 um (see RTL freeze in the specification). The LEF of each
-delivery gives its exact size.
+own logic in a strip along the south edge. It is built at the outline derived
+at RTL freeze (see the specification, section RTL freeze). The top measures
+3,905.28 x 1,954.26 um, with a strip of 521.64 um under the lanes (run
+``top-closure-2``), and each lane 938.88 x 1,372.14 um (run ``closure-6``).
+The first pass was built at 3,872.64 x 1,939.14 um (run ``top-route-1``). The
+LEF of each delivery gives its exact size.
 
 .. list-table::
    :header-rows: 1
@@ -113,28 +118,87 @@ delivery gives its exact size.
      - supply taps only
      -
 
-The west and east pins lie within the strip, the southern 370 um or so of the
+The west and east pins lie within the strip, the southern 520 um or so of the
 block. Place the neighbouring channel to the west and the DAC interface to the
 east. In the first pass the south pins are on Metal2 and the west and east
 pins on Metal3 (run ``top-route-1``).
+
+Filter lanes
+~~~~~~~~~~~~
+
+The four lanes (``u_lane0`` to ``u_lane3``, west to east) are one hardened
+layout, placed in R0. You do not place or feed them yourself, but their
+figures make up most of the block's power and drop.
+
+.. list-table:: The lane at the frozen outline (run ``closure-6``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die
+     - 938.88 x 1,372.14 um
+   * - cells at synthesis
+     - 18,498
+   * - utilization, cells and SRAMs over the core
+     - 56.4%
+   * - latency, input port to output port
+     - 9 cycles
+   * - supply pins
+     - TopMetal1 straps 4 um wide at a 50 um pitch, full height
+   * - power, workload, virus at 0x7FC00000, virus at 0x80000000
+     - 44.8 mW, 74.8 mW, 65.7 mW
+   * - scan chains
+     - 4 chains, 1,954 flip-flops
 
 Supply
 ------
 
 The block has one supply, VDD and VSS at 1.2 V. It is fed only from the
 chip's TopMetal2 grid, at five taps per rail along its north and south edges.
-Each tap is a 10 x 10 um pin on TopMetal2. The taps lie at one tenth, three
-tenths, five tenths, seven tenths and nine tenths of the block's width. At
-each place VDD and VSS are on opposite edges, and the edges alternate from one
-place to the next.
+The taps lie at one tenth, three tenths, five tenths, seven tenths and nine
+tenths of the block's width, rounded onto the 5 nm manufacturing grid. At each
+place VDD and VSS are on opposite edges, and the edges alternate from one
+place to the next. Each tap is a TopMetal2 pin 30 um wide at the die's edge.
 
-The currents below come from sign-off's static IR analysis of the top, first
-pass (run ``top-route-1``), summed over the branches that leave each tap pin.
-``make tap-currents`` prints them from the sign-off runs in ``build/signoff/``.
-The workload is the throughput run at rate 0.5. The last two columns are 1.25
-times the virus, the power at which the IR limit applies.
+.. list-table:: Supply taps at the frozen outline (run ``top-closure-2``)
+   :header-rows: 1
 
-.. list-table:: Supply taps and their currents, first pass (run ``top-route-1``)
+   * - Fraction of width
+     - x of the tap centre
+     - VDD
+     - VSS
+   * - 1/10
+     - 390.530 um
+     - north
+     - south
+   * - 3/10
+     - 1,171.585 um
+     - south
+     - north
+   * - 5/10
+     - 1,952.640 um
+     - north
+     - south
+   * - 7/10
+     - 2,733.695 um
+     - south
+     - north
+   * - 9/10
+     - 3,514.750 um
+     - north
+     - south
+
+No tap current has been measured on this outline yet. The currents below come
+from sign-off's static IR analysis of the top, first pass (run
+``top-route-1``), summed over the branches that leave each tap pin. That
+layout had its taps at the exact tenths of a 3,872.64 um die, as 10 x 10 um
+pins, and its earlier grid reached the lanes from the north taps only through
+the ring, so the share of each tap will change. ``make tap-currents`` prints
+them from the sign-off runs in ``build/signoff/``. The workload is the
+throughput run at rate 0.5. The last two columns are 1.25 times the virus, the
+power at which the IR limit applies.
+
+.. list-table:: Tap currents, first pass (run ``top-route-1``)
    :header-rows: 1
 
    * - Fraction of width
@@ -199,8 +263,14 @@ The totals are the power of each run at 1.2 V, 206.9 mW for the workload and
 pattern SRAM that is read at half the clock edges only half its read energy,
 so these figures are about 6.5 mW low in the workload and 3.3 mW low in the
 virus (``make sram-share``). Allow for that margin when you size the chip's
-grid. At the released width of 3,905.28 um the taps move to about 390.5,
-1,171.6, 1,952.6, 2,733.7 and 3,514.8 um.
+grid.
+
+The lanes of run ``closure-6`` draw 7.0 mW more each than those of run
+``route-3`` in the workload, and 11.4 mW more under the virus, which now takes
+its corners in pairs. Until the top's own figures replace the first pass's,
+expect the block's totals to rise by about 28 mW in the workload and 46 mW
+under the virus (four lanes, an estimate from the two lane runs, not a run of
+the top).
 
 The virus is run at two rates, as Verification, section Power virus,
 describes, and the higher of its two powers is the one signed off. The virus
@@ -227,16 +297,26 @@ Grid layers
      - signal routing, and supply straps over every SRAM
      - no
    * - TopMetal1
-     - signal routing, upright supply straps at a 50 um pitch, which are the
-       lanes' supply pins, and the ring
+     - signal routing, the lanes' upright supply straps (4 um at a 50 um
+       pitch, their supply pins), the strip's upright straps (10 um at a
+       50 um pitch for each net) and the ring
      - no
    * - TopMetal2
-     - supply only: horizontal straps across the whole block, the ring and
+     - supply only: 40 um bars along the lanes' north ends, a 24 um VSS feed
+       bar over the lanes' first two rows with a VDD bar on either side,
+       15 um straps across the strip every 48 um for each net, the ring and
        the ten tap pins
      - no
 
 Route no chip signal over the block on any layer. Bring the chip's TopMetal2
 grid up to the tap pins on the north and south edges and join it there only.
+
+The north taps feed the north bars and the south taps feed the strip's
+straps, which carry the supply up to the feed bars. The top reaches each lane
+at two rows of vias only, one under the north bars and one under the south
+feed bars, and between the rows the current runs in the lane's own TopMetal1
+straps. The specification derives the widths and pitches in its section Power
+grid, and Implementation describes the grid of each level.
 
 IR drop
 ~~~~~~~
@@ -251,24 +331,62 @@ power, shared out between the two levels, whose drops add.
 
    * - Level
      - Share
-     - First pass, VDD
-     - First pass, VSS
+     - VDD
+     - VSS
+     - Run
    * - top, from its taps to each lane's TopMetal1 pins
      - 1.2% (14.4 mV)
-     - 3.780% (45.4 mV at ``u_lane2``, run ``top-route-1``)
+     - 3.780% (45.4 mV at ``u_lane2``)
      - 2.746% (33.0 mV at ``u_lane1``)
+     - first pass (``top-route-1``)
    * - lane, from its TopMetal1 pins to its cells
      - 0.4% (4.8 mV)
-     - 0.096% (1.15 mV, run ``route-3``)
-     - 0.079% (0.95 mV)
+     - 0.33% (3.93 mV)
+     - 0.36% (4.31 mV)
+     - ``closure-6``
    * - sum at 1.25 times the virus, with the SRAM reads that sign-off's
        power leaves out
      - 2.0% (24 mV)
-     - 4.896% (``make ir-sum``)
+     - 4.896%
      - 3.571%
+     - first pass (``make ir-sum`` on ``route-3`` and ``top-route-1``)
 
 The first pass misses the top's share, because its north taps reached the
-lanes only through the ring.
+lanes only through the ring. The present grid feeds the lanes at the north
+bars and the south feed rows instead. The specification estimates its drop at
+0.42% on VDD and 0.76% on VSS under the first pass's virus power (section
+Power grid, computed on the placement of run ``top-route-1``). Sign-off's
+figure for the top, and the sum, come with run ``top-closure-2``.
+
+The lane's analysis is fed only where the top's TopMetal1 to TopMetal2 vias
+land on the lane's straps, so the drop along the straps between the two rows
+counts in the lane's share. Run ``closure-6`` takes 36 feed points a rail,
+those that all four lanes have. Each strap is fed once under the north bars
+and once under the south feed bars, except two VSS straps, which lose their
+north crossing where a VDD tap's spur passes.
+
+.. list-table:: Static drop of the lane, fed at the top's vias only (run ``closure-6``)
+   :header-rows: 1
+
+   * - Variant
+     - Power
+     - VDD
+     - VSS
+   * - ``workload``
+     - 44.8 mW
+     - 0.21% (2.55 mV)
+     - 0.26% (3.07 mV)
+   * - ``virus``, at 0x7FC00000
+     - 74.8 mW
+     - 0.33% (3.93 mV)
+     - 0.36% (4.31 mV)
+   * - ``virus_half``, at 0x80000000
+     - 65.7 mW
+     - 0.29% (3.43 mV)
+     - 0.32% (3.86 mV)
+
+The lane meets its 0.4% share in every variant. Its drop is largest in band A,
+half way between the two feed rows.
 
 Clocks, resets and modes
 ------------------------
@@ -430,31 +548,34 @@ chain holds flip-flops of one clock domain, at most 800 of them. Shift with
 act directly during test. Hold ``scan_en`` and ``test_mode`` at 0 in
 operation.
 
-.. list-table:: Chains, first pass (scan shift simulation of the netlists of runs ``route-3`` and ``top-route-1``)
+.. list-table:: Chains (scan shift simulation of each level's final netlist)
    :header-rows: 1
 
    * - Chain
      - Clock
      - Contents
      - Flip-flops
+     - Run
    * - 0 to 3
      - ``clk``
      - top registers
      - 549, 550, 550, 549
+     - first pass (``top-route-1``)
    * - 4
      - ``reg_clk``
      - register-port registers
      - 84
+     - first pass (``top-route-1``)
    * - 5 + 4 *k* + *c*
      - ``clk``
      - chain *c* (0 to 3) of lane *k*
-     - 371, 372, 370, 372 for *c* = 0 to 3
-   * - all 21
-     -
-     -
-     - 8,222
+     - 489, 488, 489, 488 for *c* = 0 to 3
+     - ``closure-6`` (``make scan-sim-filter_lane``, PASS)
 
-The longest chain sets the load time, 550 shifts or 22 us at 25 MHz.
+Each lane holds 1,954 scan flip-flops, so the 21 chains hold 10,098 with the
+top's chains of the first pass. The longest chain of the first pass sets the
+load time, 550 shifts or 22 us at 25 MHz. The scan shift of the whole block
+has not yet run on the top's netlist at the frozen outline.
 
 MBIST
 -----
@@ -502,32 +623,52 @@ Known limits
 Open items
 ----------
 
-The block is not signed off at the first pass. The items below are those of
-the first pass (runs ``route-3`` and ``top-route-1``), and the release notes
-give the state of each delivery. ``signoff/pending`` lists every open item with
-its figure.
+The block is not signed off. The lane's items below are those of run
+``closure-6``, and the top's are still those of the first pass (run
+``top-route-1``) until run ``top-closure-2`` is signed off. The release notes
+give the state of each delivery, and ``signoff/pending`` lists every open item
+with its figure.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - First pass
+     - Lane (``closure-6``)
+     - Top, first pass (``top-route-1``)
    * - setup at the slow corner
-     - lane -0.721 ns, top -0.949 ns, and top recovery -0.193 ns
+     - -0.932 ns, 5 of 4,767 endpoints, all in
+       ``u_band_a.g_tap[2].u_tap_i``
+     - -0.949 ns, and recovery -0.193 ns
    * - hold at the fast corner
-     - top -0.003 ns at one scan input
+     - passes, +0.001 ns
+     - -0.003 ns at one scan input
    * - slew and capacitance
-     - 23 pins over their slew limit in the lane, 14 in the top, and 64 top
-       outputs over their capacitance limit
+     - passes
+     - 14 pins over their slew limit and 64 outputs over their capacitance
+       limit
    * - antennas
-     - one net in the lane and two in the top
+     - passes
+     - two nets
    * - static IR drop
-     - 4.896% on VDD at 1.25 times the virus, against 2%
+     - passes, 0.36% on VSS under the virus against 0.4%
+     - 3.780% on VDD under the virus against 1.2%, and 4.896% summed at
+       1.25 times the virus against 2%
    * - DRC
-     - 32 off-grid markers on the TopMetal2 tap pins of the top, nothing else
+     - passes
+     - 32 off-grid markers on the tap pins, which now lie on the 5 nm grid
+   * - utilization
+     - 56.4% against 53%, because the two-cycle product and hold repair
+       added cells after the outline was frozen
+     -
    * - power of the pattern SRAMs
+     -
      - read low by sign-off's power analysis, as described under Supply
    * - virus stimulus
+     - every variant through the whole sign-off run
      - The whole sign-off runs used the earlier virus. The released virus and
        the virus at 0.5 went through the power check alone (336.9 and
        317.1 mW), not through the IR analysis
+
+Each of the lane's three sign-off runs (``workload``, ``virus`` and
+``virus_half``) ends SIGNOFF OPEN, with 29 checks passed and setup slack the
+only failure.

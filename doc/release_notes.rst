@@ -6,8 +6,14 @@ Release 1.0
 
 Release 1.0 is the first delivery of Delphinus-MOD to chip integration. It
 holds the top level ``delphinus_mod`` with its four hardened filter lanes, at
-full size, routed to GDS in IHP SG13G2. The fields marked "to be filled" are
-completed from the release's own runs when it is cut.
+full size, routed to GDS in IHP SG13G2. Both levels are built at the outlines
+of RTL freeze.
+
+Release 1.0 is not signed off yet. The lane's layout is finished (run
+``closure-6``) and its sign-off is OPEN on setup. The top (run
+``top-closure-2``) is still being routed, so its verdict, the project checks
+that need its netlist, and the release commit are not known. The fields marked
+"to be filled" are completed from the release's own runs when it is cut.
 
 .. list-table::
    :header-rows: 1
@@ -19,9 +25,9 @@ completed from the release's own runs when it is cut.
    * - working tree at ``make handoff``
      - to be filled (clean, as ``manifest.json`` records it)
    * - run of ``filter_lane``
-     - to be filled
+     - ``closure-6`` (commits f5aed9d to 97c21cf)
    * - run of ``delphinus_mod``
-     - to be filled
+     - ``top-closure-2``, routing
    * - SHA-256 of ``manifest.json``
      - to be filled
 
@@ -70,13 +76,13 @@ every project check passes, on the layouts of the runs named above.
      - Verdict
    * - ``filter_lane``
      - ``workload``
-     - to be filled
+     - SIGNOFF OPEN on setup, -0.932 ns (``closure-6``)
    * - ``filter_lane``
      - ``virus``
-     - to be filled
+     - SIGNOFF OPEN on setup, -0.932 ns (``closure-6``)
    * - ``filter_lane``
      - ``virus_half``
-     - to be filled
+     - SIGNOFF OPEN on setup, -0.932 ns (``closure-6``)
    * - ``delphinus_mod``
      - ``workload``
      - to be filled
@@ -93,7 +99,8 @@ every project check passes, on the layouts of the runs named above.
    * - Check
      - Result
    * - scan shift through every chain (``make scan-sim``)
-     - to be filled
+     - lane PASS, 4 chains of 488 to 489 flip-flops (``closure-6``); top to
+       be filled
    * - unknown outputs after reset (``make xcheck``)
      - to be filled
    * - MBIST on the netlists (``make mbist-sim``)
@@ -106,6 +113,17 @@ every project check passes, on the layouts of the runs named above.
      - to be filled
    * - floorplan and scan targets (``make floorplan-check``)
      - to be filled
+
+Each of the lane's three runs passes 29 checks, DRC, LVS, antennas, slew,
+hold and static IR drop among them, and fails setup alone. Five of 4,767
+endpoints miss at the slow corner, all in one tap
+(``u_band_a.g_tap[2].u_tap_i``), whose multiplier the placer splits across
+bank ``I0``. Hold passes by 0.001 ns at the fast corner. The lane draws
+44.8 mW in the workload, 74.8 mW under the virus at 0x7FC00000 and 65.7 mW at
+0x80000000, so the virus at 0x7FC00000 is the one signed off. Its static drop
+under that virus is 0.33% on VDD and 0.36% on VSS against its 0.4% share, fed
+at the top's vias only. Run ``closure-6`` records the attempts that did not
+close the setup miss.
 
 Every run or check that does not pass stands in ``signoff/pending`` with its
 figure and cause. If any does, this release is delivered from the best routed
@@ -128,6 +146,13 @@ points:
   missed setup and recovery in the first pass.
 - Both levels are built at the outlines derived at RTL freeze, the lane at
   938.88 x 1,372.14 um and the top at 3,905.28 x 1,954.26 um.
+- The top's grid reaches each lane at two rows of vias, under 40 um TopMetal2
+  bars along the lanes' north ends and under a 24 um VSS feed bar with VDD
+  bars either side over the lanes' first two rows. The strip has 15 um
+  TopMetal2 straps every 48 um and 10 um TopMetal1 straps every 50 um for
+  each net. The lane's analysis is fed at those vias only.
+- The tap pins are 30 um wide at the die's edge, centred on the 5 nm grid
+  (390.530, 1,171.585, 1,952.640, 2,733.695 and 3,514.750 um).
 - The IR-drop limit is shared as 1.2% for the top and 0.4% for a lane at the
   virus's power.
 - The flow judges timing at sign-off's wire capacitance, and repeats antenna
