@@ -91,7 +91,7 @@ slack open::
 
 The five failing paths all end in one tap, whose multiplier the placer split
 across bank I0; the attempts of ``closure-1`` to ``closure-5`` did not close
-them (see those records). Utilization is 56.4% against 53% +/- 1: the product
+them (records ``closure-1`` and ``closure-2``, which covers runs 2 to 5). Utilization is 56.4% against 53% +/- 1: the product
 stage added 640 registers to the lane after the outline was frozen, and hold
 repair at 0.1 ns added 260 buffers. Hold at the fast corner passes by 1 ps.
 The lane's voltage maps are ``filter_lane_ir_vdd.png`` and
