@@ -12,7 +12,7 @@ from netlist import OWN_MODELS, PDK_ROOT, ROOT, SRAM, SRAM_MODELS, CheckError, d
 
 TOOL = "sram-share"
 LEVELS = ["filter_lane", "delphinus_mod"]
-VARIANTS = ["workload", "virus"]
+VARIANTS = ["workload", "virus", "virus_half"]
 REVIEW_READ_PJ = 49.6
 PERIOD_NS = 7.5
 PROBE = os.path.join(ROOT, "scripts", "models", "sram_read_probe.sv")
