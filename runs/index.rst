@@ -180,6 +180,16 @@ DRC are given once the run reaches a stage that measures them.
      - 0
      - 0
      - 342,464
+   * - ``top-closure-2``
+     - eb2274a
+     - ``delphinus_mod``
+     - global route, repair unfinished at the landing
+     - +0.181 at the clock tree
+     - 0
+     - +0.086 fast
+     - 4, allowed
+     - not run
+     -
 
 Cell areas count every placed standard cell, buffers and scan flip-flops included,
 without the SRAMs
@@ -202,3 +212,4 @@ Records
    top-closure-1
    closure-2
    closure-6
+   top-closure-2
