@@ -87,3 +87,40 @@ proc buffer_far_clock_pins { groups buffer } {
   }
   return $touched
 }
+
+# Nets on the paths with less than slack_max ns of setup slack whose wires
+# load their driver with more than min_cap pF: a weak cell then drives a long
+# routed wire, which repair before routing judged on a shorter global route.
+# Several paths an endpoint, so that a net behind the worst one is seen too.
+proc loaded_nets_on_failing_paths { slack_max min_cap } {
+  # The helper evaluates its body in its own frame: pass the values in
+  with_output_to_variable report [list report_checks -path_delay max \
+    -group_path_count 1000 -endpoint_path_count 10 -slack_max $slack_max \
+    -fields {cap slew} -digits 4]
+  if { [string first "Startpoint" $report] < 0 && $slack_max > [sta::worst_slack -max] } {
+    error "Repair: no path report below $slack_max ns of slack"
+  }
+  set nets [dict create]
+  foreach line [split $report "\n"] {
+    if { ![regexp {^\s+([0-9.]+)\s+[0-9.]+\s+[0-9.]+\s+[0-9.]+ [v^] (\S+) \((\S+)\)$} \
+           $line -> cap pin_name cell] } {
+      continue
+    }
+    if { $cap <= $min_cap } {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if { [llength $pin] == 0 } {
+      continue
+    }
+    set db_pin [sta::sta_to_db_pin $pin]
+    if { [[[$db_pin getInst] getMaster] isBlock] } {
+      continue
+    }
+    set net [$db_pin getNet]
+    if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" } {
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}

@@ -23,17 +23,55 @@ set clock_groups [slow_clock_pins 0.14]
 puts "Repair: [dict size $nets] nets over a slew or capacitance limit"
 puts "Repair: [dict size $clock_groups] clock nets with register pins over 0.14 ns"
 
-# Hold every placed cell, so that legalization moves only the new buffers
+# Setup on the routed wires. Inside a band the router takes some nets of a
+# tap's multiplier across the SRAM bank, and a one-fold cell that drove the
+# short global route then drives 0.15 pF or more: the lane's tap 2 of band A
+# lost 0.7 ns so from global route to detailed route (run closure-6). Buffer
+# at its driver every net over 0.03 pF on the paths within 0.1 ns of a miss,
+# then size up the cells on the paths that still miss.
+set setup_nets [dict remove [loaded_nets_on_failing_paths 0.1 0.03] {*}[dict keys $nets]]
+puts "Repair: [dict size $setup_nets] loaded nets on paths within 0.1 ns of a setup miss"
+
 global_route -start_incremental
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set touched [buffer_long_nets [dict merge $nets $setup_nets] sg13g2_buf_8]
+lappend touched {*}[buffer_far_clock_pins $clock_groups sg13g2_buf_8]
+# Registers keep their size, so that no clock net is routed again: a long
+# wire at a register's output has a buffer of its own by now
+set registers [all_registers -cells]
+set_dont_touch $registers
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+  -skip_buffering -skip_buffer_removal -verbose
+unset_dont_touch $registers
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName] } {
+    incr resized
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        lappend touched [$net getName]
+      }
+    }
+  }
+}
+puts "Repair: $resized cells sized up for setup"
+
+# Hold every other placed cell, so that legalization moves only the new
+# buffers and the resized cells
 set held {}
 foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" } {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+       && [dict get $masters $name] eq [[$inst getMaster] getName] } {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
 }
-set touched [buffer_long_nets $nets sg13g2_buf_8]
-lappend touched {*}[buffer_far_clock_pins $clock_groups sg13g2_buf_8]
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
