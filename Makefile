@@ -69,7 +69,7 @@ cts_inputs = $(call stamp,$(1),place) $(call backend_inputs,$(1)) constraints/$(
 grt_inputs = $(call stamp,$(1),cts) $(call backend_inputs,$(1)) \
   flow/lib/pre_global_route.tcl flow/lib/post_global_route.tcl $(GRT_INPUTS_$(1))
 route_inputs = $(call stamp,$(1),grt) $(call backend_inputs,$(1)) flow/lib/post_detail_route.tcl \
-  flow/lib/routed.tcl flow/lib/eco.tcl
+  flow/lib/routed.tcl flow/lib/eco.tcl $(ROUTE_INPUTS_$(1))
 final_inputs = $(call stamp,$(1),route) $(call backend_inputs,$(1)) $(FINAL_INPUTS_$(1)) $(FINAL_SCRIPTS_$(1))
 routed_picture_inputs = $(call stamp,$(1),final) flow/lib/picture.tcl
 grid_picture_inputs = $(call stamp,$(1),final) flow/lib/picture.tcl
@@ -118,7 +118,8 @@ FINAL_INPUTS_delphinus_mod := build/filter_lane/6_final.gds
 # Scripts that the final stage runs on a routed level before its final report
 FINAL_SCRIPTS_delphinus_mod := flow/lib/port_nets.tcl
 FINAL_SCRIPTS_filter_lane := flow/lib/port_nets.tcl
-GRT_INPUTS_delphinus_mod := flow/delphinus_mod/global_route.tcl
+GRT_INPUTS_delphinus_mod := flow/delphinus_mod/global_route.tcl flow/lib/grt_allow.tcl
+ROUTE_INPUTS_delphinus_mod := flow/delphinus_mod/detail_route.tcl flow/lib/grt_allow.tcl
 GRT_INPUTS_filter_lane := flow/filter_lane/global_route.tcl
 
 define level_rules

@@ -562,8 +562,19 @@ detailed route. This is the flow's ECO step on the routed database:
    ``sg13g2_buf_8`` at their centre. Sign-off holds clock pins to 150 ps at the
    typical corner, and these wire-bound slews read about the same at the slow
    corner.
-#. Hold every other cell in place, legalize the new buffers and route the
-   changed nets again.
+#. Repair setup on the routed wires. On every path within 0.1 ns of a setup
+   miss (up to ten paths an endpoint), buffer at its driver, with
+   ``sg13g2_buf_8``, each net that loads its driver with more than 0.03 pF;
+   then size up the cells of the paths that still miss, to a margin of
+   0.1 ns, with registers held at their size so that no clock net is routed
+   again. In run ``closure-6`` the router took nets of one tap's multiplier
+   across bank I0, where one-fold cells that had driven the short global
+   routes then drove 0.15 pF and more, and the lane lost 0.7 ns between global
+   and detailed route. In run ``closure-7`` this step buffered 12 nets and
+   sized up 18 cells, and the lane went from -0.934 ns as routed to +0.134 ns
+   at its final stage.
+#. Hold every other cell in place, legalize the new buffers and the resized
+   cells, and route the changed nets again.
 #. Repair antennas and route again, up to three rounds, until no net breaks
    the rule.
 

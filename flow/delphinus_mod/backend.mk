@@ -5,3 +5,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/delphinus_mod/global_route.tcl
 
 # Final: the lanes' layout
 export ADDITIONAL_GDS += $(LANE)/6_final.gds
+
+# Route: the shared repair after detailed routing, with the same allowance
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/delphinus_mod/detail_route.tcl

@@ -24,8 +24,11 @@ export LIB_FILES = $(filter-out $(LANE)/%,$(SLOW_LIB_FILES))
 # Floorplan
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/delphinus_mod/taps.tcl
 
-# Placement
-export PLACE_DENSITY = 0.55
+# Placement: the strip holds its cells at 42% locally. At 0.55 the placer
+# packed the mapper and the west through-bus ports so tightly that global
+# routing of top-closure-2 ended on 4 overflows after 60 extra iterations
+# (27 minutes); the strip has room to spare east and west of the centre.
+export PLACE_DENSITY = 0.42
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/delphinus_mod/global_place.tcl
 
 # Routing: every layer for signals up to TopMetal1, TopMetal2 for power only

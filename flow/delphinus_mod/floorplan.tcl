@@ -34,7 +34,10 @@ foreach x [list $west_x [expr { $west_x + $sram_width + $sram_gap }] \
 # the samples, above the SRAMs; the register port, test and control pins go to
 # the south edge in the gap between the SRAM pairs
 set bus_y [expr { $core_y0 + $sram_height + 12.0 }]
-place_pin_row {thru_in_valid thru_in_data*} west $bus_y 0.84
+# The west pins stand at every fourth Metal3 track: at every second track the
+# wires that fan in from them overflowed global routing 40 to 150 um inside
+# the edge (top-closure-3)
+place_pin_row {thru_in_valid thru_in_data*} west $bus_y 1.68
 set y [place_pin_row {thru_out_valid thru_out_data*} east $bus_y 0.84]
 place_pin_row {dac_valid dac_data*} east [expr { $y + 8.4 }] 0.84
 

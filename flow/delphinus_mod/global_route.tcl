@@ -122,6 +122,23 @@ puts "Lanes: $strips routing obstructions over the lanes' side margins"
 # Let global routing end with the few overflows that the strip's worst cuts
 # keep, for the detailed router to clear: top-closure-2 stopped on 4 (one each
 # on Metal2 and Metal3, two on Metal5) after 60 extra iterations
-set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
+# Twenty extra iterations bound the time that a few leftover overflows cost:
+# top-closure-3 spent 25 minutes in 45 iterations on 50 or so.
+set ::env(GLOBAL_ROUTE_ARGS) "[string map {{-congestion_iterations 60} {-congestion_iterations 20}} \
+  $::env(GLOBAL_ROUTE_ARGS)] -allow_congestion"
 
 source $::env(FLOW_LIB)/pre_global_route.tcl
+source $::env(FLOW_LIB)/grt_allow.tcl
+
+# The strip's traffic runs east and west: the through bus crosses the whole
+# block, and the logic in the gap between the SRAM pairs reaches the west
+# half only above the SRAMs. Of the overflows of top-closure-3, four in five
+# were horizontal, in a column at the west SRAM pair's east end and beside the
+# west pins, while the upright layers were a quarter used. The strip's cells stand at about a
+# quarter of its area, so their pins crowd Metal3 far less than in a lane:
+# leave the global router more of it. At 0.35 on Metal3 and 0.15 above, run
+# top-closure-4 routed globally in 34 seconds with one overflow left on
+# Metal5, and the incremental reroute after repair then stopped on it
+# (GRT-0116), since that reroute allows no congestion.
+set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.10
