@@ -191,6 +191,27 @@ DRC are given once the run reaches a stage that measures them.
      - not run
      -
 
+   * - ``top-closure-3``
+     - 9374c78
+     - ``delphinus_mod``
+     - global route, stopped
+     - +0.282 at the clock tree
+     - 0
+     - +0.094 fast
+     - 48 at iteration 15
+     - not run
+     -
+   * - ``closure-7``
+     - 8240aab
+     - ``filter_lane``
+     - GDS, views, sign-off in full, SIGNOFF PASS
+     - +0.134 (sign-off)
+     - 0
+     - +0.001 fast (sign-off)
+     - 0
+     - 0
+     - 342,883
+
 Cell areas count every placed standard cell, buffers and scan flip-flops included,
 without the SRAMs
 (372,722 um2 at each level) and, at the top, without the lanes.
@@ -213,3 +234,5 @@ Records
    closure-2
    closure-6
    top-closure-2
+   top-closure-3
+   closure-7
