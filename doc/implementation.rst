@@ -585,7 +585,7 @@ stops on the bent pin accesses that the router wrote at the SRAMs' pins
 (``DRT-1010``). The final stage extracts and times the level, and renames the
 nets that keep a port's name but no longer carry the port, so that the
 netlist writer does not join them to the port in a loop. The records of runs
-``route-2`` to ``route-4`` and ``closure-1`` to ``closure-6`` tell how this was
+``route-2`` to ``route-4`` and ``closure-1`` to ``closure-7`` tell how this was
 found.
 
 Test

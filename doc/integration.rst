@@ -9,13 +9,15 @@ bring it up. The ports and registers are specified in Interface, and the
 floorplan and power grid in Implementation.
 
 Every measured figure on this page names the run that produced it. The
-lane's figures come from run ``closure-6``, its layout at the outline of RTL
-freeze. The top at that outline (run ``top-closure-2``) is still being routed,
-so the top's measured figures are still those of the first pass, run
-``top-route-1``, which was built at the earlier outline with the earlier grid
-and the lanes of run ``route-3``. They are marked "first pass
-(``top-route-1``)" and will be replaced by the figures of the released top. The
-release notes name the runs of each delivery.
+lane's figures come from run ``closure-7``, its layout at the outline of RTL
+freeze, which is signed off for the workload and the virus. That run started
+from the global route of run ``closure-6``, so its synthesis is that of
+``closure-6``. The top at that outline (run ``top-closure-2``) is
+still being routed, so the top's measured figures are still those of the
+first pass, run ``top-route-1``, which was built at the earlier outline with
+the earlier grid and the lanes of run ``route-3``. They are marked "first pass
+(``top-route-1``)" and will be replaced by the figures of the released top.
+The release notes name the runs of each delivery.
 
 Views
 -----
@@ -29,7 +31,7 @@ command line:
 .. code-block:: sh
 
    make views
-   make handoff RUN_filter_lane=closure-6 RUN_delphinus_mod=top-closure-2
+   make handoff RUN_filter_lane=closure-7 RUN_delphinus_mod=top-closure-2
 
 ``build/handoff/manifest.json`` lists every file with its size and SHA-256,
 the run of each level, the commit of the checkout, whether its working tree
@@ -94,7 +96,7 @@ The block is a 2:1 rectangle with its four lanes along the north edge and its
 own logic in a strip along the south edge. It is built at the outline derived
 at RTL freeze (see the specification, section RTL freeze). The top measures
 3,905.28 x 1,954.26 um, with a strip of 521.64 um under the lanes (run
-``top-closure-2``), and each lane 938.88 x 1,372.14 um (run ``closure-6``).
+``top-closure-2``), and each lane 938.88 x 1,372.14 um (run ``closure-7``).
 The first pass was built at 3,872.64 x 1,939.14 um (run ``top-route-1``). The
 LEF of each delivery gives its exact size.
 
@@ -130,7 +132,7 @@ The four lanes (``u_lane0`` to ``u_lane3``, west to east) are one hardened
 layout, placed in R0. You do not place or feed them yourself, but their
 figures make up most of the block's power and drop.
 
-.. list-table:: The lane at the frozen outline (run ``closure-6``)
+.. list-table:: The lane at the frozen outline (run ``closure-7``)
    :header-rows: 1
 
    * - Figure
@@ -145,8 +147,10 @@ figures make up most of the block's power and drop.
      - 9 cycles
    * - supply pins
      - TopMetal1 straps 4 um wide at a 50 um pitch, full height
-   * - power, workload, virus at 0x7FC00000, virus at 0x80000000
-     - 44.8 mW, 74.8 mW, 65.7 mW
+   * - power, workload and virus at 0x7FC00000
+     - 44.8 mW, 74.8 mW
+   * - power, virus at 0x80000000
+     - 65.7 mW (run ``closure-6``)
    * - scan chains
      - 4 chains, 1,954 flip-flops
 
@@ -265,7 +269,7 @@ so these figures are about 6.5 mW low in the workload and 3.3 mW low in the
 virus (``make sram-share``). Allow for that margin when you size the chip's
 grid.
 
-The lanes of run ``closure-6`` draw 7.0 mW more each than those of run
+The lanes of run ``closure-7`` draw 7.0 mW more each than those of run
 ``route-3`` in the workload, and 11.4 mW more under the virus, which now takes
 its corners in pairs. Until the top's own figures replace the first pass's,
 expect the block's totals to rise by about 28 mW in the workload and 46 mW
@@ -343,7 +347,7 @@ power, shared out between the two levels, whose drops add.
      - 0.4% (4.8 mV)
      - 0.33% (3.93 mV)
      - 0.36% (4.31 mV)
-     - ``closure-6``
+     - ``closure-7``
    * - sum at 1.25 times the virus, with the SRAM reads that sign-off's
        power leaves out
      - 2.0% (24 mV)
@@ -360,12 +364,12 @@ figure for the top, and the sum, come with run ``top-closure-2``.
 
 The lane's analysis is fed only where the top's TopMetal1 to TopMetal2 vias
 land on the lane's straps, so the drop along the straps between the two rows
-counts in the lane's share. Run ``closure-6`` takes 36 feed points a rail,
+counts in the lane's share. Run ``closure-7`` takes 36 feed points a rail,
 those that all four lanes have. Each strap is fed once under the north bars
 and once under the south feed bars, except two VSS straps, which lose their
 north crossing where a VDD tap's spur passes.
 
-.. list-table:: Static drop of the lane, fed at the top's vias only (run ``closure-6``)
+.. list-table:: Static drop of the lane, fed at the top's vias only (run ``closure-7``)
    :header-rows: 1
 
    * - Variant
@@ -380,12 +384,14 @@ north crossing where a VDD tap's spur passes.
      - 74.8 mW
      - 0.33% (3.93 mV)
      - 0.36% (4.31 mV)
-   * - ``virus_half``, at 0x80000000
+   * - ``virus_half``, at 0x80000000, run ``closure-6``
      - 65.7 mW
      - 0.29% (3.43 mV)
      - 0.32% (3.86 mV)
 
-The lane meets its 0.4% share in every variant. Its drop is largest in band A,
+The lane meets its 0.4% share in every variant. The ``virus_half`` row comes
+from run ``closure-6``, since that variant's run on the layout of
+``closure-7`` had not ended at this landing. The drop is largest in band A,
 half way between the two feed rows.
 
 Clocks, resets and modes
@@ -570,7 +576,7 @@ operation.
      - ``clk``
      - chain *c* (0 to 3) of lane *k*
      - 489, 488, 489, 488 for *c* = 0 to 3
-     - ``closure-6`` (``make scan-sim-filter_lane``, PASS)
+     - ``closure-7`` (``make scan-sim-filter_lane``, PASS)
 
 Each lane holds 1,954 scan flip-flops, so the 21 chains hold 10,098 with the
 top's chains of the first pass. The longest chain of the first pass sets the
@@ -624,7 +630,7 @@ Open items
 ----------
 
 The block is not signed off. The lane's items below are those of run
-``closure-6``, and the top's are still those of the first pass (run
+``closure-7``, and the top's are still those of the first pass (run
 ``top-route-1``) until run ``top-closure-2`` is signed off. The release notes
 give the state of each delivery, and ``signoff/pending`` lists every open item
 with its figure.
@@ -633,11 +639,10 @@ with its figure.
    :header-rows: 1
 
    * - Item
-     - Lane (``closure-6``)
+     - Lane (``closure-7``)
      - Top, first pass (``top-route-1``)
    * - setup at the slow corner
-     - -0.932 ns, 5 of 4,767 endpoints, all in
-       ``u_band_a.g_tap[2].u_tap_i``
+     - passes, +0.134 ns
      - -0.949 ns, and recovery -0.193 ns
    * - hold at the fast corner
      - passes, +0.001 ns
@@ -664,11 +669,14 @@ with its figure.
      -
      - read low by sign-off's power analysis, as described under Supply
    * - virus stimulus
-     - every variant through the whole sign-off run
+     - the workload and the virus through the whole sign-off run, and
+       ``virus_half`` started on this layout, its verdict to go in the table
+       of runs
      - The whole sign-off runs used the earlier virus. The released virus and
        the virus at 0.5 went through the power check alone (336.9 and
        317.1 mW), not through the IR analysis
 
-Each of the lane's three sign-off runs (``workload``, ``virus`` and
-``virus_half``) ends SIGNOFF OPEN, with 29 checks passed and setup slack the
-only failure.
+The lane's sign-off runs of the workload and the virus end SIGNOFF PASS, each
+with 30 checks passed. The checks ``frozen``, ``rebuilt``, ``levels`` and
+``record`` do not apply to the lane. Its utilization is the one lane item still open, in the
+project's floorplan check.

@@ -9,8 +9,9 @@ holds the top level ``delphinus_mod`` with its four hardened filter lanes, at
 full size, routed to GDS in IHP SG13G2. Both levels are built at the outlines
 of RTL freeze.
 
-Release 1.0 is not signed off yet. The lane's layout is finished (run
-``closure-6``) and its sign-off is OPEN on setup. The top (run
+Release 1.0 is not signed off yet, because the top is not. The lane's layout
+is finished and signed off for the workload and the virus (run
+``closure-7``). The top (run
 ``top-closure-2``) is still being routed, so its verdict, the project checks
 that need its netlist, and the release commit are not known. The fields marked
 "to be filled" are completed from the release's own runs when it is cut.
@@ -25,7 +26,8 @@ that need its netlist, and the release commit are not known. The fields marked
    * - working tree at ``make handoff``
      - to be filled (clean, as ``manifest.json`` records it)
    * - run of ``filter_lane``
-     - ``closure-6`` (commits f5aed9d to 97c21cf)
+     - ``closure-7`` (commits 8240aab and 02631d6), from the global route of
+       ``closure-6``
    * - run of ``delphinus_mod``
      - ``top-closure-2``, routing
    * - SHA-256 of ``manifest.json``
@@ -76,13 +78,13 @@ every project check passes, on the layouts of the runs named above.
      - Verdict
    * - ``filter_lane``
      - ``workload``
-     - SIGNOFF OPEN on setup, -0.932 ns (``closure-6``)
+     - SIGNOFF PASS (``closure-7``)
    * - ``filter_lane``
      - ``virus``
-     - SIGNOFF OPEN on setup, -0.932 ns (``closure-6``)
+     - SIGNOFF PASS (``closure-7``)
    * - ``filter_lane``
      - ``virus_half``
-     - SIGNOFF OPEN on setup, -0.932 ns (``closure-6``)
+     - run on ``closure-7``, verdict in the table of runs
    * - ``delphinus_mod``
      - ``workload``
      - to be filled
@@ -99,7 +101,7 @@ every project check passes, on the layouts of the runs named above.
    * - Check
      - Result
    * - scan shift through every chain (``make scan-sim``)
-     - lane PASS, 4 chains of 488 to 489 flip-flops (``closure-6``); top to
+     - lane PASS, 4 chains of 488 to 489 flip-flops (``closure-7``); top to
        be filled
    * - unknown outputs after reset (``make xcheck``)
      - to be filled
@@ -114,16 +116,18 @@ every project check passes, on the layouts of the runs named above.
    * - floorplan and scan targets (``make floorplan-check``)
      - to be filled
 
-Each of the lane's three runs passes 29 checks, DRC, LVS, antennas, slew,
-hold and static IR drop among them, and fails setup alone. Five of 4,767
-endpoints miss at the slow corner, all in one tap
-(``u_band_a.g_tap[2].u_tap_i``), whose multiplier the placer splits across
-bank ``I0``. Hold passes by 0.001 ns at the fast corner. The lane draws
-44.8 mW in the workload, 74.8 mW under the virus at 0x7FC00000 and 65.7 mW at
-0x80000000, so the virus at 0x7FC00000 is the one signed off. Its static drop
-under that virus is 0.33% on VDD and 0.36% on VSS against its 0.4% share, fed
-at the top's vias only. Run ``closure-6`` records the attempts that did not
-close the setup miss.
+The lane's runs of the workload and the virus each pass 30 checks, DRC, LVS,
+antennas, slew, setup, hold and static IR drop among them. The checks
+``frozen``, ``rebuilt``, ``levels`` and ``record`` do not apply to the lane.
+Setup passes by 0.134 ns at the slow corner and hold by 0.001 ns at the fast
+corner. The lane draws 44.8 mW in the workload and 74.8 mW under the virus at
+0x7FC00000 (run ``closure-7``), and 65.7 mW at 0x80000000 (run
+``closure-6``), so the virus at 0x7FC00000 is the one signed off. Its static
+drop under that virus is 0.33% on VDD and 0.36% on VSS against its 0.4%
+share, fed at the top's vias only. Run ``closure-6`` records the attempts
+that did not close the setup miss of one tap, and run ``closure-7`` the
+repair of setup on the routed wires that closed it. The lane's utilization,
+56.4% against 53% +/- 1, stays open in the project's floorplan check.
 
 Every run or check that does not pass stands in ``signoff/pending`` with its
 figure and cause. If any does, this release is delivered from the best routed

@@ -652,7 +652,7 @@ instance power (48.6 mW), and the figure is scaled to 63.4 mW.
 
 Both grids pass ``check_power_grid`` on that placement. The lane keeps the
 4 um straps analysed here, and sign-off measured it at 0.33% on VDD and 0.36%
-on VSS at the virus (run ``closure-6``).
+on VSS at the virus (run ``closure-7``).
 
 Why the two figures bound the drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

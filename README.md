@@ -10,11 +10,15 @@ cycle with a root-raised-cosine polyphase filter.
 
 ![Top level of the first pass after routing, the four lanes as blocks along the north edge](runs/delphinus_mod_routed.png)
 
-The design is **not signed off**. The lane is built at its outline of RTL
-freeze and routed to GDS. The lane's (`filter_lane`) whole sign-off runs end
-OPEN on setup alone: five endpoints of one tap miss by up to 0.932 ns, where
-the placer splits the tap's multiplier across an SRAM bank (run `closure-6`).
-Every other lane check passes, slew, antennas, DRC, LVS and IR among them.
+The design is **not signed off**. The lane (`filter_lane`) is built at its
+outline of RTL freeze, routed to GDS and signed off for the workload and the
+virus, whose whole sign-off runs end SIGNOFF PASS in run `closure-7` (flow
+commit 8240aab, record 02631d6). The route stage now repairs setup on the
+routed wires, and this took the lane's setup slack from -0.932 ns in run
+`closure-6` to +0.134 ns. The lane's run of the virus at rate 0.5
+(`virus_half`) had not ended at this landing, and its verdict goes in the
+table of runs. The lane's utilization, 56.4% against 53% +/- 1, stays open in
+the project's floorplan check.
 The top (`delphinus_mod`) is rebuilt at its frozen outline with a new grid
 (tap pins on the 5 nm grid, the supply delivered straight to the lanes' north
 and south ends), each pattern SRAM output captured beside its pin and a
@@ -34,8 +38,9 @@ fault of the tool in `signoff/pending`.
 
 ## Targets and results
 
-Lane figures come from run `closure-6` (commits f5aed9d to 97c21cf) and its
-sign-off runs, top figures from run `top-closure-2` as far as it ran and otherwise from the first pass (commit eb2274a), benches
+Lane figures come from run `closure-7` (commits 8240aab and 02631d6) and its
+sign-off runs, which routed the layout of run `closure-6` again from its global
+route, top figures from run `top-closure-2` as far as it ran and otherwise from the first pass (commit eb2274a), benches
 and coverage from the CI run of the landing commit. Setup is at the slow
 corner (1.08 V, 125 C) with 5% OCV and 0.23 ns uncertainty, on sign-off's
 extraction (1.12 times nominal capacitance for setup, 0.88 times for hold).
@@ -46,19 +51,19 @@ extraction (1.12 times nominal capacitance for setup, 0.88 times for hold).
 | Symbol rate | 266 MBd | 266.67 MBd | top bench, `test=workload` |
 | Through-bus latency | exactly 2 cycles | 2 | top bench |
 | Lane latency | at most 10 cycles | 9 | lane bench |
-| Core clock, setup, lane | 7.5 ns met | -0.932 ns, 5 of 4,767 endpoints, all in one tap | `closure-6`, sign-off |
+| Core clock, setup, lane | 7.5 ns met | +0.134 ns, TNS 0 | `closure-7`, sign-off |
 | Core clock, setup, top | 7.5 ns met | first pass -0.949 ns (`top-route-1`); this pass +0.181 ns at the clock tree, routing not finished | `top-route-1`, `top-closure-2` |
-| Hold, fast corner | met | lane +0.001 ns; top first pass -0.003 ns, this pass +0.086 ns at the clock tree | `closure-6`, `top-closure-2` |
+| Hold, fast corner | met | lane +0.001 ns; top first pass -0.003 ns, this pass +0.086 ns at the clock tree | `closure-7`, `top-closure-2` |
 | Lane cells (estimate 18,000) | `SPAN` nearest the estimate | 18,498 at `SPAN` = 6 | `closure-6` synthesis |
 | Top cells (estimate 14,000) | | 14,048 | `top-closure-2` synthesis |
-| Lane outline at RTL freeze | 938.88 x 1,372.14 um, within 1% | 938.88 x 1,372.14 um (1,288,275 um2) | `closure-6`, sign-off goal |
+| Lane outline at RTL freeze | 938.88 x 1,372.14 um, within 1% | 938.88 x 1,372.14 um (1,288,275 um2) | `closure-7`, sign-off goal |
 | Top outline at RTL freeze | 3,905.28 x 1,954.26 um, within 1% | 3,905.28 x 1,954.26 um, floorplan | `top-closure-2` |
-| Lane utilization | 53% +/- 1 | 56.4% (342,464 um2 of cells), the product stage added after the freeze | `closure-6` |
+| Lane utilization | 53% +/- 1 | 56.4% (342,883 um2 of cells), the product stage added after the freeze | `closure-7` |
 | Channels between lanes | at most 30 um | 29.76 um | `top-closure-2` |
-| Power, workload / virus / virus at 0.5 | | lane 44.8 / 74.8 / 65.7 mW; top 206.9 / 327.9 mW in the first pass | sign-off |
-| Static IR drop, share at the virus | lane 0.4%, top 1.2% | lane 0.33% VDD, 0.36% VSS; top 3.78% VDD, 2.75% VSS with the first grid (`top-route-1`); the new grid was estimated at 0.42% and 0.76% (specification, Power grid), not yet measured | sign-off |
+| Power, workload / virus / virus at 0.5 | | lane 44.8 / 74.8 mW (`closure-7`), 65.7 mW at 0.5 (`closure-6`); top 206.9 / 327.9 mW in the first pass | sign-off |
+| Static IR drop, share at the virus | lane 0.4%, top 1.2% | lane 0.33% VDD, 0.36% VSS (`closure-7`); top 3.78% VDD, 2.75% VSS with the first grid (`top-route-1`); the new grid was estimated at 0.42% and 0.76% (specification, Power grid), not yet measured | sign-off |
 | Static IR drop, sum at 1.25 times the virus | 2% of 1.2 V | first pass 4.90% VDD, 3.57% VSS; not run on this pass | `make ir-sum` |
-| DRC, LVS | clean | lane clean; top first pass LVS clean, DRC 32 off-grid tap pins, now on the grid but not yet checked | sign-off |
+| DRC, LVS | clean | lane clean (`closure-7`); top first pass LVS clean, DRC 32 off-grid tap pins, now on the grid but not yet checked | sign-off |
 
 Cell counts leave out buffers and tie cells. `runs/index.rst` has the table of
 runs and a record of each run that decided something.
