@@ -118,7 +118,8 @@ FINAL_INPUTS_delphinus_mod := build/filter_lane/6_final.gds
 # Scripts that the final stage runs on a routed level before its final report
 FINAL_SCRIPTS_delphinus_mod := flow/lib/port_nets.tcl
 FINAL_SCRIPTS_filter_lane := flow/lib/port_nets.tcl
-GRT_INPUTS_delphinus_mod := flow/delphinus_mod/global_route.tcl flow/lib/grt_allow.tcl
+GRT_INPUTS_delphinus_mod := flow/delphinus_mod/global_route.tcl flow/delphinus_mod/post_global_route.tcl \
+  flow/lib/grt_allow.tcl
 ROUTE_INPUTS_delphinus_mod := flow/delphinus_mod/detail_route.tcl flow/lib/grt_allow.tcl
 GRT_INPUTS_filter_lane := flow/filter_lane/global_route.tcl
 

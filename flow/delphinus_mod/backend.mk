@@ -2,6 +2,7 @@
 
 # Global route: diodes at the lanes' edges first
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/delphinus_mod/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/delphinus_mod/post_global_route.tcl
 
 # Final: the lanes' layout
 export ADDITIONAL_GDS += $(LANE)/6_final.gds
