@@ -384,14 +384,12 @@ north crossing where a VDD tap's spur passes.
      - 74.8 mW
      - 0.33% (3.93 mV)
      - 0.36% (4.31 mV)
-   * - ``virus_half``, at 0x80000000, run ``closure-6``
+   * - ``virus_half``, at 0x80000000
      - 65.7 mW
      - 0.29% (3.43 mV)
      - 0.32% (3.86 mV)
 
-The lane meets its 0.4% share in every variant. The ``virus_half`` row comes
-from run ``closure-6``, since that variant's run on the layout of
-``closure-7`` had not ended at this landing. The drop is largest in band A,
+The lane meets its 0.4% share in every variant (run ``closure-7``). The drop is largest in band A,
 half way between the two feed rows.
 
 Clocks, resets and modes

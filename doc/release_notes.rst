@@ -84,7 +84,7 @@ every project check passes, on the layouts of the runs named above.
      - SIGNOFF PASS (``closure-7``)
    * - ``filter_lane``
      - ``virus_half``
-     - run on ``closure-7``, verdict in the table of runs
+     - SIGNOFF PASS (``closure-7``)
    * - ``delphinus_mod``
      - ``workload``
      - to be filled

@@ -110,8 +110,10 @@ each in its own folder::
 
     SIGNOFF PASS filter_lane-workload: 30 passed; not applicable: frozen, rebuilt, levels, record
     SIGNOFF PASS filter_lane-virus: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF PASS filter_lane-virus_half: 30 passed; not applicable: frozen, rebuilt, levels, record
 
-The verdict of ``virus_half`` is in the table of runs. Own checks on this
+The virus at rate 0.5 - 1/1024 (``virus_half``) draws 65.7 mW and drops
+0.29% on VDD and 0.32% on VSS (3.86 mV), below the virus itself. Own checks on this
 layout: ``make scan-sim-filter_lane`` PASS (4 chains, 1,954 flip-flops, the
 longest 489) and ``make xcheck`` PASS.
 

@@ -53,18 +53,18 @@ filter_lane-virus,wire_length_um,1.1527e+06
 filter_lane-virus_half,bench_activity_end_ns,27082.5
 filter_lane-virus_half,bench_activity_start_ns,7890
 filter_lane-virus_half,bench_lane_latency_cycles,9
-filter_lane-virus_half,cell_area_um2,342464
+filter_lane-virus_half,cell_area_um2,342883
 filter_lane-virus_half,core_area_um2,1.26808e+06
 filter_lane-virus_half,die_area_um2,1.28827e+06
 filter_lane-virus_half,excepted_endpoints,0
 filter_lane-virus_half,exceptions,6
-filter_lane-virus_half,hold_slack_ns,0.001017
+filter_lane-virus_half,hold_slack_ns,0.001369
 filter_lane-virus_half,period_ns,7.5
-filter_lane-virus_half,power_mw,65.6837
-filter_lane-virus_half,setup_slack_ns,-0.931673
+filter_lane-virus_half,power_mw,65.6962
+filter_lane-virus_half,setup_slack_ns,0.134007
 filter_lane-virus_half,synth_cells,18498
 filter_lane-virus_half,timed_endpoints,14547
-filter_lane-virus_half,wire_length_um,1.15787e+06
+filter_lane-virus_half,wire_length_um,1.1527e+06
 filter_lane-workload,bench_activity_end_ns,27082.5
 filter_lane-workload,bench_activity_start_ns,7890
 filter_lane-workload,bench_lane_latency_cycles,9

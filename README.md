@@ -16,8 +16,7 @@ virus, whose whole sign-off runs end SIGNOFF PASS in run `closure-7` (flow
 commit 8240aab, record 02631d6). The route stage now repairs setup on the
 routed wires, and this took the lane's setup slack from -0.932 ns in run
 `closure-6` to +0.134 ns. The lane's run of the virus at rate 0.5
-(`virus_half`) had not ended at this landing, and its verdict goes in the
-table of runs. The lane's utilization, 56.4% against 53% +/- 1, stays open in
+(`virus_half`) ends SIGNOFF PASS as well. The lane's utilization, 56.4% against 53% +/- 1, stays open in
 the project's floorplan check.
 The top (`delphinus_mod`) is rebuilt at its frozen outline with a new grid
 (tap pins on the 5 nm grid, the supply delivered straight to the lanes' north
