@@ -188,6 +188,8 @@ Pins
 
 Each data pin lies next to the register that it feeds or that drives it. The
 east edge has the most, 226 pins over the strip's 370 um, or one every 1.6 um.
+The flow stands the east pins at 0.84 um and the west pins at 1.68 um, both
+starting 12 um above the pattern SRAMs (see Routing and repair).
 
 Clocks and resets
 -----------------
@@ -546,6 +548,20 @@ transitions to 1.2 ns, well inside the kit's 2.5 ns, so that repair before
 routing buffers long wires that would otherwise stay legal but slow. Hold is
 repaired to 0.1 ns after the clock tree and after global routing, since
 detailed routing took 0.06 ns of hold in run ``closure-1``.
+
+The top's global route leaves the router more of the horizontal layers than
+the lane's does. The strip's traffic runs east and west, its cells stand at
+about a quarter of its area, and its overflows in run ``top-closure-3`` were
+four in five horizontal, beside the west pins and at the east end of the west
+SRAM pair, while the upright layers were a quarter used. The top therefore
+keeps back 0.30 of Metal3 and 0.10 of Metal4 to TopMetal1 (the lane 0.5 and
+0.15), places its cells at a density of 0.42, and stands the 129 west pins at
+every fourth Metal3 track (1.68 um). Run ``top-closure-4`` then routed
+globally in 35 seconds without overflow, where ``top-closure-2`` had taken
+27 minutes and kept four. An incremental reroute after repair may still end
+with an overflow, which the detailed router clears. Since a database saved
+with an overflow holds no global routes for the next session, the top's
+global route stage routes every net again once its own repair is done.
 
 Repair before routing works on the global routes, and the detailed router
 takes some nets round the banks, or along the SRAM pin rows of the top's

@@ -212,6 +212,17 @@ DRC are given once the run reaches a stage that measures them.
      - 0
      - 342,883
 
+   * - ``top-closure-4``
+     - 9e0fa13 to c7ec559
+     - ``delphinus_mod``
+     - GDS, views, sign-off in full, SIGNOFF FAIL on DRC (5 slit markers) and electrical (4 pins)
+     - +0.114 (sign-off)
+     - 0
+     - +0.023 fast (sign-off)
+     - 0
+     - 5 (Slt.c.TM2)
+     - 384,524
+
 Cell areas count every placed standard cell, buffers and scan flip-flops included,
 without the SRAMs
 (372,722 um2 at each level) and, at the top, without the lanes.
@@ -236,3 +247,4 @@ Records
    top-closure-2
    top-closure-3
    closure-7
+   top-closure-4
