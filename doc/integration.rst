@@ -10,14 +10,13 @@ floorplan and power grid in Implementation.
 
 Every measured figure on this page names the run that produced it. The
 lane's figures come from run ``closure-7``, its layout at the outline of RTL
-freeze, which is signed off for the workload and the virus. That run started
-from the global route of run ``closure-6``, so its synthesis is that of
-``closure-6``. The top at that outline (run ``top-closure-2``) is
-still being routed, so the top's measured figures are still those of the
-first pass, run ``top-route-1``, which was built at the earlier outline with
-the earlier grid and the lanes of run ``route-3``. They are marked "first pass
-(``top-route-1``)" and will be replaced by the figures of the released top.
-The release notes name the runs of each delivery.
+freeze, which is signed off for the workload and both rates of the virus.
+That run started from the global route of run ``closure-6``, so its synthesis
+is that of ``closure-6``. The top's figures come from run ``top-closure-4``,
+built at the same outline on the lane views of ``closure-7``. The first pass
+(runs ``route-3`` and ``top-route-1``, at the earlier outline and with the
+earlier grid) is quoted only where a figure is compared with it. The release
+notes name the runs of each delivery.
 
 Views
 -----
@@ -31,7 +30,7 @@ command line:
 .. code-block:: sh
 
    make views
-   make handoff RUN_filter_lane=closure-7 RUN_delphinus_mod=top-closure-2
+   make handoff RUN_filter_lane=closure-7 RUN_delphinus_mod=top-closure-4
 
 ``build/handoff/manifest.json`` lists every file with its size and SHA-256,
 the run of each level, the commit of the checkout, whether its working tree
@@ -96,7 +95,7 @@ The block is a 2:1 rectangle with its four lanes along the north edge and its
 own logic in a strip along the south edge. It is built at the outline derived
 at RTL freeze (see the specification, section RTL freeze). The top measures
 3,905.28 x 1,954.26 um, with a strip of 521.64 um under the lanes (run
-``top-closure-2``), and each lane 938.88 x 1,372.14 um (run ``closure-7``).
+``top-closure-4``), and each lane 938.88 x 1,372.14 um (run ``closure-7``).
 The first pass was built at 3,872.64 x 1,939.14 um (run ``top-route-1``). The
 LEF of each delivery gives its exact size.
 
@@ -106,24 +105,31 @@ LEF of each delivery gives its exact size.
    * - Edge
      - Ports
      - Pins
+     - Layer and pitch
    * - west, within the strip
      - ``thru_in_data[127:0]``, ``thru_in_valid``
      - 129
+     - Metal3, 1.68 um
    * - east, within the strip
      - ``thru_out_data[127:0]``, ``thru_out_valid``, ``dac_data[95:0]``,
        ``dac_valid``
      - 226
+     - Metal3, 0.84 um
    * - south, in the gap between the pattern SRAMs
      - ``clk``, ``rst_n``, the register port, ``trig_in``, scan and MBIST
      - 131
+     - Metal2, 1.92 um
    * - north
      - supply taps only
      -
+     - TopMetal2
 
 The west and east pins lie within the strip, the southern 520 um or so of the
-block. Place the neighbouring channel to the west and the DAC interface to the
-east. In the first pass the south pins are on Metal2 and the west and east
-pins on Metal3 (run ``top-route-1``).
+block, starting 12 um above the pattern SRAMs. Place the neighbouring channel
+to the west and the DAC interface to the east. The west pins stand at every
+fourth Metal3 track, because at every second track the wires that fan in from
+them overflowed global routing inside the edge (run ``top-closure-3``). The
+pins are those of run ``top-closure-4``.
 
 Filter lanes
 ~~~~~~~~~~~~
@@ -150,7 +156,7 @@ figures make up most of the block's power and drop.
    * - power, workload and virus at 0x7FC00000
      - 44.8 mW, 74.8 mW
    * - power, virus at 0x80000000
-     - 65.7 mW (run ``closure-6``)
+     - 65.7 mW
    * - scan chains
      - 4 chains, 1,954 flip-flops
 
@@ -164,7 +170,7 @@ tenths of the block's width, rounded onto the 5 nm manufacturing grid. At each
 place VDD and VSS are on opposite edges, and the edges alternate from one
 place to the next. Each tap is a TopMetal2 pin 30 um wide at the die's edge.
 
-.. list-table:: Supply taps at the frozen outline (run ``top-closure-2``)
+.. list-table:: Supply taps at the frozen outline (run ``top-closure-4``)
    :header-rows: 1
 
    * - Fraction of width
@@ -192,17 +198,14 @@ place to the next. Each tap is a TopMetal2 pin 30 um wide at the die's edge.
      - north
      - south
 
-No tap current has been measured on this outline yet. The currents below come
-from sign-off's static IR analysis of the top, first pass (run
-``top-route-1``), summed over the branches that leave each tap pin. That
-layout had its taps at the exact tenths of a 3,872.64 um die, as 10 x 10 um
-pins, and its earlier grid reached the lanes from the north taps only through
-the ring, so the share of each tap will change. ``make tap-currents`` prints
-them from the sign-off runs in ``build/signoff/``. The workload is the
-throughput run at rate 0.5. The last two columns are 1.25 times the virus, the
-power at which the IR limit applies.
+The currents below come from sign-off's static IR analysis of the top (run
+``top-closure-4``), summed over the branches that leave each tap pin.
+``make tap-currents`` prints them from the sign-off runs in
+``build/signoff/``. The workload is the throughput run at rate 0.5. The last
+two columns are 1.25 times the virus at 0x7FC00000, the power at which the IR
+limit applies.
 
-.. list-table:: Tap currents, first pass (run ``top-route-1``)
+.. list-table:: Tap currents (run ``top-closure-4``)
    :header-rows: 1
 
    * - Fraction of width
@@ -214,73 +217,66 @@ power at which the IR limit applies.
      - VDD current, 1.25 x virus
      - VSS current, 1.25 x virus
    * - 1/10
-     - 387.264 um
+     - 390.530 um
      - north
      - south
-     - 32.6 mA
-     - 40.2 mA
-     - 67.3 mA
-     - 78.4 mA
+     - 33.5 mA
+     - 36.0 mA
+     - 68.2 mA
+     - 72.7 mA
    * - 3/10
-     - 1,161.792 um
+     - 1,171.585 um
      - south
      - north
-     - 58.8 mA
-     - 17.3 mA
-     - 114.1 mA
-     - 35.9 mA
-   * - 5/10
-     - 1,936.320 um
-     - north
-     - south
-     - 6.2 mA
-     - 39.2 mA
-     - 12.9 mA
-     - 74.7 mA
-   * - 7/10
-     - 2,710.848 um
-     - south
-     - north
-     - 51.1 mA
-     - 32.1 mA
-     - 98.4 mA
-     - 66.6 mA
-   * - 9/10
-     - 3,485.376 um
-     - north
-     - south
-     - 23.7 mA
-     - 43.5 mA
      - 48.9 mA
-     - 86.0 mA
+     - 47.4 mA
+     - 97.8 mA
+     - 96.4 mA
+   * - 5/10
+     - 1,952.640 um
+     - north
+     - south
+     - 36.0 mA
+     - 35.4 mA
+     - 72.8 mA
+     - 68.8 mA
+   * - 7/10
+     - 2,733.695 um
+     - south
+     - north
+     - 47.3 mA
+     - 45.4 mA
+     - 90.9 mA
+     - 91.9 mA
+   * - 9/10
+     - 3,514.750 um
+     - north
+     - south
+     - 34.4 mA
+     - 35.9 mA
+     - 69.3 mA
+     - 69.2 mA
    * - all five
      -
      -
      -
-     - 172.4 mA
-     - 172.4 mA
-     - 341.6 mA
-     - 341.6 mA
+     - 200.1 mA
+     - 200.1 mA
+     - 399.1 mA
+     - 399.1 mA
 
-The totals are the power of each run at 1.2 V, 206.9 mW for the workload and
-327.9 mW for the virus, first pass. Sign-off's power analysis charges a
-pattern SRAM that is read at half the clock edges only half its read energy,
-so these figures are about 6.5 mW low in the workload and 3.3 mW low in the
-virus (``make sram-share``). Allow for that margin when you size the chip's
-grid.
-
-The lanes of run ``closure-7`` draw 7.0 mW more each than those of run
-``route-3`` in the workload, and 11.4 mW more under the virus, which now takes
-its corners in pairs. Until the top's own figures replace the first pass's,
-expect the block's totals to rise by about 28 mW in the workload and 46 mW
-under the virus (four lanes, an estimate from the two lane runs, not a run of
-the top).
+The totals are the power of each run at 1.2 V, 240.1 mW for the workload and
+383.1 mW for the virus (run ``top-closure-4``), against 206.9 and 327.9 mW in
+the first pass (run ``top-route-1``), most of the rise in the lanes. Sign-off's
+power analysis charges a pattern SRAM that is read at half the clock edges
+only half its read energy, so these figures are 6.6 mW low in the workload and
+3.3 mW low in the virus (``make sram-share`` on the same runs). Allow for that
+margin when you size the chip's grid.
 
 The virus is run at two rates, as Verification, section Power virus,
-describes, and the higher of its two powers is the one signed off. The virus
-columns above come from the first pass's virus, whose corners changed sign
-every symbol. The released virus takes them in pairs, and on the same layout
-it draws 336.9 mW, about 3% more, at 0x7FC00000.
+describes, and the higher of its two powers is the one signed off. At
+0x7FC00000 the block draws 383.1 mW, and at 0x80000000 (``virus_half``)
+350.2 mW, so the virus columns above are those of 0x7FC00000.
 
 Grid layers
 ~~~~~~~~~~~
@@ -340,9 +336,9 @@ power, shared out between the two levels, whose drops add.
      - Run
    * - top, from its taps to each lane's TopMetal1 pins
      - 1.2% (14.4 mV)
-     - 3.780% (45.4 mV at ``u_lane2``)
-     - 2.746% (33.0 mV at ``u_lane1``)
-     - first pass (``top-route-1``)
+     - 0.39% (4.68 mV, in the strip below ``u_lane1``)
+     - 0.32% (3.87 mV, in the strip below the east end of ``u_lane0``)
+     - ``top-closure-4``
    * - lane, from its TopMetal1 pins to its cells
      - 0.4% (4.8 mV)
      - 0.33% (3.93 mV)
@@ -351,16 +347,42 @@ power, shared out between the two levels, whose drops add.
    * - sum at 1.25 times the virus, with the SRAM reads that sign-off's
        power leaves out
      - 2.0% (24 mV)
-     - 4.896%
-     - 3.571%
-     - first pass (``make ir-sum`` on ``route-3`` and ``top-route-1``)
+     - 0.901% (10.81 mV)
+     - 0.857% (10.28 mV)
+     - ``make ir-sum`` on ``closure-7`` and ``top-closure-4``, PASS
 
-The first pass misses the top's share, because its north taps reached the
-lanes only through the ring. The present grid feeds the lanes at the north
-bars and the south feed rows instead. The specification estimates its drop at
-0.42% on VDD and 0.76% on VSS under the first pass's virus power (section
-Power grid, computed on the placement of run ``top-route-1``). Sign-off's
-figure for the top, and the sum, come with run ``top-closure-2``.
+The sum adds 1.25 times the drops of both virus runs, the top's taken 1.0086
+times for the 3.3 mW of SRAM reads that its power report leaves out (VDD
+1.25 x (4.72 + 3.93) mV, VSS 1.25 x (3.91 + 4.31) mV). The first pass summed
+to 4.896% and 3.571% (runs ``route-3`` and ``top-route-1``).
+
+The top meets its share with a wide margin. The first pass missed it, at
+3.78% on VDD and 2.75% on VSS (run ``top-route-1``), because its north taps
+reached the lanes only through the ring. The present grid feeds the lanes at
+the north bars and the south feed rows instead. The specification estimated
+its drop at 0.42% on VDD and 0.76% on VSS under the first pass's virus power
+(section Power grid), and sign-off measures 0.39% and 0.32% (run
+``top-closure-4``). The top's analysis is fed at its ten taps only.
+
+.. list-table:: Static drop of the top, fed at its taps (run ``top-closure-4``)
+   :header-rows: 1
+
+   * - Variant
+     - Power
+     - VDD
+     - VSS
+   * - ``workload``
+     - 240.1 mW
+     - 0.23% (2.75 mV)
+     - 0.20% (2.35 mV)
+   * - ``virus``, at 0x7FC00000
+     - 383.1 mW
+     - 0.39% (4.68 mV)
+     - 0.32% (3.87 mV)
+   * - ``virus_half``, at 0x80000000
+     - 350.2 mW
+     - 0.37% (4.39 mV)
+     - 0.31% (3.69 mV)
 
 The lane's analysis is fed only where the top's TopMetal1 to TopMetal2 vias
 land on the lane's straps, so the drop along the straps between the two rows
@@ -563,23 +585,23 @@ operation.
    * - 0 to 3
      - ``clk``
      - top registers
-     - 549, 550, 550, 549
-     - first pass (``top-route-1``)
+     - 582 each
+     - ``top-closure-4`` (``make scan-sim-delphinus_mod``, PASS)
    * - 4
      - ``reg_clk``
      - register-port registers
      - 84
-     - first pass (``top-route-1``)
+     - ``top-closure-4`` (``make scan-sim-delphinus_mod``, PASS)
    * - 5 + 4 *k* + *c*
      - ``clk``
      - chain *c* (0 to 3) of lane *k*
      - 489, 488, 489, 488 for *c* = 0 to 3
      - ``closure-7`` (``make scan-sim-filter_lane``, PASS)
 
-Each lane holds 1,954 scan flip-flops, so the 21 chains hold 10,098 with the
-top's chains of the first pass. The longest chain of the first pass sets the
-load time, 550 shifts or 22 us at 25 MHz. The scan shift of the whole block
-has not yet run on the top's netlist at the frozen outline.
+Each lane holds 1,954 scan flip-flops and the top 2,412, so the 21 chains
+hold 10,228. The top's four ``clk`` chains are the longest and set the load
+time, 582 shifts or 23.3 us at 25 MHz. The scan shift simulation of the top's
+final netlist, with the lanes' netlists inside, flushes every chain.
 
 MBIST
 -----
@@ -587,7 +609,8 @@ MBIST
 MBIST tests all 20 SRAMs in parallel with March C- at speed on ``clk``. Start
 it with a rising ``mbist_mode``, which is synchronized inside, or by writing 1
 to ``MBIST`` bit 0. It takes 2,560 operation cycles and a few at each end, so
-2,578 ``clk`` cycles or 19.3 us in the simulation of the first pass's netlists.
+2,578 ``clk`` cycles or 19.3 us in the simulation of the final netlists
+(runs ``top-closure-4`` and ``closure-7``, ``make mbist-sim``, PASS).
 ``mbist_done`` then rises, and ``mbist_fail`` is high with it if any SRAM
 failed. ``MBIST_FAIL`` tells which. MBIST is refused while playback is armed
 or running, so stop playback first. A core reset clears the result.
@@ -628,8 +651,7 @@ Open items
 ----------
 
 The block is not signed off. The lane's items below are those of run
-``closure-7``, and the top's are still those of the first pass (run
-``top-route-1``) until run ``top-closure-2`` is signed off. The release notes
+``closure-7`` and the top's those of run ``top-closure-4``. The release notes
 give the state of each delivery, and ``signoff/pending`` lists every open item
 with its figure.
 
@@ -638,43 +660,54 @@ with its figure.
 
    * - Item
      - Lane (``closure-7``)
-     - Top, first pass (``top-route-1``)
+     - Top (``top-closure-4``)
    * - setup at the slow corner
      - passes, +0.134 ns
-     - -0.949 ns, and recovery -0.193 ns
+     - passes, +0.114 ns
    * - hold at the fast corner
      - passes, +0.001 ns
-     - -0.003 ns at one scan input
+     - passes, +0.023 ns
    * - slew and capacitance
      - passes
-     - 14 pins over their slew limit and 64 outputs over their capacitance
-       limit
+     - 4 data inputs of the west pattern SRAMs (``u_sram0`` and ``u_sram1``)
+       over the SRAM's 0.5952 ns transition limit by up to 10 ps, the worst
+       0.6052 ns at ``u_sram0`` pin ``A_DIN[36]``, in every mode at the slow
+       corner. They hang on two MBIST write-data nets, each driven by an
+       ``sg13g2_buf_2`` along the west SRAM pair
    * - antennas
      - passes
-     - two nets
+     - passes
    * - static IR drop
      - passes, 0.36% on VSS under the virus against 0.4%
-     - 3.780% on VDD under the virus against 1.2%, and 4.896% summed at
-       1.25 times the virus against 2%
+     - passes, 0.39% on VDD under the virus against 1.2%
+   * - summed IR drop at 1.25 times the virus
+     -
+     - passes, 0.901% on VDD with the lane's drop, against 2%
    * - DRC
      - passes
-     - 32 off-grid markers on the tap pins, which now lie on the 5 nm grid
-   * - utilization
-     - 56.4% against 53%, because the two-cycle product and hold repair
-       added cells after the outline was frozen
-     -
+     - 5 markers of rule Slt.c.TM2, a TopMetal2 wire over 30 um wide without
+       a slit, on the 40 um VDD and VSS bars along the lanes' north ends
+   * - floorplan check
+     - utilization 56.4% against 53%, because the two-cycle product and hold
+       repair added cells after the outline was frozen
+     - two antenna diodes under ``u_lane0``, on ``lane_samples[7]`` and
+       ``[15]`` that this lane drives, in the row kept for the lanes' input
+       diodes
    * - power of the pattern SRAMs
      -
-     - read low by sign-off's power analysis, as described under Supply
+     - read low by sign-off's power analysis, 6.6 mW in the workload and
+       3.3 mW under the virus, as described under Supply
    * - virus stimulus
-     - the workload and the virus through the whole sign-off run, and
-       ``virus_half`` started on this layout, its verdict to go in the table
-       of runs
-     - The whole sign-off runs used the earlier virus. The released virus and
-       the virus at 0.5 went through the power check alone (336.9 and
-       317.1 mW), not through the IR analysis
+     - the workload and both rates of the virus through the whole sign-off
+       run
+     - the workload and both rates of the virus through the whole sign-off
+       run
 
-The lane's sign-off runs of the workload and the virus end SIGNOFF PASS, each
-with 30 checks passed. The checks ``frozen``, ``rebuilt``, ``levels`` and
-``record`` do not apply to the lane. Its utilization is the one lane item still open, in the
-project's floorplan check.
+Every sign-off run of the lane ends SIGNOFF PASS, with 30 checks passed. The
+checks ``frozen``, ``rebuilt``, ``levels`` and ``record`` do not apply to the
+lane, and its utilization is the one lane item still open, in the project's
+floorplan check. Every sign-off run of the top ends SIGNOFF FAIL, with 29
+checks passed and ``drc`` and ``electrical`` failed. Of those, the slew of the
+SRAM data inputs stands in ``signoff/pending``. The DRC markers on the north
+bars were found first in this run, which is the first DRC of the present
+grid.

@@ -9,12 +9,14 @@ holds the top level ``delphinus_mod`` with its four hardened filter lanes, at
 full size, routed to GDS in IHP SG13G2. Both levels are built at the outlines
 of RTL freeze.
 
-Release 1.0 is not signed off yet, because the top is not. The lane's layout
-is finished and signed off for the workload and the virus (run
-``closure-7``). The top (run
-``top-closure-2``) is still being routed, so its verdict, the project checks
-that need its netlist, and the release commit are not known. The fields marked
-"to be filled" are completed from the release's own runs when it is cut.
+Release 1.0 is not signed off, because the top is not. The lane's layout is
+finished and signed off for the workload and both rates of the virus (run
+``closure-7``). The top's layout (run ``top-closure-4``) is routed at its
+frozen outline on those lane views, and its sign-off runs end SIGNOFF FAIL on
+DRC and on the slew of four SRAM data inputs. No ``make signoff`` from a clean
+checkout and no sign-off run with ``--release`` have been made, so the release
+commit and its manifest are not known. The fields marked "to be
+filled" are completed from the release's own runs when it is cut.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +31,8 @@ that need its netlist, and the release commit are not known. The fields marked
      - ``closure-7`` (commits 8240aab and 02631d6), from the global route of
        ``closure-6``
    * - run of ``delphinus_mod``
-     - ``top-closure-2``, routing
+     - ``top-closure-4`` (flow commits 9e0fa13 from the floorplan and c7ec559
+       from the clock tree), on the lane views of ``closure-7``
    * - SHA-256 of ``manifest.json``
      - to be filled
 
@@ -87,13 +90,13 @@ every project check passes, on the layouts of the runs named above.
      - SIGNOFF PASS (``closure-7``)
    * - ``delphinus_mod``
      - ``workload``
-     - to be filled
+     - SIGNOFF FAIL, ``drc`` and ``electrical`` (``top-closure-4``)
    * - ``delphinus_mod``
      - ``virus``
-     - to be filled
+     - SIGNOFF FAIL, ``drc`` and ``electrical`` (``top-closure-4``)
    * - ``delphinus_mod``
      - ``virus_half``
-     - to be filled
+     - SIGNOFF FAIL, ``drc`` and ``electrical`` (``top-closure-4``)
 
 .. list-table:: Project checks
    :header-rows: 1
@@ -101,33 +104,58 @@ every project check passes, on the layouts of the runs named above.
    * - Check
      - Result
    * - scan shift through every chain (``make scan-sim``)
-     - lane PASS, 4 chains of 488 to 489 flip-flops (``closure-7``); top to
-       be filled
+     - PASS at both levels: the lane's 4 chains, 1,954 flip-flops, the longest
+       489 (``closure-7``), and the block's 21 chains, 10,228 flip-flops, the
+       longest 582 (``top-closure-4``)
    * - unknown outputs after reset (``make xcheck``)
-     - to be filled
+     - PASS (``closure-7`` and ``top-closure-4``)
    * - MBIST on the netlists (``make mbist-sim``)
-     - to be filled
+     - PASS, March C- over all 20 SRAMs in 2,578 cycles (``closure-7`` and
+       ``top-closure-4``)
    * - flat timing across both levels (``make flat-timing``)
-     - to be filled
+     - not run on ``closure-7`` and ``top-closure-4``
    * - summed IR drop at 1.25 times the higher virus (``make ir-sum``)
-     - to be filled
+     - PASS, 0.901% on VDD and 0.857% on VSS against 2% (``closure-7`` and
+       ``top-closure-4``)
    * - SRAM share of power (``make sram-share``)
-     - to be filled
+     - FAIL as expected, a fault of the tool: the top's pattern SRAMs are
+       charged about 25.0 pJ a read against the Liberty's 49.63, 6.6 mW
+       missing in the workload and 3.3 mW under the virus
+       (``top-closure-4``). In ``virus_half`` the top's ``u_sram1``, read at
+       every edge, is charged 49.64 pJ a read, 0.002 pJ over the check's
+       bound. The lane's SRAMs pass (``closure-7``)
    * - floorplan and scan targets (``make floorplan-check``)
-     - to be filled
+     - FAIL: the lane's utilization, 56.4% against 53% +/- 1 (``closure-7``),
+       and two antenna diodes under ``u_lane0`` on outputs of that lane, in
+       the row kept for the lanes' input diodes (``top-closure-4``). Every
+       other rule passes at both levels
 
-The lane's runs of the workload and the virus each pass 30 checks, DRC, LVS,
+The lane's runs of all three variants each pass 30 checks, DRC, LVS,
 antennas, slew, setup, hold and static IR drop among them. The checks
 ``frozen``, ``rebuilt``, ``levels`` and ``record`` do not apply to the lane.
 Setup passes by 0.134 ns at the slow corner and hold by 0.001 ns at the fast
 corner. The lane draws 44.8 mW in the workload and 74.8 mW under the virus at
-0x7FC00000 (run ``closure-7``), and 65.7 mW at 0x80000000 (run
-``closure-6``), so the virus at 0x7FC00000 is the one signed off. Its static
+0x7FC00000 and 65.7 mW at 0x80000000 (run ``closure-7``), so the virus at
+0x7FC00000 is the one signed off. Its static
 drop under that virus is 0.33% on VDD and 0.36% on VSS against its 0.4%
 share, fed at the top's vias only. Run ``closure-6`` records the attempts
 that did not close the setup miss of one tap, and run ``closure-7`` the
 repair of setup on the routed wires that closed it. The lane's utilization,
 56.4% against 53% +/- 1, stays open in the project's floorplan check.
+
+The top's runs each pass 29 checks, slack, LVS, antennas, routing and static
+IR drop among them, and fail two. DRC finds 5 markers of rule Slt.c.TM2 on
+the 40 um TopMetal2 bars along the lanes' north ends, which are wider than
+the 30 um that the kit allows without a slit. The electrical check finds four
+data inputs of the west pattern SRAMs over the SRAM's 0.5952 ns transition
+limit by up to 10 ps at the slow corner. Setup passes by 0.114 ns at the slow
+corner and hold by 0.023 ns at the fast corner. The block draws 240.1 mW in
+the workload, 383.1 mW under the virus at 0x7FC00000 and 350.2 mW at
+0x80000000, and drops 0.39% on VDD and 0.32% on VSS under the virus against
+the top's 1.2% share (run ``top-closure-4``). Each run's last line reads, for
+example::
+
+    SIGNOFF FAIL delphinus_mod-virus (not signed off): 29 passed; failed: drc, electrical; not applicable: frozen, rebuilt, record
 
 Every run or check that does not pass stands in ``signoff/pending`` with its
 figure and cause. If any does, this release is delivered from the best routed
@@ -157,6 +185,9 @@ points:
   each net. The lane's analysis is fed at those vias only.
 - The tap pins are 30 um wide at the die's edge, centred on the 5 nm grid
   (390.530, 1,171.585, 1,952.640, 2,733.695 and 3,514.750 um).
+- The west pins stand at 1.68 um, every fourth Metal3 track, because at
+  every second track global routing overflowed inside the west edge. The
+  east pins stay at 0.84 um.
 - The IR-drop limit is shared as 1.2% for the top and 0.4% for a lane at the
   virus's power.
 - The flow judges timing at sign-off's wire capacitance, and repeats antenna
@@ -177,4 +208,10 @@ addition:
   clock edges only half its read energy, so the top's power figures read a few
   milliwatts low. ``make sram-share`` measures the difference, and
   ``signoff/pending`` keeps it as a fault of the tool.
+- Four data inputs of the west pattern SRAMs exceed the SRAM's transition
+  limit of 0.5952 ns by up to 10 ps at the slow corner (0.6052 ns, run
+  ``top-closure-4``), beyond the range of the SRAM's timing tables. They
+  hang on two MBIST write-data nets, each driven by an ``sg13g2_buf_2``.
+- Two antenna diodes of the top lie under ``u_lane0``, in the row kept for
+  the lanes' input diodes (run ``top-closure-4``).
 - The LEF of each level gives no antenna gate area on its input pins.

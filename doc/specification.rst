@@ -652,7 +652,10 @@ instance power (48.6 mW), and the figure is scaled to 63.4 mW.
 
 Both grids pass ``check_power_grid`` on that placement. The lane keeps the
 4 um straps analysed here, and sign-off measured it at 0.33% on VDD and 0.36%
-on VSS at the virus (run ``closure-7``).
+on VSS at the virus (run ``closure-7``). Sign-off measured the top's grid at
+0.39% (4.68 mV) on VDD and 0.32% (3.87 mV) on VSS at the virus, fed at the
+ten taps (run ``top-closure-4``), below the 0.42% and 0.76% computed here,
+and on VSS by more than half.
 
 Why the two figures bound the drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -679,7 +682,9 @@ hand estimate is lower. That shift is estimated, not computed.
 What was not run
 ~~~~~~~~~~~~~~~~
 
-Sign-off's own ``ir`` check has not run on this grid, which needs a routed top.
-DRC has not run on it, and the routing of the strip with the wider TopMetal1
-straps is not yet known. The lane's figures rest on its layout before the 6 um
-straps.
+The figures above rest on the first pass's placement and power, and the
+lane's on its layout before the 6 um straps. Sign-off's own ``ir`` check has
+since run on the routed top with this grid (run ``top-closure-4``), as given
+above. Its DRC finds 5 markers of rule Slt.c.TM2 on the two 40 um north bars,
+since TopMetal2 wider than 30 um needs slits, so those bars do not meet the
+kit's rules as drawn.
