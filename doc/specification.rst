@@ -590,6 +590,12 @@ VSS bar segment 781 um from its one spur. A 40 um bar then drops 3.1 mV, and a
 spur's 56 mOhm (VDD) or 34 mOhm (VSS) adds about 2 mV, so the north bars come
 to about 5 mV at the virus.
 
+The kit requires slits in any TopMetal2 shape wider than 30 um (rule
+Slt.c.TM2), which this derivation did not take into account: sign-off's DRC of
+run ``top-closure-4`` marks the 40 um bars five times. Drawn as two bars of
+19 um with a 2 um gap, each bar has about 5% more resistance, and the north
+term grows by about 0.15 mV.
+
 In the south, each of the three VSS taps spreads about 91 mA into the strip.
 The strip's straps act as a sheet of 70 mOhm/sq for one net (TopMetal2 at 31%
 east to west, TopMetal1 at 20% north to south). Spreading from the spur's
