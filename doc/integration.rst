@@ -683,6 +683,11 @@ with its figure.
    * - summed IR drop at 1.25 times the virus
      -
      - passes, 0.901% on VDD with the lane's drop, against 2%
+   * - flat timing across both levels
+     -
+     - hold -0.002 ns at the fast corner on two through-bus inputs
+       (``thru_in_data[49]`` and ``[120]``), which the top's own sign-off
+       passes. The slow corner passes
    * - DRC
      - passes
      - 5 markers of rule Slt.c.TM2, a TopMetal2 wire over 30 um wide without
@@ -707,7 +712,6 @@ Every sign-off run of the lane ends SIGNOFF PASS, with 30 checks passed. The
 checks ``frozen``, ``rebuilt``, ``levels`` and ``record`` do not apply to the
 lane, and its utilization is the one lane item still open, in the project's
 floorplan check. Every sign-off run of the top ends SIGNOFF FAIL, with 29
-checks passed and ``drc`` and ``electrical`` failed. Of those, the slew of the
-SRAM data inputs stands in ``signoff/pending``. The DRC markers on the north
-bars were found first in this run, which is the first DRC of the present
-grid.
+checks passed and ``drc`` and ``electrical`` failed, and both stand in
+``signoff/pending``. This run gave the first DRC of the present grid, whose
+north bars the specification sized by resistance alone.

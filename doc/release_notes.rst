@@ -113,7 +113,9 @@ every project check passes, on the layouts of the runs named above.
      - PASS, March C- over all 20 SRAMs in 2,578 cycles (``closure-7`` and
        ``top-closure-4``)
    * - flat timing across both levels (``make flat-timing``)
-     - not run on ``closure-7`` and ``top-closure-4``
+     - FAIL: hold -0.002 ns at the fast corner, TNS -0.003 ns, on two of the
+       top's through-bus inputs (``thru_in_data[49]`` and ``[120]``); the
+       slow corner passes (``closure-7`` and ``top-closure-4``)
    * - summed IR drop at 1.25 times the higher virus (``make ir-sum``)
      - PASS, 0.901% on VDD and 0.857% on VSS against 2% (``closure-7`` and
        ``top-closure-4``)
