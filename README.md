@@ -22,7 +22,9 @@ The top (`delphinus_mod`) is built at its frozen outline on the lane of
 `closure-7`, with the new grid (tap pins on the 5 nm grid, the supply
 delivered straight to the lanes' north and south ends), each pattern SRAM
 output captured beside its pin and a repeater under each lane input. Its run
-`top-closure-4` is routed without violations, meets setup and hold, and drops
+`top-closure-4` is routed without violations, meets setup and hold in its own
+sign-off (flat timing of both levels misses hold by 2 ps at the fast corner),
+and drops
 0.39% on VDD and 0.32% on VSS at the virus against its share of 1.2%. Its
 whole sign-off runs end SIGNOFF FAIL on two items, which were added to the
 open items while the runs were going: four pattern-SRAM data inputs over the
