@@ -252,19 +252,33 @@ signoff-build:
 	$(MAKE) --no-print-directory delphinus_mod-final delphinus_mod-routed-picture delphinus_mod-views
 
 # Sign-off of the whole block: every level from a clean checkout to GDS and its
-# views, the sign-off command at both levels for both power variants, the
-# lane's before the top's, whose levels check reads them, then the own checks.
-# Every run goes on after a failure, and the target fails if any did.
+# views, the sign-off command at both levels for the three power variants,
+# then the own checks. The lane's runs go on in the background while the top
+# is built, since the top reads only the lane's views; the top's runs follow
+# both, since their levels check reads the lane's. Every run goes on after a
+# failure, and the target fails if any did. SIGNOFF_FLAGS passes options to
+# every run, such as --release --record for a release.
 SIGNOFF_VARIANTS := workload virus virus_half
 SIGNOFF_JOBS := $(shell echo $$(( $(THREADS) / 2 > 0 ? $(THREADS) / 2 : 1 )))
+SIGNOFF_LEVELS ?= $(LEVELS)
+SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-runs
-signoff: signoff-build
-	$(MAKE) --no-print-directory -k signoff-runs checks floorplan-check
+signoff:
+	$(MAKE) --no-print-directory filter_lane-final filter_lane-routed-picture filter_lane-views
+	@status=0; mkdir -p build/signoff; \
+	$(MAKE) --no-print-directory signoff-runs SIGNOFF_LEVELS=filter_lane \
+	  > build/signoff-filter_lane.log 2>&1 & lane=$$!; \
+	$(MAKE) --no-print-directory delphinus_mod-final delphinus_mod-routed-picture \
+	  delphinus_mod-views || status=1; \
+	wait $$lane || status=1; cat build/signoff-filter_lane.log; \
+	$(MAKE) --no-print-directory -k signoff-runs SIGNOFF_LEVELS=delphinus_mod checks \
+	  floorplan-check || status=1; \
+	exit $$status
 
 signoff-runs:
-	@status=0; for level in $(LEVELS); do \
+	@status=0; mkdir -p build/signoff; for level in $(SIGNOFF_LEVELS); do \
 	  pids=; for variant in $(SIGNOFF_VARIANTS); do \
-	    signoff run signoff/$$level.toml -D variant=$$variant -j $(SIGNOFF_JOBS) \
+	    signoff run signoff/$$level.toml -D variant=$$variant -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	      --out build/signoff/$$level-$$variant > build/signoff-$$level-$$variant.log 2>&1 & \
 	    pids="$$pids $$!"; \
 	  done; \

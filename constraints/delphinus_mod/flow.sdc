@@ -35,7 +35,12 @@ set register_port [at_mean_arrival reg_clk]
 
 # Through bus
 set_input_delay {*}$core -max 4.1 [get_ports thru_in_*]
-set_input_delay {*}$core -min 0.0 [get_ports thru_in_*]
+# Hold margin for the flow alone: the reference register of this budget is a
+# lane's, which the top reaches through the lane's timing view and flat timing
+# through the lane's own tree, about 25 ps later at the fast corner. Flat
+# timing of top-closure-4 missed hold by 2 ps on thru_in_data[49] and [120].
+# Repair to 50 ps more than the budget asks; sign-off's modes keep 0.
+set_input_delay {*}$core -min -0.05 [get_ports thru_in_*]
 set_output_delay {*}$core -max 3.0 [get_ports thru_out_*]
 set_output_delay {*}$core -min 0.0 [get_ports thru_out_*]
 

@@ -6,10 +6,64 @@
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 
+# Place a diode beside each gate that a lane drives, with the keep-outs under
+# the lanes still in place, so that legalization keeps these diodes out of
+# the rows that belong to the lanes' input diodes (two of them went there in
+# top-closure-4, when the keep-outs were freed first). Then hold them while
+# the rows are freed and the input diodes placed.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set count 0
+proc lane_diodes { block diode inputs row_height count_name } {
+  upvar 1 $count_name count
+  set made {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ne "filter_lane" } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} } {
+        continue
+      }
+      set places {}
+      if { [$iterm isInputSignal] } {
+        if { !$inputs } {
+          continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set lane_bottom [[[$iterm getInst] getBBox] yMin]
+        lappend places [list $x [expr { $lane_bottom - $row_height }]]
+      } elseif { !$inputs } {
+        foreach sink [$net getITerms] {
+          set cell [$sink getInst]
+          if { [$sink isInputSignal] && ![[$cell getMaster] isBlock] } {
+            lappend places [$cell getLocation]
+          }
+        }
+      }
+      foreach place $places {
+        set cell [odb::dbInst_create $block $diode "antenna_[incr count]"]
+        $cell setLocation {*}$place
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $net
+        lappend made $cell
+      }
+    }
+  }
+  return $made
+}
+set output_diodes [lane_diodes $block $diode 0 $row_height count]
+global_connect
+detailed_placement
+check_placement -verbose
+foreach cell $output_diodes {
+  $cell setPlacementStatus FIRM
+}
+puts "Antennas: [llength $output_diodes] diodes beside the gates that the lanes drive"
+
 # Free the row under each lane's pins for the diodes of its inputs. With the
 # keep-out in place, legalization pushed them up to 490 um along the next row,
 # and their stubs broke the slew limit by several nanoseconds.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set freed {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
@@ -29,41 +83,14 @@ foreach blockage $freed {
   odb::dbBlockage_destroy $blockage
 }
 puts "Antennas: [llength $freed] keep-outs under the lanes freed for the diodes"
-set count 0
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] ne "filter_lane" } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} } {
-      continue
-    }
-    set places {}
-    if { [$iterm isInputSignal] } {
-      lassign [$iterm getAvgXY] found x y
-      set lane_bottom [[[$iterm getInst] getBBox] yMin]
-      lappend places [list $x [expr { $lane_bottom - $row_height }]]
-    } else {
-      foreach sink [$net getITerms] {
-        set cell [$sink getInst]
-        if { [$sink isInputSignal] && ![[$cell getMaster] isBlock] } {
-          lappend places [$cell getLocation]
-        }
-      }
-    }
-    foreach place $places {
-      set cell [odb::dbInst_create $block $diode "antenna_[incr count]"]
-      $cell setLocation {*}$place
-      $cell setPlacementStatus PLACED
-      [$cell findITerm A] connect $net
-    }
-  }
-}
-puts "Antennas: $count diodes beside the lanes' pins and the gates they drive"
+set input_diodes [lane_diodes $block $diode 1 $row_height count]
+puts "Antennas: [llength $input_diodes] diodes beside the lanes' input pins"
 global_connect
 detailed_placement
 check_placement -verbose
+foreach cell $output_diodes {
+  $cell setPlacementStatus PLACED
+}
 
 # Fix the diodes and repeaters in those rows and close the gaps between them
 # again, so that later repair buffers keep out of the rows. A blockage over

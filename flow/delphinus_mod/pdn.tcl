@@ -28,19 +28,29 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 50.0 -offset 10.0 
 
 # North bars across the lanes' north ends, where the lanes' TopMetal1 pins
 # end: VSS outside, fed at its two north taps, and VDD inside, fed at its three
-# through gaps in the VSS bar. Note that pdngen keeps a strap's centre one
-# width below the core's edge, so the VSS bar stops 20 um short of the lanes'
-# edge. Bars of the two nets stand 6 um apart, since pdngen drops a strap that
-# lies 4 um from a wide one.
-set vss_north_width 40.0
-set vdd_north_width 40.0
+# through gaps in the VSS bars. Each net's bar is a pair of 17 um straps 6 um
+# apart in a 40 um band: one 40 um bar broke the kit's slit rule (a TopMetal2
+# shape over 30 um wide needs slits, Slt.c.TM2, 5 markers in top-closure-4),
+# and straps over 5 um wide that run side by side for 50 um stand at least
+# 5 um apart (TM2.bR). The pair keeps 34 um of the band's 40 for current.
+# Bars of the two nets stand 6 um apart, since pdngen drops a strap that lies
+# 4 um from a wide one. A pdngen offset here is a strap's centre, from the
+# core's south edge, and pdngen keeps a centre at least one width below the
+# core's edge, which is the lanes' north edge: the VSS band spans 48.5 to
+# 8.5 um below that edge and the VDD band 94.5 to 54.5 um.
+set north_band 40.0
+set north_strap 17.0
 set bar_spacing 6.0
-set vss_north [expr { $lane_north - $vss_north_width }]
-set vdd_north [expr { $vss_north - $vss_north_width / 2 - $bar_spacing - $vdd_north_width / 2 }]
-add_pdn_stripe -grid core -layer TopMetal2 -nets VSS -width $vss_north_width \
-  -offset $vss_north -pitch 1000.0 -number_of_straps 1 -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -nets VDD -width $vdd_north_width \
-  -offset $vdd_north -pitch 1000.0 -number_of_straps 1 -extend_to_core_ring
+set north_pitch [expr { $north_strap + $bar_spacing }]
+set vss_north [expr { $lane_north - $north_band }]
+set vdd_north [expr { $vss_north - $bar_spacing - $north_band }]
+foreach net {VSS VDD} band [list $vss_north $vdd_north] {
+  foreach strap {0 1} {
+    add_pdn_stripe -grid core -layer TopMetal2 -nets $net -width $north_strap \
+      -offset [expr { $band + $strap * $north_pitch }] -pitch 1000.0 -number_of_straps 1 \
+      -extend_to_core_ring
+  }
+}
 
 # South feed of the lanes: a VSS bar across the lanes' south edge, which covers
 # the first two rows, where each lane's root clock buffer sits under a

@@ -1,8 +1,14 @@
 # Delphinus-MOD after global routing
 
-# Repair once more on the routes as they now stand
+# Repair once more on the routes as they now stand, to a fifth under each
+# slew limit. Detailed routing and the antenna diodes that follow it add load:
+# in top-closure-4 two MBIST write-data nets into the pattern SRAMs, which
+# the route stage found within the SRAM's 0.5952 ns, read up to 0.6052 ns at
+# sign-off after three antenna rounds.
 estimate_parasitics -global_routing
+set ::env(SLEW_MARGIN) 20
 repair_design_helper
+unset ::env(SLEW_MARGIN)
 repair_timing_helper
 global_route -start_incremental
 detailed_placement

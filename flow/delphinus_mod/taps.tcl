@@ -105,12 +105,14 @@ foreach net [list $vdd $vss] {
   $bterm setSpecial
 }
 
-# Find the stripe that each spur reaches: in the north the net's bar, in the
-# south its fourth strap, so that each south tap feeds the straps over the
-# SRAMs directly
+# Find the stripe that each spur reaches: in the north the lower strap of the
+# net's pair, so that the spur joins both straps of its bar, and in the south
+# its fourth strap, so that each south tap feeds the straps over the SRAMs
+# directly
 set south_reach 4
 foreach net [list $vdd $vss] {
-  set target([$net getName],north) [find_stripe $net $layer north]
+  set upper_bar [find_stripe $net $layer north]
+  set target([$net getName],north) [find_stripe $net $layer below [$upper_bar yMin]]
   set target([$net getName],south) [stripe_from_south $net $layer $south_reach]
 }
 foreach tenths {1 3 5 7 9} {
