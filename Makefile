@@ -257,7 +257,9 @@ signoff-build:
 # is built, since the top reads only the lane's views; the top's runs follow
 # both, since their levels check reads the lane's. Every run goes on after a
 # failure, and the target fails if any did. SIGNOFF_FLAGS passes options to
-# every run, such as --release --record for a release.
+# every run, such as --record. A release run (--release) compares its figures
+# with the record, and so follows as a run of its own once the record holds
+# the build's figures: signoff refuses --release with --record.
 SIGNOFF_VARIANTS := workload virus virus_half
 SIGNOFF_JOBS := $(shell echo $$(( $(THREADS) / 2 > 0 ? $(THREADS) / 2 : 1 )))
 SIGNOFF_LEVELS ?= $(LEVELS)

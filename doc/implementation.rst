@@ -433,8 +433,9 @@ on the 5 nm grid.
      - ``u_lane3``
 
 The grid delivers the supply to each lane at two rows of vias only. TopMetal2
-bars, 40 um wide, run along the lanes' north ends and are fed straight from the
-north taps. A VSS feed bar, 24 um wide, covers the lanes' first two rows, with
+bars run along the lanes' north ends, each a pair of 17 um straps 6 um apart
+in a 40 um band (one 40 um bar would need slits), and are fed straight from
+the north taps. A VSS feed bar, 24 um wide, covers the lanes' first two rows, with
 VDD bars on either side joined to the lanes' VDD straps by fingers. The strip
 has Metal1 rails, TopMetal1 straps 10 um wide at a 50 um pitch, TopMetal2
 straps 15 um wide every 48 um for each net, and Metal5 straps over the pattern

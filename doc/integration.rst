@@ -302,7 +302,8 @@ Grid layers
        50 um pitch for each net) and the ring
      - no
    * - TopMetal2
-     - supply only: 40 um bars along the lanes' north ends, a 24 um VSS feed
+     - supply only: a bar of each net along the lanes' north ends, two 17 um
+       straps 6 um apart in a 40 um band, a 24 um VSS feed
        bar over the lanes' first two rows with a VDD bar on either side,
        15 um straps across the strip every 48 um for each net, the ring and
        the ten tap pins

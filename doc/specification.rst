@@ -423,12 +423,12 @@ Structure
      - 4 um outside the core
    * - north bar, VSS
      - TopMetal2
-     - 40 um
-     - 20 um to 60 um below the lanes' north edge
+     - two straps of 17 um, 6 um apart, in a 40 um band
+     - 8.5 um to 48.5 um below the lanes' north edge
    * - north bar, VDD
      - TopMetal2
-     - 40 um
-     - 6 um below the VSS bar
+     - two straps of 17 um, 6 um apart, in a 40 um band
+     - 6 um below the VSS band
    * - south feed bar, VSS
      - TopMetal2
      - 24 um
@@ -471,7 +471,8 @@ Taps
 
 Each tap is a 30 x 2 um TopMetal2 pin at the die's edge, on a 30 um spur that
 runs into the grid. A spur crosses the other net's ring side and stripes
-through 6 um gaps. In the north a spur ends on its net's bar. In the south it
+through 6 um gaps. In the north a spur ends on the lower strap of its net's
+bar, so that it joins both straps. In the south it
 ends on its net's fourth strip strap, so that it feeds the straps over the
 SRAMs directly. Tap centres are the tenths of the die width rounded onto the
 5 nm manufacturing grid.
@@ -591,10 +592,15 @@ spur's 56 mOhm (VDD) or 34 mOhm (VSS) adds about 2 mV, so the north bars come
 to about 5 mV at the virus.
 
 The kit requires slits in any TopMetal2 shape wider than 30 um (rule
-Slt.c.TM2), which this derivation did not take into account: sign-off's DRC of
-run ``top-closure-4`` marks the 40 um bars five times. Drawn as two bars of
-19 um with a 2 um gap, each bar has about 5% more resistance, and the north
-term grows by about 0.15 mV.
+Slt.c.TM2), which the first form of this derivation did not take into account:
+sign-off's DRC of run ``top-closure-4`` marked the 40 um bars five times. Each
+bar is therefore a pair of 17 um straps in the same 40 um band. The gap is
+6 um, since the kit asks 5 um between TopMetal2 lines over 5 um wide that run
+side by side for more than 50 um (TM2.bR), and a spur of 30 um, the widest
+shape without a slit, joins the two straps at each tap. A pair keeps 34 um of
+the 40, so its resistance is 40/34 = 1.18 times the bar's, and the north term
+grows from 3.1 mV to about 3.6 mV at the virus, and the north bars with
+their spurs to about 5.6 mV.
 
 In the south, each of the three VSS taps spreads about 91 mA into the strip.
 The strip's straps act as a sheet of 70 mOhm/sq for one net (TopMetal2 at 31%
