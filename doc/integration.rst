@@ -12,8 +12,10 @@ Every measured figure on this page names the run that produced it. The
 lane's figures come from run ``closure-7``, its layout at the outline of RTL
 freeze, which is signed off for the workload and both rates of the virus.
 That run started from the global route of run ``closure-6``, so its synthesis
-is that of ``closure-6``. The top's figures come from run ``top-closure-4``,
-built at the same outline on the lane views of ``closure-7``. The first pass
+is that of ``closure-6``. The top's figures come from run ``top-closure-5``,
+built at the same outline on the lane views of ``closure-7``, except where a
+table names run ``top-closure-4``, the top's previous layout, whose tap
+currents and pins it keeps. The first pass
 (runs ``route-3`` and ``top-route-1``, at the earlier outline and with the
 earlier grid) is quoted only where a figure is compared with it. The release
 notes name the runs of each delivery.
@@ -337,9 +339,9 @@ power, shared out between the two levels, whose drops add.
      - Run
    * - top, from its taps to each lane's TopMetal1 pins
      - 1.2% (14.4 mV)
-     - 0.39% (4.68 mV, in the strip below ``u_lane1``)
-     - 0.32% (3.87 mV, in the strip below the east end of ``u_lane0``)
-     - ``top-closure-4``
+     - 0.38% (4.53 mV)
+     - 0.31% (3.72 mV)
+     - ``top-closure-5``
    * - lane, from its TopMetal1 pins to its cells
      - 0.4% (4.8 mV)
      - 0.33% (3.93 mV)
@@ -652,7 +654,7 @@ Open items
 ----------
 
 The block is not signed off. The lane's items below are those of run
-``closure-7`` and the top's those of run ``top-closure-4``. The release notes
+``closure-7`` and the top's those of run ``top-closure-5``. The release notes
 give the state of each delivery, and ``signoff/pending`` lists every open item
 with its figure.
 
@@ -661,44 +663,37 @@ with its figure.
 
    * - Item
      - Lane (``closure-7``)
-     - Top (``top-closure-4``)
+     - Top (``top-closure-5``)
    * - setup at the slow corner
      - passes, +0.134 ns
-     - passes, +0.114 ns
+     - passes, +0.079 ns
    * - hold at the fast corner
      - passes, +0.001 ns
-     - passes, +0.023 ns
+     - passes, +0.006 ns in the flow's final timing
    * - slew and capacitance
      - passes
-     - 4 data inputs of the west pattern SRAMs (``u_sram0`` and ``u_sram1``)
-       over the SRAM's 0.5952 ns transition limit by up to 10 ps, the worst
-       0.6052 ns at ``u_sram0`` pin ``A_DIN[36]``, in every mode at the slow
-       corner. They hang on two MBIST write-data nets, each driven by an
-       ``sg13g2_buf_2`` along the west SRAM pair
+     - 6 data inputs of the east pattern SRAMs (``u_sram2`` and ``u_sram3``)
+       over the SRAM's 0.5952 ns transition limit, the worst 0.6636 ns at
+       ``u_sram3`` pin ``A_DIN[7]``, in every mode at the slow corner. They
+       hang on MBIST write-data nets, each driven by an ``sg13g2_buf_2``
+       along the east SRAM pair
    * - antennas
      - passes
      - passes
    * - static IR drop
      - passes, 0.36% on VSS under the virus against 0.4%
-     - passes, 0.39% on VDD under the virus against 1.2%
+     - passes, 0.38% on VDD under the virus against 1.2%
    * - summed IR drop at 1.25 times the virus
      -
-     - passes, 0.901% on VDD with the lane's drop, against 2%
+     - passes, 0.901% on VDD with the lane's drop, against 2% (run
+       ``top-closure-4``)
    * - flat timing across both levels
      -
-     - hold -0.002 ns at the fast corner on two through-bus inputs
-       (``thru_in_data[49]`` and ``[120]``), which the top's own sign-off
-       passes. The slow corner passes
-   * - DRC
-     - passes
-     - 5 markers of rule Slt.c.TM2, a TopMetal2 wire over 30 um wide without
-       a slit, on the 40 um VDD and VSS bars along the lanes' north ends
+     - passes at both corners, hold +0.002 ns at the fast corner
    * - floorplan check
      - utilization 56.4% against 53%, because the two-cycle product and hold
        repair added cells after the outline was frozen
-     - two antenna diodes under ``u_lane0``, on ``lane_samples[7]`` and
-       ``[15]`` that this lane drives, in the row kept for the lanes' input
-       diodes
+     - passes
    * - power of the pattern SRAMs
      -
      - read low by sign-off's power analysis, 6.6 mW in the workload and
@@ -709,10 +704,11 @@ with its figure.
      - the workload and both rates of the virus through the whole sign-off
        run
 
-Every sign-off run of the lane ends SIGNOFF PASS, with 30 checks passed. The
-checks ``frozen``, ``rebuilt``, ``levels`` and ``record`` do not apply to the
-lane, and its utilization is the one lane item still open, in the project's
-floorplan check. Every sign-off run of the top ends SIGNOFF FAIL, with 29
-checks passed and ``drc`` and ``electrical`` failed, and both stand in
-``signoff/pending``. This run gave the first DRC of the present grid, whose
-north bars the specification sized by resistance alone.
+Every sign-off run of the lane ends SIGNOFF PASS, with 30 checks passed, and
+passes the release bars too (run ``release-1``). The checks ``frozen``,
+``rebuilt``, ``levels`` and ``record`` do not apply to the lane, and its
+utilization is the one lane item still open, in the project's floorplan
+check. Every sign-off run of the top ends SIGNOFF FAIL on ``electrical``,
+which stands in ``signoff/pending``. The record of run ``top-closure-5``
+gives the DRC result of its sign-off runs, the first with the north bars as
+pairs of straps.

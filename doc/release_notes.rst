@@ -11,12 +11,13 @@ of RTL freeze.
 
 Release 1.0 is not signed off, because the top is not. The lane's layout is
 finished and signed off for the workload and both rates of the virus (run
-``closure-7``). The top's layout (run ``top-closure-4``) is routed at its
-frozen outline on those lane views, and its sign-off runs end SIGNOFF FAIL on
-DRC and on the slew of four SRAM data inputs. No ``make signoff`` from a clean
-checkout and no sign-off run with ``--release`` have been made, so the release
-commit and its manifest are not known. The fields marked "to be
-filled" are completed from the release's own runs when it is cut.
+``closure-7``), and passes the release bars as well (run ``release-1``). The
+top's layout (run ``top-closure-5``) is routed at its frozen outline on those
+lane views, and its sign-off runs end SIGNOFF FAIL on the slew of six SRAM
+data inputs. ``make signoff`` has run from a clean checkout as one command but
+not to its end, and no release run of the top has passed, so the release
+commit and its manifest are not known. The fields marked "to be filled" are
+completed from the release's own runs when it is cut.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +32,7 @@ filled" are completed from the release's own runs when it is cut.
      - ``closure-7`` (commits 8240aab and 02631d6), from the global route of
        ``closure-6``
    * - run of ``delphinus_mod``
-     - ``top-closure-4`` (flow commits 9e0fa13 from the floorplan and c7ec559
-       from the clock tree), on the lane views of ``closure-7``
+     - ``top-closure-5`` (commit 928af4f), on the lane views of ``closure-7``
    * - SHA-256 of ``manifest.json``
      - to be filled
 
@@ -81,22 +81,22 @@ every project check passes, on the layouts of the runs named above.
      - Verdict
    * - ``filter_lane``
      - ``workload``
-     - SIGNOFF PASS (``closure-7``)
+     - SIGNOFF PASS (``closure-7``), and with ``--release`` (``release-1``)
    * - ``filter_lane``
      - ``virus``
-     - SIGNOFF PASS (``closure-7``)
+     - SIGNOFF PASS (``closure-7``), and with ``--release`` (``release-1``)
    * - ``filter_lane``
      - ``virus_half``
-     - SIGNOFF PASS (``closure-7``)
+     - SIGNOFF PASS (``closure-7``), and with ``--release`` (``release-1``)
    * - ``delphinus_mod``
      - ``workload``
-     - SIGNOFF FAIL, ``drc`` and ``electrical`` (``top-closure-4``)
+     - SIGNOFF FAIL, ``electrical`` (``top-closure-5``)
    * - ``delphinus_mod``
      - ``virus``
-     - SIGNOFF FAIL, ``drc`` and ``electrical`` (``top-closure-4``)
+     - SIGNOFF FAIL, ``electrical`` (``top-closure-5``)
    * - ``delphinus_mod``
      - ``virus_half``
-     - SIGNOFF FAIL, ``drc`` and ``electrical`` (``top-closure-4``)
+     - SIGNOFF FAIL, ``electrical`` (``top-closure-5``)
 
 .. list-table:: Project checks
    :header-rows: 1
@@ -106,16 +106,15 @@ every project check passes, on the layouts of the runs named above.
    * - scan shift through every chain (``make scan-sim``)
      - PASS at both levels: the lane's 4 chains, 1,954 flip-flops, the longest
        489 (``closure-7``), and the block's 21 chains, 10,228 flip-flops, the
-       longest 582 (``top-closure-4``)
+       longest 582 (``top-closure-5``)
    * - unknown outputs after reset (``make xcheck``)
-     - PASS (``closure-7`` and ``top-closure-4``)
+     - PASS (``closure-7`` and ``top-closure-5``)
    * - MBIST on the netlists (``make mbist-sim``)
      - PASS, March C- over all 20 SRAMs in 2,578 cycles (``closure-7`` and
-       ``top-closure-4``)
+       ``top-closure-5``)
    * - flat timing across both levels (``make flat-timing``)
-     - FAIL: hold -0.002 ns at the fast corner, TNS -0.003 ns, on two of the
-       top's through-bus inputs (``thru_in_data[49]`` and ``[120]``); the
-       slow corner passes (``closure-7`` and ``top-closure-4``)
+     - PASS at both corners: setup +0.079 ns at the slow corner, hold
+       +0.002 ns at the fast one (``closure-7`` and ``top-closure-5``)
    * - summed IR drop at 1.25 times the higher virus (``make ir-sum``)
      - PASS, 0.901% on VDD and 0.857% on VSS against 2% (``closure-7`` and
        ``top-closure-4``)
@@ -127,10 +126,9 @@ every project check passes, on the layouts of the runs named above.
        every edge, is charged 49.64 pJ a read, 0.002 pJ over the check's
        bound. The lane's SRAMs pass (``closure-7``)
    * - floorplan and scan targets (``make floorplan-check``)
-     - FAIL: the lane's utilization, 56.4% against 53% +/- 1 (``closure-7``),
-       and two antenna diodes under ``u_lane0`` on outputs of that lane, in
-       the row kept for the lanes' input diodes (``top-closure-4``). Every
-       other rule passes at both levels
+     - FAIL: the lane's utilization, 56.4% against 53% +/- 1 (``closure-7``).
+       Every other rule passes at both levels, and each row under a lane holds
+       that lane's 232 input diodes and nothing else (``top-closure-5``)
 
 The lane's runs of all three variants each pass 30 checks, DRC, LVS,
 antennas, slew, setup, hold and static IR drop among them. The checks
@@ -145,19 +143,18 @@ that did not close the setup miss of one tap, and run ``closure-7`` the
 repair of setup on the routed wires that closed it. The lane's utilization,
 56.4% against 53% +/- 1, stays open in the project's floorplan check.
 
-The top's runs each pass 29 checks, slack, LVS, antennas, routing and static
-IR drop among them, and fail two. DRC finds 5 markers of rule Slt.c.TM2 on
-the 40 um TopMetal2 bars along the lanes' north ends, which are wider than
-the 30 um that the kit allows without a slit. The electrical check finds four
-data inputs of the west pattern SRAMs over the SRAM's 0.5952 ns transition
-limit by up to 10 ps at the slow corner. Setup passes by 0.114 ns at the slow
-corner and hold by 0.023 ns at the fast corner. The block draws 240.1 mW in
-the workload, 383.1 mW under the virus at 0x7FC00000 and 350.2 mW at
-0x80000000, and drops 0.39% on VDD and 0.32% on VSS under the virus against
-the top's 1.2% share (run ``top-closure-4``). Each run's last line reads, for
-example::
-
-    SIGNOFF FAIL delphinus_mod-virus (not signed off): 29 passed; failed: drc, electrical; not applicable: frozen, rebuilt, record
+The top's runs of ``top-closure-5`` each fail the electrical check: six data
+inputs of the east pattern SRAMs exceed the SRAM's 0.5952 ns transition
+limit at the slow corner, the worst at 0.6636 ns. They hang on MBIST
+write-data nets that the route stage's antenna rounds took over the limit.
+Setup passes by 0.079 ns at the slow corner and hold by 0.006 ns at the fast
+corner in the flow's final timing, and flat timing of both levels passes at
+both corners. The block draws 240.2 mW in the workload, 383.2 mW under the
+virus at 0x7FC00000 and 350.3 mW at 0x80000000, and drops 0.38% on VDD and
+0.31% on VSS under the virus against the top's 1.2% share. Each north supply
+bar is now two 17 um straps, against the slit markers of ``top-closure-4``;
+the record of run ``top-closure-5`` gives the DRC result of its sign-off
+runs.
 
 Every run or check that does not pass stands in ``signoff/pending`` with its
 figure and cause. If any does, this release is delivered from the best routed
@@ -210,10 +207,8 @@ addition:
   clock edges only half its read energy, so the top's power figures read a few
   milliwatts low. ``make sram-share`` measures the difference, and
   ``signoff/pending`` keeps it as a fault of the tool.
-- Four data inputs of the west pattern SRAMs exceed the SRAM's transition
-  limit of 0.5952 ns by up to 10 ps at the slow corner (0.6052 ns, run
-  ``top-closure-4``), beyond the range of the SRAM's timing tables. They
-  hang on two MBIST write-data nets, each driven by an ``sg13g2_buf_2``.
-- Two antenna diodes of the top lie under ``u_lane0``, in the row kept for
-  the lanes' input diodes (run ``top-closure-4``).
+- Six data inputs of the east pattern SRAMs exceed the SRAM's transition
+  limit of 0.5952 ns at the slow corner, the worst at 0.6636 ns (run
+  ``top-closure-5``), beyond the range of the SRAM's timing tables. They hang
+  on MBIST write-data nets, each driven by an ``sg13g2_buf_2``.
 - The LEF of each level gives no antenna gate area on its input pins.

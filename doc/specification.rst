@@ -696,7 +696,7 @@ What was not run
 
 The figures above rest on the first pass's placement and power, and the
 lane's on its layout before the 6 um straps. Sign-off's own ``ir`` check has
-since run on the routed top with this grid (run ``top-closure-4``), as given
-above. Its DRC finds 5 markers of rule Slt.c.TM2 on the two 40 um north bars,
-since TopMetal2 wider than 30 um needs slits, so those bars do not meet the
-kit's rules as drawn.
+since run on the routed top with this grid: 0.39% on VDD and 0.32% on VSS at
+the virus with the single 40 um bars (run ``top-closure-4``), and 0.38% and
+0.31% with the pairs of 17 um straps (run ``top-closure-5``). The pairs'
+added resistance in the north did not raise the worst drop.

@@ -222,6 +222,36 @@ DRC are given once the run reaches a stage that measures them.
      - 0
      - 5 (Slt.c.TM2)
      - 384,524
+   * - ``top-closure-5``
+     - 928af4f
+     - ``delphinus_mod``
+     - GDS, views, sign-off in full, SIGNOFF FAIL on electrical (6 pins)
+     - +0.079 (flow and flat timing)
+     - 0
+     - +0.006 fast (flow)
+     - 0
+     - see the record
+     - 385,544
+   * - ``top-closure-6``
+     - 928af4f with the route stage's SRAM input repair
+     - ``delphinus_mod``
+     - route stage, stopped by the kernel for want of memory
+     - -0.014 as routed
+     - -0.014
+     - +0.005 fast as routed
+     - 0
+     - not run
+     -
+   * - ``release-1``
+     - 928af4f
+     - both
+     - lane release runs SIGNOFF PASS; a clean checkout's ``make signoff``, unfinished
+     - +0.134 lane (sign-off)
+     - 0
+     - +0.001 fast, lane (sign-off)
+     - 0
+     - 0, lane
+     - 342,883, lane
 
 Cell areas count every placed standard cell, buffers and scan flip-flops included,
 without the SRAMs
@@ -248,3 +278,6 @@ Records
    top-closure-3
    closure-7
    top-closure-4
+   top-closure-5
+   top-closure-6
+   release-1
