@@ -12,7 +12,7 @@ Every measured figure on this page names the run that produced it. The
 lane's figures come from run ``closure-7``, its layout at the outline of RTL
 freeze, which is signed off for the workload and both rates of the virus.
 That run started from the global route of run ``closure-6``, so its synthesis
-is that of ``closure-6``. The top's figures come from run ``top-closure-5``,
+is that of ``closure-6``. The top's figures come from run ``top-closure-7``,
 built at the same outline on the lane views of ``closure-7``, except where a
 table names run ``top-closure-4``, the top's previous layout, whose tap
 currents and pins it keeps. The first pass
@@ -339,9 +339,9 @@ power, shared out between the two levels, whose drops add.
      - Run
    * - top, from its taps to each lane's TopMetal1 pins
      - 1.2% (14.4 mV)
-     - 0.38% (4.53 mV)
+     - 0.38% (4.55 mV)
      - 0.31% (3.72 mV)
-     - ``top-closure-5``
+     - ``top-closure-7``
    * - lane, from its TopMetal1 pins to its cells
      - 0.4% (4.8 mV)
      - 0.33% (3.93 mV)
@@ -654,7 +654,7 @@ Open items
 ----------
 
 The block is not signed off. The lane's items below are those of run
-``closure-7`` and the top's those of run ``top-closure-5``. The release notes
+``closure-7`` and the top's those of run ``top-closure-7``. The release notes
 give the state of each delivery, and ``signoff/pending`` lists every open item
 with its figure.
 
@@ -663,20 +663,17 @@ with its figure.
 
    * - Item
      - Lane (``closure-7``)
-     - Top (``top-closure-5``)
+     - Top (``top-closure-7``)
    * - setup at the slow corner
      - passes, +0.134 ns
-     - passes, +0.079 ns
+     - passes, +0.058 ns
    * - hold at the fast corner
      - passes, +0.001 ns
-     - passes, +0.006 ns in the flow's final timing
+     - passes, +0.008 ns in the flow's final timing
    * - slew and capacitance
      - passes
-     - 6 data inputs of the east pattern SRAMs (``u_sram2`` and ``u_sram3``)
-       over the SRAM's 0.5952 ns transition limit, the worst 0.6636 ns at
-       ``u_sram3`` pin ``A_DIN[7]``, in every mode at the slow corner. They
-       hang on MBIST write-data nets, each driven by an ``sg13g2_buf_2``
-       along the east SRAM pair
+     - passes; the worst pattern-SRAM input is ``A_DIN[51]`` of ``u_sram1``
+       at 0.5799 ns against the SRAM's 0.5952 ns
    * - antennas
      - passes
      - passes
@@ -708,7 +705,7 @@ Every sign-off run of the lane ends SIGNOFF PASS, with 30 checks passed, and
 passes the release bars too (run ``release-1``). The checks ``frozen``,
 ``rebuilt``, ``levels`` and ``record`` do not apply to the lane, and its
 utilization is the one lane item still open, in the project's floorplan
-check. Every sign-off run of the top ends SIGNOFF FAIL on ``electrical``,
-which stands in ``signoff/pending``. The record of run ``top-closure-5``
-gives the DRC result of its sign-off runs, the first with the north bars as
-pairs of straps.
+check. Every sign-off run of the top (``top-closure-7``) passed the 27
+checks that it reached, ``electrical`` among them, but its DRC had not ended
+when the session handed in its work: the kit's main rules and three of six
+extra decks had ended without a marker. So the top has no verdict yet.

@@ -12,9 +12,10 @@ of RTL freeze.
 Release 1.0 is not signed off, because the top is not. The lane's layout is
 finished and signed off for the workload and both rates of the virus (run
 ``closure-7``), and passes the release bars as well (run ``release-1``). The
-top's layout (run ``top-closure-5``) is routed at its frozen outline on those
-lane views, and its sign-off runs end SIGNOFF FAIL on the slew of six SRAM
-data inputs. ``make signoff`` has run from a clean checkout as one command but
+top's layout (run ``top-closure-7``) is routed at its frozen outline on those
+lane views. Its sign-off runs passed every check that they reached, the
+electrical check among them, but their DRC had not ended when the session
+handed in its work, so they gave no verdict. ``make signoff`` has run from a clean checkout as one command but
 not to its end, and no release run of the top has passed, so the release
 commit and its manifest are not known. The fields marked "to be filled" are
 completed from the release's own runs when it is cut.
@@ -32,7 +33,7 @@ completed from the release's own runs when it is cut.
      - ``closure-7`` (commits 8240aab and 02631d6), from the global route of
        ``closure-6``
    * - run of ``delphinus_mod``
-     - ``top-closure-5`` (commit 928af4f), on the lane views of ``closure-7``
+     - ``top-closure-7`` (commit bd4bc45), on the lane views of ``closure-7``
    * - SHA-256 of ``manifest.json``
      - to be filled
 
@@ -90,13 +91,13 @@ every project check passes, on the layouts of the runs named above.
      - SIGNOFF PASS (``closure-7``), and with ``--release`` (``release-1``)
    * - ``delphinus_mod``
      - ``workload``
-     - SIGNOFF FAIL, ``electrical`` (``top-closure-5``)
+     - no verdict: 27 checks passed, DRC unfinished (``top-closure-7``)
    * - ``delphinus_mod``
      - ``virus``
-     - SIGNOFF FAIL, ``electrical`` (``top-closure-5``)
+     - no verdict: 27 checks passed, DRC unfinished (``top-closure-7``)
    * - ``delphinus_mod``
      - ``virus_half``
-     - SIGNOFF FAIL, ``electrical`` (``top-closure-5``)
+     - no verdict: 27 checks passed, DRC unfinished (``top-closure-7``)
 
 .. list-table:: Project checks
    :header-rows: 1
@@ -106,15 +107,15 @@ every project check passes, on the layouts of the runs named above.
    * - scan shift through every chain (``make scan-sim``)
      - PASS at both levels: the lane's 4 chains, 1,954 flip-flops, the longest
        489 (``closure-7``), and the block's 21 chains, 10,228 flip-flops, the
-       longest 582 (``top-closure-5``)
+       longest 582 (``top-closure-7``)
    * - unknown outputs after reset (``make xcheck``)
-     - PASS (``closure-7`` and ``top-closure-5``)
+     - PASS (``closure-7`` and ``top-closure-7``)
    * - MBIST on the netlists (``make mbist-sim``)
      - PASS, March C- over all 20 SRAMs in 2,578 cycles (``closure-7`` and
-       ``top-closure-5``)
+       ``top-closure-7``)
    * - flat timing across both levels (``make flat-timing``)
-     - PASS at both corners: setup +0.079 ns at the slow corner, hold
-       +0.002 ns at the fast one (``closure-7`` and ``top-closure-5``)
+     - PASS at both corners: setup +0.058 ns at the slow corner, hold
+       +0.002 ns at the fast one (``closure-7`` and ``top-closure-7``)
    * - summed IR drop at 1.25 times the higher virus (``make ir-sum``)
      - PASS, 0.901% on VDD and 0.857% on VSS against 2% (``closure-7`` and
        ``top-closure-4``)
@@ -128,7 +129,7 @@ every project check passes, on the layouts of the runs named above.
    * - floorplan and scan targets (``make floorplan-check``)
      - FAIL: the lane's utilization, 56.4% against 53% +/- 1 (``closure-7``).
        Every other rule passes at both levels, and each row under a lane holds
-       that lane's 232 input diodes and nothing else (``top-closure-5``)
+       that lane's 232 input diodes and nothing else (``top-closure-7``)
 
 The lane's runs of all three variants each pass 30 checks, DRC, LVS,
 antennas, slew, setup, hold and static IR drop among them. The checks
@@ -143,18 +144,18 @@ that did not close the setup miss of one tap, and run ``closure-7`` the
 repair of setup on the routed wires that closed it. The lane's utilization,
 56.4% against 53% +/- 1, stays open in the project's floorplan check.
 
-The top's runs of ``top-closure-5`` each fail the electrical check: six data
-inputs of the east pattern SRAMs exceed the SRAM's 0.5952 ns transition
-limit at the slow corner, the worst at 0.6636 ns. They hang on MBIST
-write-data nets that the route stage's antenna rounds took over the limit.
-Setup passes by 0.079 ns at the slow corner and hold by 0.006 ns at the fast
-corner in the flow's final timing, and flat timing of both levels passes at
-both corners. The block draws 240.2 mW in the workload, 383.2 mW under the
-virus at 0x7FC00000 and 350.3 mW at 0x80000000, and drops 0.38% on VDD and
-0.31% on VSS under the virus against the top's 1.2% share. Each north supply
-bar is now two 17 um straps, against the slit markers of ``top-closure-4``;
-the record of run ``top-closure-5`` gives the DRC result of its sign-off
-runs.
+The top's runs of ``top-closure-7`` passed 27 checks each, with ``frozen``
+and ``rebuilt`` not applicable: the electrical check, which failed six SRAM
+data inputs in ``top-closure-5``, passes, the worst SRAM input at 0.5799 ns
+against 0.5952. DRC had not ended when the session handed in its work: the
+kit's main rules and three of its six extra decks had ended without a marker,
+and the checks after DRC (``levels``, ``goals``, ``faults`` and ``record``)
+were not reached. Setup passes by 0.058 ns at the slow corner and hold by
+0.008 ns at the fast corner in the flow's final timing, and flat timing of
+both levels passes at both corners. The block draws 240.2 mW in the workload,
+383.1 mW under the virus at 0x7FC00000 and 350.3 mW at 0x80000000, and drops
+0.38% on VDD and 0.31% on VSS under the virus against the top's 1.2% share
+(sign-off's power and ir checks of these runs).
 
 Every run or check that does not pass stands in ``signoff/pending`` with its
 figure and cause. If any does, this release is delivered from the best routed
@@ -207,8 +208,6 @@ addition:
   clock edges only half its read energy, so the top's power figures read a few
   milliwatts low. ``make sram-share`` measures the difference, and
   ``signoff/pending`` keeps it as a fault of the tool.
-- Six data inputs of the east pattern SRAMs exceed the SRAM's transition
-  limit of 0.5952 ns at the slow corner, the worst at 0.6636 ns (run
-  ``top-closure-5``), beyond the range of the SRAM's timing tables. They hang
-  on MBIST write-data nets, each driven by an ``sg13g2_buf_2``.
+- The top's sign-off runs have not yet run to their end: the kit's extra DRC
+  decks did not end within the session (run ``top-closure-7``).
 - The LEF of each level gives no antenna gate area on its input pins.

@@ -252,6 +252,16 @@ DRC are given once the run reaches a stage that measures them.
      - 0
      - 0, lane
      - 342,883, lane
+   * - ``top-closure-7``
+     - bd4bc45
+     - both
+     - clean build of both levels; lane release runs SIGNOFF PASS; top GDS, views and sign-off runs stopped in DRC, 27 checks passed, no verdict
+     - +0.058 top (flow and flat timing)
+     - 0
+     - +0.008 fast, top (flow); flat timing +0.002
+     - 0
+     - main rules 0; 3 of 6 extra decks unfinished
+     - not reached (sign-off)
 
 Cell areas count every placed standard cell, buffers and scan flip-flops included,
 without the SRAMs
@@ -281,3 +291,4 @@ Records
    top-closure-5
    top-closure-6
    release-1
+   top-closure-7
