@@ -707,5 +707,5 @@ passes the release bars too (run ``release-1``). The checks ``frozen``,
 utilization is the one lane item still open, in the project's floorplan
 check. Every sign-off run of the top (``top-closure-7``) passed the 27
 checks that it reached, ``electrical`` among them, but its DRC had not ended
-when the session handed in its work: the kit's main rules and three of six
+when the session handed in its work: the kit's main rules and four of six
 extra decks had ended without a marker. So the top has no verdict yet.

@@ -148,7 +148,7 @@ The top's runs of ``top-closure-7`` passed 27 checks each, with ``frozen``
 and ``rebuilt`` not applicable: the electrical check, which failed six SRAM
 data inputs in ``top-closure-5``, passes, the worst SRAM input at 0.5799 ns
 against 0.5952. DRC had not ended when the session handed in its work: the
-kit's main rules and three of its six extra decks had ended without a marker,
+kit's main rules and four of its six extra decks had ended without a marker,
 and the checks after DRC (``levels``, ``goals``, ``faults`` and ``record``)
 were not reached. Setup passes by 0.058 ns at the slow corner and hold by
 0.008 ns at the fast corner in the flow's final timing, and flat timing of

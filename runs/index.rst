@@ -260,7 +260,7 @@ DRC are given once the run reaches a stage that measures them.
      - 0
      - +0.008 fast, top (flow); flat timing +0.002
      - 0
-     - main rules 0; 3 of 6 extra decks unfinished
+     - main rules and 4 of 6 extra decks 0; 2 extra decks unfinished
      - not reached (sign-off)
 
 Cell areas count every placed standard cell, buffers and scan flip-flops included,

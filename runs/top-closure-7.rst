@@ -108,9 +108,8 @@ inputs in ``top-closure-5``, passes in every mode and corner.
 
 DRC had not ended when the session had to hand in its work. In each variant
 the kit's main rules (the ``front``, ``back`` and ``wells`` decks) and the
-extra decks 1, 2 and 5 had ended without a marker; the extra decks 0 and 4
-had run for over an hour and deck 3 for 20 minutes, single-threaded, and
-had not ended. The checks ``levels``, ``goals``, ``faults`` and ``record``
+extra decks 1, 2, 3 and 5 had ended without a marker; the extra decks 0 and
+4 had run for 67 minutes, single-threaded, and had not ended. The checks ``levels``, ``goals``, ``faults`` and ``record``
 come after DRC and were not reached. So these runs gave no verdict, wrote no
 ``report.json``, and did not update ``runs/signoff.csv``; the top's rows there
 are still those of ``top-closure-4``. ``make ir-sum`` and ``make

@@ -27,8 +27,8 @@ top's sign-off runs pass the electrical check that failed six SRAM inputs in
 `top-closure-5`. In all three variants, 27 checks passed (LVS, setup, hold,
 slew, antennas, IR drop, power, benches and mutants among them). DRC had not
 ended when the session had to hand in its work: the kit's main rules and
-three of its six extra decks had ended without a marker, and three extra
-decks were still running, two of them for over an hour. So the top has no
+four of its six extra decks had ended without a marker, and two extra decks
+were still running after over an hour. So the top has no
 verdict yet, its figures are not in `runs/signoff.csv`, and it is not signed
 off.
 Every open item is listed in `signoff/pending` with its figure and cause, and
@@ -76,7 +76,7 @@ capacitance for setup, 0.88 times for hold).
 | Static IR drop, share at the virus | lane 0.4%, top 1.2% | lane 0.33% VDD, 0.36% VSS; top 0.38% VDD, 0.31% VSS | `closure-7`, `top-closure-7`, sign-off's ir check |
 | Static IR drop, sum at 1.25 times the virus | 2% of 1.2 V | 1.25 x (4.72 + 3.93) mV = 0.90% on VDD, 1.25 x (3.91 + 4.31) mV = 0.86% on VSS, with the SRAM reads that the top's report leaves out | `make ir-sum` on `closure-7` and `top-closure-4` |
 | Scan shift, MBIST on the final netlists | pass | scan 21 chains, 10,228 flip-flops, longest 582; MBIST March C- over 20 SRAMs in 2,578 cycles | `top-closure-7`, `make scan-sim-delphinus_mod`, `make mbist-sim` |
-| DRC, LVS | clean | lane clean; top LVS clean, DRC's main rules and three of six extra decks without a marker, three extra decks unfinished | `closure-7`, `top-closure-7`, sign-off |
+| DRC, LVS | clean | lane clean; top LVS clean, DRC's main rules and four of six extra decks without a marker, two extra decks unfinished | `closure-7`, `top-closure-7`, sign-off |
 | Electrical | no pin over its limit | lane clean; top clean, the worst SRAM input 0.5799 ns against 0.5952 | `closure-7`, `top-closure-7`, sign-off |
 
 Cell counts leave out buffers and tie cells. `runs/index.rst` has the table of
