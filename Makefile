@@ -57,7 +57,7 @@ floorplan_inputs = $(call stamp,$(1),synth) $(call setup_inputs,$(1)) \
   flow/$(1)/floorplan.tcl flow/$(1)/keepouts.tcl flow/$(1)/pdn.tcl $(FLOORPLAN_INPUTS_$(1)) \
   flow/lib/post_floorplan.tcl flow/lib/rows.tcl flow/scripts/outline.py flow/scripts/netlist_stats.py
 globalplace_inputs = $(call stamp,$(1),floorplan) $(call setup_inputs,$(1)) \
-  flow/lib/post_global_place.tcl $(wildcard flow/$(1)/global_place.tcl) $(PLACE_INPUTS_$(1))
+  flow/lib/post_global_place.tcl flow/lib/ties.tcl $(wildcard flow/$(1)/global_place.tcl) $(PLACE_INPUTS_$(1))
 place_inputs = $(call stamp,$(1),globalplace) $(call setup_inputs,$(1)) flow/lib/post_resize.tcl $(PLACE_INPUTS_$(1))
 timing_inputs = $(call stamp,$(1),place) flow/lib/timing.tcl
 picture_inputs = $(call stamp,$(1),place) flow/lib/picture.tcl

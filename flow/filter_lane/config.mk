@@ -10,9 +10,17 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/filter_lane/flow.sdc
 include $(PROJECT_DIR)/flow/common.mk
 
 # Placement
-export PLACE_DENSITY = 0.62
+# 0.62 in run closure-7; shared tie cells and smaller clock buffers take 7% of
+# the cells' area out, and at 0.62 the logic then drew together and global
+# routing ended with 8 overflows at the east ports (run lane-area-1)
+export PLACE_DENSITY = 0.58
 
 # Routing: signals on every layer up to TopMetal1, which also carries the supply pins
 export MAX_ROUTING_LAYER = TopMetal1
+
+# Clock tree buffers: left to itself the tree builder takes sg13g2_buf_16 for
+# every buffer, 540 of them (24,500 um2) in run closure-7, where a leaf drives
+# at most eight registers within 60 um
+export CTS_BUF_LIST = sg13g2_buf_4
 
 include $(PROJECT_DIR)/flow/backend.mk

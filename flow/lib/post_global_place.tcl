@@ -1,3 +1,8 @@
+# Tie cells: one for up to eight neighbouring tied pins, within bins of 60 um,
+# in place of one for each pin
+source $::env(FLOW_LIB)/ties.tcl
+share_tie_cells 8 60
+
 # Scan chains
 
 # Stitch by global placement, so each chain runs through one region
