@@ -10,10 +10,10 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/filter_lane/flow.sdc
 include $(PROJECT_DIR)/flow/common.mk
 
 # Placement
-# 0.62 in run closure-7; shared tie cells and smaller clock buffers take 7% of
-# the cells' area out, and at 0.62 the logic then drew together and global
-# routing ended with 8 overflows at the east ports (run lane-area-1)
-export PLACE_DENSITY = 0.58
+# 0.62 in run closure-7, scaled by the cells' area: shared tie cells and smaller
+# clock buffers take 9% of it out, and at higher densities the logic drew
+# together and global routing overflowed (runs lane-area-2 and lane-area-4)
+export PLACE_DENSITY = 0.56
 
 # Routing: signals on every layer up to TopMetal1, which also carries the supply pins
 export MAX_ROUTING_LAYER = TopMetal1
@@ -24,3 +24,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 export CTS_BUF_LIST = sg13g2_buf_4
 
 include $(PROJECT_DIR)/flow/backend.mk
+
+# At 100 um between buffers the tree builder doubled every inner level of the
+# lane's tree (run lane-area-3)
+export CTS_BUF_DISTANCE = 200

@@ -1,7 +1,7 @@
-# Tie cells: one for up to eight neighbouring tied pins, within bins of 60 um,
+# Tie cells: one for up to eight neighbouring tied pins, within bins of 200 um,
 # in place of one for each pin
 source $::env(FLOW_LIB)/ties.tcl
-share_tie_cells 8 60
+share_tie_cells 8 200
 
 # Scan chains
 
