@@ -15,6 +15,12 @@ include $(PROJECT_DIR)/flow/common.mk
 # together and global routing overflowed (runs lane-area-2 and lane-area-4)
 export PLACE_DENSITY = 0.56
 
+# Tie cells: one for up to eight tied pins of cells within a 200 um bin, and
+# for up to four SRAM pins, where eight reached 0.665 ns of transition against
+# the SRAM's 0.5952 (run lane-area-5); the flow gives each pin its own, 2,165
+# tie cells (15,713 um2) in run closure-7
+export TIE_SHARE = 8 200 4
+
 # Routing: signals on every layer up to TopMetal1, which also carries the supply pins
 export MAX_ROUTING_LAYER = TopMetal1
 

@@ -1,7 +1,10 @@
-# Tie cells: one for up to eight neighbouring tied pins, within bins of 200 um,
-# in place of one for each pin
+# Tie cells shared by neighbouring tied pins, where the level's configuration
+# asks for it (TIE_SHARE: pins per tie cell, bin size in um, SRAM pins per tie
+# cell); otherwise the flow's one tie cell for each pin stands
 source $::env(FLOW_LIB)/ties.tcl
-share_tie_cells 8 200
+if { [info exists ::env(TIE_SHARE)] && $::env(TIE_SHARE) ne "" } {
+  share_tie_cells {*}$::env(TIE_SHARE)
+}
 
 # Scan chains
 
