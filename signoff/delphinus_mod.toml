@@ -2,6 +2,11 @@
 include = "signoff/delphinus_mod.limits.toml"
 name = "delphinus_mod-$variant"
 design = "designs/delphinus_mod.json"
+# The kit's extra DRC rules run flat on one thread each. On this 7.6 mm2 die the
+# front-end group and the latch-up rules LU.c and LU.c1 ran past two and a half
+# hours (runs top-closure-5 and top-closure-7), against a default time-out of
+# three hours for a large die: give every tool three times its time-out.
+patience = 3
 
 [vars]
 variant = "workload"
