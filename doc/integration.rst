@@ -12,10 +12,10 @@ Every measured figure on this page names the run that produced it. The
 lane's figures come from run ``closure-7``, its layout at the outline of RTL
 freeze, which is signed off for the workload and both rates of the virus.
 That run started from the global route of run ``closure-6``, so its synthesis
-is that of ``closure-6``. The top's figures come from run ``top-closure-7``,
-built at the same outline on the lane views of ``closure-7``, except where a
-table names run ``top-closure-4``, the top's previous layout, whose tap
-currents and pins it keeps. The first pass
+is that of ``closure-6``. The top's layout figures come from run
+``top-closure-7``, built at the same outline on the lane views of
+``closure-7``, and its sign-off figures from run ``release-2``, the sign-off
+of that layout. The first pass
 (runs ``route-3`` and ``top-route-1``, at the earlier outline and with the
 earlier grid) is quoted only where a figure is compared with it. The release
 notes name the runs of each delivery.
@@ -32,7 +32,7 @@ command line:
 .. code-block:: sh
 
    make views
-   make handoff RUN_filter_lane=closure-7 RUN_delphinus_mod=top-closure-4
+   make handoff RUN_filter_lane=closure-7 RUN_delphinus_mod=top-closure-7
 
 ``build/handoff/manifest.json`` lists every file with its size and SHA-256,
 the run of each level, the commit of the checkout, whether its working tree
@@ -97,7 +97,7 @@ The block is a 2:1 rectangle with its four lanes along the north edge and its
 own logic in a strip along the south edge. It is built at the outline derived
 at RTL freeze (see the specification, section RTL freeze). The top measures
 3,905.28 x 1,954.26 um, with a strip of 521.64 um under the lanes (run
-``top-closure-4``), and each lane 938.88 x 1,372.14 um (run ``closure-7``).
+``top-closure-7``), and each lane 938.88 x 1,372.14 um (run ``closure-7``).
 The first pass was built at 3,872.64 x 1,939.14 um (run ``top-route-1``). The
 LEF of each delivery gives its exact size.
 
@@ -131,7 +131,7 @@ block, starting 12 um above the pattern SRAMs. Place the neighbouring channel
 to the west and the DAC interface to the east. The west pins stand at every
 fourth Metal3 track, because at every second track the wires that fan in from
 them overflowed global routing inside the edge (run ``top-closure-3``). The
-pins are those of run ``top-closure-4``.
+pins have stood where they are since run ``top-closure-4``.
 
 Filter lanes
 ~~~~~~~~~~~~
@@ -172,7 +172,7 @@ tenths of the block's width, rounded onto the 5 nm manufacturing grid. At each
 place VDD and VSS are on opposite edges, and the edges alternate from one
 place to the next. Each tap is a TopMetal2 pin 30 um wide at the die's edge.
 
-.. list-table:: Supply taps at the frozen outline (run ``top-closure-4``)
+.. list-table:: Supply taps at the frozen outline (run ``top-closure-7``)
    :header-rows: 1
 
    * - Fraction of width
@@ -201,13 +201,13 @@ place to the next. Each tap is a TopMetal2 pin 30 um wide at the die's edge.
      - south
 
 The currents below come from sign-off's static IR analysis of the top (run
-``top-closure-4``), summed over the branches that leave each tap pin.
+``release-2``), summed over the branches that leave each tap pin.
 ``make tap-currents`` prints them from the sign-off runs in
 ``build/signoff/``. The workload is the throughput run at rate 0.5. The last
 two columns are 1.25 times the virus at 0x7FC00000, the power at which the IR
 limit applies.
 
-.. list-table:: Tap currents (run ``top-closure-4``)
+.. list-table:: Tap currents (run ``release-2``)
    :header-rows: 1
 
    * - Fraction of width
@@ -222,42 +222,42 @@ limit applies.
      - 390.530 um
      - north
      - south
-     - 33.5 mA
-     - 36.0 mA
-     - 68.2 mA
-     - 72.7 mA
+     - 34.5 mA
+     - 34.5 mA
+     - 70.2 mA
+     - 69.7 mA
    * - 3/10
      - 1,171.585 um
      - south
      - north
-     - 48.9 mA
-     - 47.4 mA
-     - 97.8 mA
-     - 96.4 mA
+     - 47.2 mA
+     - 50.1 mA
+     - 94.2 mA
+     - 101.9 mA
    * - 5/10
      - 1,952.640 um
      - north
      - south
-     - 36.0 mA
-     - 35.4 mA
-     - 72.8 mA
-     - 68.8 mA
+     - 37.3 mA
+     - 33.2 mA
+     - 75.5 mA
+     - 64.3 mA
    * - 7/10
      - 2,733.695 um
      - south
      - north
-     - 47.3 mA
-     - 45.4 mA
-     - 90.9 mA
-     - 91.9 mA
+     - 45.8 mA
+     - 47.7 mA
+     - 87.9 mA
+     - 96.6 mA
    * - 9/10
      - 3,514.750 um
      - north
      - south
-     - 34.4 mA
-     - 35.9 mA
-     - 69.3 mA
-     - 69.2 mA
+     - 35.3 mA
+     - 34.7 mA
+     - 71.2 mA
+     - 66.6 mA
    * - all five
      -
      -
@@ -267,18 +267,19 @@ limit applies.
      - 399.1 mA
      - 399.1 mA
 
-The totals are the power of each run at 1.2 V, 240.1 mW for the workload and
-383.1 mW for the virus (run ``top-closure-4``), against 206.9 and 327.9 mW in
-the first pass (run ``top-route-1``), most of the rise in the lanes. Sign-off's
-power analysis charges a pattern SRAM that is read at half the clock edges
-only half its read energy, so these figures are 6.6 mW low in the workload and
-3.3 mW low in the virus (``make sram-share`` on the same runs). Allow for that
-margin when you size the chip's grid.
+The totals are the power of each run at 1.2 V, 240.2 mW for the workload and
+383.1 mW for the virus (run ``release-2``), against 206.9 and 327.9 mW in the
+first pass (run ``top-route-1``), most of the rise in the lanes. The largest
+tap carries 101.9 mA at 1.25 times the virus (VSS at 1,171.585 um on the north
+edge). Sign-off's power analysis charges a pattern SRAM that is read at half
+the clock edges only half its read energy, so these figures are 6.6 mW low in
+the workload and 3.3 mW low in the virus (``make sram-share`` on the same
+runs). Allow for that margin when you size the chip's grid.
 
 The virus is run at two rates, as Verification, section Power virus,
 describes, and the higher of its two powers is the one signed off. At
 0x7FC00000 the block draws 383.1 mW, and at 0x80000000 (``virus_half``)
-350.2 mW, so the virus columns above are those of 0x7FC00000.
+350.3 mW, so the virus columns above are those of 0x7FC00000.
 
 Grid layers
 ~~~~~~~~~~~
@@ -341,7 +342,7 @@ power, shared out between the two levels, whose drops add.
      - 1.2% (14.4 mV)
      - 0.38% (4.55 mV)
      - 0.31% (3.72 mV)
-     - ``top-closure-7``
+     - ``release-2``
    * - lane, from its TopMetal1 pins to its cells
      - 0.4% (4.8 mV)
      - 0.33% (3.93 mV)
@@ -350,13 +351,13 @@ power, shared out between the two levels, whose drops add.
    * - sum at 1.25 times the virus, with the SRAM reads that sign-off's
        power leaves out
      - 2.0% (24 mV)
-     - 0.901% (10.81 mV)
-     - 0.857% (10.28 mV)
-     - ``make ir-sum`` on ``closure-7`` and ``top-closure-4``, PASS
+     - 0.887% (10.65 mV)
+     - 0.840% (10.08 mV)
+     - ``release-2``, ``make ir-sum``, PASS
 
 The sum adds 1.25 times the drops of both virus runs, the top's taken 1.0086
 times for the 3.3 mW of SRAM reads that its power report leaves out (VDD
-1.25 x (4.72 + 3.93) mV, VSS 1.25 x (3.91 + 4.31) mV). The first pass summed
+1.25 x (4.59 + 3.93) mV, VSS 1.25 x (3.75 + 4.31) mV). The first pass summed
 to 4.896% and 3.571% (runs ``route-3`` and ``top-route-1``).
 
 The top meets its share with a wide margin. The first pass missed it, at
@@ -364,10 +365,10 @@ The top meets its share with a wide margin. The first pass missed it, at
 reached the lanes only through the ring. The present grid feeds the lanes at
 the north bars and the south feed rows instead. The specification estimated
 its drop at 0.42% on VDD and 0.76% on VSS under the first pass's virus power
-(section Power grid), and sign-off measures 0.39% and 0.32% (run
-``top-closure-4``). The top's analysis is fed at its ten taps only.
+(section Power grid), and sign-off measures 0.38% and 0.31% (run
+``release-2``). The top's analysis is fed at its ten taps only.
 
-.. list-table:: Static drop of the top, fed at its taps (run ``top-closure-4``)
+.. list-table:: Static drop of the top, fed at its taps (run ``release-2``)
    :header-rows: 1
 
    * - Variant
@@ -375,17 +376,17 @@ its drop at 0.42% on VDD and 0.76% on VSS under the first pass's virus power
      - VDD
      - VSS
    * - ``workload``
-     - 240.1 mW
-     - 0.23% (2.75 mV)
-     - 0.20% (2.35 mV)
+     - 240.2 mW
+     - 0.22% (2.66 mV)
+     - 0.19% (2.29 mV)
    * - ``virus``, at 0x7FC00000
      - 383.1 mW
-     - 0.39% (4.68 mV)
-     - 0.32% (3.87 mV)
+     - 0.38% (4.55 mV)
+     - 0.31% (3.72 mV)
    * - ``virus_half``, at 0x80000000
-     - 350.2 mW
-     - 0.37% (4.39 mV)
-     - 0.31% (3.69 mV)
+     - 350.3 mW
+     - 0.36% (4.27 mV)
+     - 0.29% (3.50 mV)
 
 The lane's analysis is fed only where the top's TopMetal1 to TopMetal2 vias
 land on the lane's straps, so the drop along the straps between the two rows
@@ -589,17 +590,17 @@ operation.
      - ``clk``
      - top registers
      - 582 each
-     - ``top-closure-4`` (``make scan-sim-delphinus_mod``, PASS)
+     - ``release-2`` (``make scan-sim-delphinus_mod``, PASS)
    * - 4
      - ``reg_clk``
      - register-port registers
      - 84
-     - ``top-closure-4`` (``make scan-sim-delphinus_mod``, PASS)
+     - ``release-2`` (``make scan-sim-delphinus_mod``, PASS)
    * - 5 + 4 *k* + *c*
      - ``clk``
      - chain *c* (0 to 3) of lane *k*
      - 489, 488, 489, 488 for *c* = 0 to 3
-     - ``closure-7`` (``make scan-sim-filter_lane``, PASS)
+     - ``release-2`` (``make scan-sim-filter_lane``, PASS)
 
 Each lane holds 1,954 scan flip-flops and the top 2,412, so the 21 chains
 hold 10,228. The top's four ``clk`` chains are the longest and set the load
@@ -613,7 +614,7 @@ MBIST tests all 20 SRAMs in parallel with March C- at speed on ``clk``. Start
 it with a rising ``mbist_mode``, which is synchronized inside, or by writing 1
 to ``MBIST`` bit 0. It takes 2,560 operation cycles and a few at each end, so
 2,578 ``clk`` cycles or 19.3 us in the simulation of the final netlists
-(runs ``top-closure-4`` and ``closure-7``, ``make mbist-sim``, PASS).
+(run ``release-2``, ``make mbist-sim``, PASS).
 ``mbist_done`` then rises, and ``mbist_fail`` is high with it if any SRAM
 failed. ``MBIST_FAIL`` tells which. MBIST is refused while playback is armed
 or running, so stop playback first. A core reset clears the result.
@@ -653,10 +654,10 @@ Known limits
 Open items
 ----------
 
-The block is not signed off. The lane's items below are those of run
-``closure-7`` and the top's those of run ``top-closure-7``. The release notes
-give the state of each delivery, and ``signoff/pending`` lists every open item
-with its figure.
+Both levels pass sign-off (run ``release-2``), but the block is not signed
+off in full, because the lane misses its utilization target. The release
+notes give the state of each delivery, and ``signoff/pending`` lists every
+open item with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -664,26 +665,28 @@ with its figure.
    * - Item
      - Lane (``closure-7``)
      - Top (``top-closure-7``)
+   * - sign-off runs, workload and both rates of the virus
+     - SIGNOFF PASS, 31 checks passed, and with ``--release``
+     - SIGNOFF PASS, 32 checks passed, and with ``--release``
    * - setup at the slow corner
      - passes, +0.134 ns
      - passes, +0.058 ns
    * - hold at the fast corner
      - passes, +0.001 ns
-     - passes, +0.008 ns in the flow's final timing
+     - passes, +0.008 ns
    * - slew and capacitance
      - passes
      - passes; the worst pattern-SRAM input is ``A_DIN[51]`` of ``u_sram1``
        at 0.5799 ns against the SRAM's 0.5952 ns
-   * - antennas
-     - passes
-     - passes
+   * - DRC
+     - passes, the kit's main and extra rules
+     - passes, the kit's main and extra rules
    * - static IR drop
      - passes, 0.36% on VSS under the virus against 0.4%
      - passes, 0.38% on VDD under the virus against 1.2%
    * - summed IR drop at 1.25 times the virus
      -
-     - passes, 0.901% on VDD with the lane's drop, against 2% (run
-       ``top-closure-4``)
+     - passes, 0.887% on VDD with the lane's drop, against 2%
    * - flat timing across both levels
      -
      - passes at both corners, hold +0.002 ns at the fast corner
@@ -695,17 +698,7 @@ with its figure.
      -
      - read low by sign-off's power analysis, 6.6 mW in the workload and
        3.3 mW under the virus, as described under Supply
-   * - virus stimulus
-     - the workload and both rates of the virus through the whole sign-off
-       run
-     - the workload and both rates of the virus through the whole sign-off
-       run
 
-Every sign-off run of the lane ends SIGNOFF PASS, with 30 checks passed, and
-passes the release bars too (run ``release-1``). The checks ``frozen``,
-``rebuilt``, ``levels`` and ``record`` do not apply to the lane, and its
-utilization is the one lane item still open, in the project's floorplan
-check. Every sign-off run of the top (``top-closure-7``) passed the 27
-checks that it reached, ``electrical`` among them, but its DRC had not ended
-when the session handed in its work: the kit's main rules and four of six
-extra decks had ended without a marker. So the top has no verdict yet.
+The checks ``frozen`` and ``rebuilt`` do not apply to either level, nor
+``levels`` to the lane. The kit's metal density rules were not run, and the
+block holds no metal fill, so fill and density are left to the chip.

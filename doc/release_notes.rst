@@ -9,16 +9,14 @@ holds the top level ``delphinus_mod`` with its four hardened filter lanes, at
 full size, routed to GDS in IHP SG13G2. Both levels are built at the outlines
 of RTL freeze.
 
-Release 1.0 is not signed off, because the top is not. The lane's layout is
-finished and signed off for the workload and both rates of the virus (run
-``closure-7``), and passes the release bars as well (run ``release-1``). The
-top's layout (run ``top-closure-7``) is routed at its frozen outline on those
-lane views. Its sign-off runs passed every check that they reached, the
-electrical check among them, but their DRC had not ended when the session
-handed in its work, so they gave no verdict. ``make signoff`` has run from a clean checkout as one command but
-not to its end, and no release run of the top has passed, so the release
-commit and its manifest are not known. The fields marked "to be filled" are
-completed from the release's own runs when it is cut.
+Both levels pass sign-off. ``make signoff`` ran as one command on the layouts
+of run ``top-closure-7``, and every sign-off run of both levels, for the
+workload and both rates of the virus, ended SIGNOFF PASS. The release runs
+(``signoff run --release``) passed at both levels on the same layouts (run
+``release-2``). The block is not signed off in full, because one target that
+the project checks on its own is missed: the lane's utilization is 56.4%
+against the specification's 53% +/- 1. The release is delivered from these
+layouts with that item open.
 
 .. list-table::
    :header-rows: 1
@@ -26,16 +24,18 @@ completed from the release's own runs when it is cut.
    * - Item
      - Value
    * - commit
-     - to be filled
+     - to be filled from ``make handoff``
    * - working tree at ``make handoff``
-     - to be filled (clean, as ``manifest.json`` records it)
+     - clean, as ``manifest.json`` records it
    * - run of ``filter_lane``
      - ``closure-7`` (commits 8240aab and 02631d6), from the global route of
-       ``closure-6``
+       ``closure-6``, built again from nothing in ``top-closure-7``
    * - run of ``delphinus_mod``
      - ``top-closure-7`` (commit bd4bc45), on the lane views of ``closure-7``
+   * - sign-off
+     - ``release-2`` (commit 93d84e1)
    * - SHA-256 of ``manifest.json``
-     - to be filled
+     - to be filled from ``make handoff``
 
 Contents
 --------
@@ -74,92 +74,88 @@ Sign-off
 The block is signed off when every sign-off run below gives SIGNOFF PASS and
 every project check passes, on the layouts of the runs named above.
 
-.. list-table:: Sign-off runs
+.. list-table:: Sign-off runs (run ``release-2``)
    :header-rows: 1
 
    * - Level
      - Variant
-     - Verdict
+     - ``make signoff``
+     - ``--release``
    * - ``filter_lane``
      - ``workload``
-     - SIGNOFF PASS (``closure-7``), and with ``--release`` (``release-1``)
+     - SIGNOFF PASS, 31 passed
+     - SIGNOFF PASS, 31 passed
    * - ``filter_lane``
      - ``virus``
-     - SIGNOFF PASS (``closure-7``), and with ``--release`` (``release-1``)
+     - SIGNOFF PASS, 31 passed
+     - SIGNOFF PASS, 31 passed
    * - ``filter_lane``
      - ``virus_half``
-     - SIGNOFF PASS (``closure-7``), and with ``--release`` (``release-1``)
+     - SIGNOFF PASS, 31 passed
+     - SIGNOFF PASS, 31 passed
    * - ``delphinus_mod``
      - ``workload``
-     - no verdict: 27 checks passed, DRC unfinished (``top-closure-7``)
+     - SIGNOFF PASS, 32 passed
+     - SIGNOFF PASS, 32 passed
    * - ``delphinus_mod``
      - ``virus``
-     - no verdict: 27 checks passed, DRC unfinished (``top-closure-7``)
+     - SIGNOFF PASS, 32 passed
+     - SIGNOFF PASS, 32 passed
    * - ``delphinus_mod``
      - ``virus_half``
-     - no verdict: 27 checks passed, DRC unfinished (``top-closure-7``)
+     - SIGNOFF PASS, 32 passed
+     - SIGNOFF PASS, 32 passed
 
-.. list-table:: Project checks
+The checks ``frozen`` and ``rebuilt`` do not apply to either level, nor
+``levels`` to the lane. The runs of ``make signoff`` check DRC with the kit's
+main and extra rules. A release of over 10,000 cells leaves out the extra
+rules, which the runs of ``make signoff`` cover on the same GDS.
+
+.. list-table:: Project checks (run ``release-2``)
    :header-rows: 1
 
    * - Check
      - Result
    * - scan shift through every chain (``make scan-sim``)
      - PASS at both levels: the lane's 4 chains, 1,954 flip-flops, the longest
-       489 (``closure-7``), and the block's 21 chains, 10,228 flip-flops, the
-       longest 582 (``top-closure-7``)
+       489, and the block's 21 chains, 10,228 flip-flops, the longest 582
    * - unknown outputs after reset (``make xcheck``)
-     - PASS (``closure-7`` and ``top-closure-7``)
+     - PASS
    * - MBIST on the netlists (``make mbist-sim``)
-     - PASS, March C- over all 20 SRAMs in 2,578 cycles (``closure-7`` and
-       ``top-closure-7``)
+     - PASS, March C- over all 20 SRAMs in 2,578 cycles
    * - flat timing across both levels (``make flat-timing``)
      - PASS at both corners: setup +0.058 ns at the slow corner, hold
-       +0.002 ns at the fast one (``closure-7`` and ``top-closure-7``)
+       +0.002 ns at the fast one
    * - summed IR drop at 1.25 times the higher virus (``make ir-sum``)
-     - PASS, 0.901% on VDD and 0.857% on VSS against 2% (``closure-7`` and
-       ``top-closure-4``)
+     - PASS, 0.887% on VDD and 0.840% on VSS against 2%
    * - SRAM share of power (``make sram-share``)
      - FAIL as expected, a fault of the tool: the top's pattern SRAMs are
        charged about 25.0 pJ a read against the Liberty's 49.63, 6.6 mW
-       missing in the workload and 3.3 mW under the virus
-       (``top-closure-4``). In ``virus_half`` the top's ``u_sram1``, read at
-       every edge, is charged 49.64 pJ a read, 0.002 pJ over the check's
-       bound. The lane's SRAMs pass (``closure-7``)
+       missing in the workload and 3.3 mW under the virus. In ``virus_half``
+       the top's ``u_sram1``, read at every edge, is charged 49.64 pJ a
+       read, 0.002 pJ over the check's bound. The lane's SRAMs pass
    * - floorplan and scan targets (``make floorplan-check``)
-     - FAIL: the lane's utilization, 56.4% against 53% +/- 1 (``closure-7``).
-       Every other rule passes at both levels, and each row under a lane holds
-       that lane's 232 input diodes and nothing else (``top-closure-7``)
+     - FAIL: the lane's utilization, 56.4% against 53% +/- 1. Every other rule
+       passes at both levels, and each row under a lane holds that lane's 232
+       input diodes and nothing else
 
-The lane's runs of all three variants each pass 30 checks, DRC, LVS,
-antennas, slew, setup, hold and static IR drop among them. The checks
-``frozen``, ``rebuilt``, ``levels`` and ``record`` do not apply to the lane.
-Setup passes by 0.134 ns at the slow corner and hold by 0.001 ns at the fast
-corner. The lane draws 44.8 mW in the workload and 74.8 mW under the virus at
-0x7FC00000 and 65.7 mW at 0x80000000 (run ``closure-7``), so the virus at
-0x7FC00000 is the one signed off. Its static
-drop under that virus is 0.33% on VDD and 0.36% on VSS against its 0.4%
-share, fed at the top's vias only. Run ``closure-6`` records the attempts
-that did not close the setup miss of one tap, and run ``closure-7`` the
-repair of setup on the routed wires that closed it. The lane's utilization,
-56.4% against 53% +/- 1, stays open in the project's floorplan check.
+Setup passes by 0.134 ns in the lane and 0.058 ns in the top at the slow
+corner, and hold by 0.001 ns and 0.008 ns at the fast corner. The block draws
+240.2 mW in the workload, 383.1 mW under the virus at 0x7FC00000 and
+350.3 mW at 0x80000000, so the virus at 0x7FC00000 is the one signed off
+(each lane 44.8, 74.8 and 65.7 mW). Under that virus the top drops 0.38% on
+VDD and 0.31% on VSS against its 1.2% share, and the lane 0.33% and 0.36%
+against its 0.4%, fed at the top's vias only. Run ``closure-6`` records the
+attempts that did not close the setup miss of one lane tap, ``closure-7`` the
+repair on the routed wires that closed it, and ``top-closure-5`` to
+``top-closure-7`` the repair of the pattern SRAMs' input slews at the top.
 
-The top's runs of ``top-closure-7`` passed 27 checks each, with ``frozen``
-and ``rebuilt`` not applicable: the electrical check, which failed six SRAM
-data inputs in ``top-closure-5``, passes, the worst SRAM input at 0.5799 ns
-against 0.5952. DRC had not ended when the session handed in its work: the
-kit's main rules and four of its six extra decks had ended without a marker,
-and the checks after DRC (``levels``, ``goals``, ``faults`` and ``record``)
-were not reached. Setup passes by 0.058 ns at the slow corner and hold by
-0.008 ns at the fast corner in the flow's final timing, and flat timing of
-both levels passes at both corners. The block draws 240.2 mW in the workload,
-383.1 mW under the virus at 0x7FC00000 and 350.3 mW at 0x80000000, and drops
-0.38% on VDD and 0.31% on VSS under the virus against the top's 1.2% share
-(sign-off's power and ir checks of these runs).
-
-Every run or check that does not pass stands in ``signoff/pending`` with its
-figure and cause. If any does, this release is delivered from the best routed
-layouts and is not signed off.
+The lane's utilization grew after the outline was frozen, when the product
+was split over two cycles and hold repair added cells. A trial flow that
+shares tie cells between neighbouring pins and builds the lane's clock tree
+from ``sg13g2_buf_4`` (runs ``lane-area-1`` to ``lane-area-3``) is not part
+of this release, since a new lane means building and signing off the top
+again.
 
 Changes from the first pass
 ---------------------------
@@ -208,6 +204,10 @@ addition:
   clock edges only half its read energy, so the top's power figures read a few
   milliwatts low. ``make sram-share`` measures the difference, and
   ``signoff/pending`` keeps it as a fault of the tool.
-- The top's sign-off runs have not yet run to their end: the kit's extra DRC
-  decks did not end within the session (run ``top-closure-7``).
+- The lane's utilization is 56.4% against 53% +/- 1, as described under
+  Sign-off.
+- The kit's metal density rules were not run at either level, and the
+  block holds no metal fill. Fill and density are left to the chip.
+- The top's sign-off takes about 80 minutes a run, most of it in the kit's
+  extra DRC rules, which run flat on one thread each.
 - The LEF of each level gives no antenna gate area on its input pins.

@@ -262,6 +262,16 @@ DRC are given once the run reaches a stage that measures them.
      - 0
      - main rules and 4 of 6 extra decks 0; 2 extra decks unfinished
      - not reached (sign-off)
+   * - ``release-2``
+     - 93d84e1
+     - both
+     - sign-off of the layouts of ``top-closure-7``: ``make signoff`` SIGNOFF PASS at both levels in all three variants, and the release runs too; floorplan check fails on the lane's utilization
+     - +0.134 lane, +0.058 top (sign-off)
+     - 0
+     - +0.001 lane, +0.008 top, fast (sign-off); flat timing +0.002
+     - 0
+     - 0 at both levels, main and extra rules
+     - 342,883 lane, 385,975 top
 
 Cell areas count every placed standard cell, buffers and scan flip-flops included,
 without the SRAMs
@@ -292,3 +302,4 @@ Records
    top-closure-6
    release-1
    top-closure-7
+   release-2

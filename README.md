@@ -10,34 +10,32 @@ cycle with a root-raised-cosine polyphase filter.
 
 ![Top level of run top-closure-7 after routing, grid hidden, the four lanes as blocks along the north edge](runs/delphinus_mod_routed.png)
 
-The design is **not signed off**. The lane (`filter_lane`) is built at its
-outline of RTL freeze, routed to GDS and signed off: its sign-off runs for the
-workload, the virus and the virus at rate 0.5 (`virus_half`) end SIGNOFF PASS
-in run `closure-7`, and pass the release bars too (`signoff run --release`,
-run `release-1`). A clean checkout rebuilt the lane byte for byte as
-`closure-7` and signed it off again (`release-1`). The lane's utilization,
-56.4% against 53% +/- 1, stays open in the project's floorplan check.
-The top (`delphinus_mod`) is built at its frozen outline on that lane. Run
-`top-closure-7` built both levels from nothing at commit bd4bc45 and ran the
-route stage's new repair to its end for the first time: after the antenna
-rounds it judges the pattern SRAMs' inputs again, buffers each net over nine
-tenths of the SRAM's 0.5952 ns transition limit at its driver, and routes and
-repairs antennas again. The worst SRAM input now ends at 0.5799 ns, and the
-top's sign-off runs pass the electrical check that failed six SRAM inputs in
-`top-closure-5`. In all three variants, 27 checks passed (LVS, setup, hold,
-slew, antennas, IR drop, power, benches and mutants among them). DRC had not
-ended when the session had to hand in its work: the kit's main rules and
-four of its six extra decks had ended without a marker, and two extra decks
-were still running after over an hour. So the top has no
-verdict yet, its figures are not in `runs/signoff.csv`, and it is not signed
-off.
-Every open item is listed in `signoff/pending` with its figure and cause, and
-`runs/` holds the record of each run, failed ones too. `make signoff` runs
-from a clean checkout as one command, but it has not yet run to its end in
-one session. In `top-closure-7` the lane took 70 minutes at 6 threads, the
-top 2 hours 50 minutes at 8 (2 hours 7 minutes of them in its route stage),
-and the top's sign-off runs over an hour, most of it in the extra DRC decks.
-Release 1.0 is not made.
+Both levels pass sign-off, but the block is **not signed off in full**,
+because one of the project's own targets is missed: the lane's utilization is
+56.4% against the specification's 53% +/- 1 (`make floorplan-check`).
+
+In run `release-2`, `make signoff` ran as one command on the layouts that run
+`top-closure-7` built from nothing at commit bd4bc45, and every sign-off run
+ended SIGNOFF PASS: the lane (`filter_lane`) and the top (`delphinus_mod`),
+each for the workload, the virus and the virus at rate 0.5 (`virus_half`).
+The top's runs are the first to reach their end, with the kit's extra DRC
+rules in about 75 minutes and no marker. The release runs (`signoff run
+--release`) passed at both levels on the same layouts. Of the project's own
+checks, scan shift, unknown outputs after reset, MBIST on the netlists, flat
+timing and the summed IR drop pass. `make sram-share` fails on a fault of the
+sign-off command, described below, and `make floorplan-check` on the lane's
+utilization, so the command exits with an error on these two items.
+
+The utilization grew after the outline was frozen, when the lane's product
+was split over two cycles and hold repair added cells. A trial of the lane's
+flow that shares tie cells between neighbouring pins and builds the clock
+tree from smaller buffers (runs `lane-area-1` to `lane-area-3`) is not part of
+this release, since a new lane means building and signing off the top again. Every open item is listed in `signoff/pending` with its figure
+and cause, and `runs/` holds the record of each run, failed ones too. From a
+clean checkout, `make signoff` takes about 6 hours at 6 to 8 threads: 70
+minutes for the lane, 2 hours 50 minutes for the top (2 hours 7 minutes of
+them in its route stage) and 2 hours 13 minutes for the sign-off runs and
+checks. Release 1.0 is made from these layouts.
 
 The SRAM share of the top's power is read low by the sign-off command's power
 analysis, which weights an SRAM's read state by the separate probabilities of
@@ -48,12 +46,12 @@ fault of the tool in `signoff/pending`.
 
 ## Targets and results
 
-Lane figures come from run `closure-7` (commits 8240aab and 02631d6) and its
-sign-off runs, which routed the layout of run `closure-6` again from its global
-route. Top figures come from run `top-closure-7` (commit bd4bc45), its flow,
-the checks of its unfinished sign-off runs and the project's checks, on that
-lane; the summed drop is that of `top-closure-4`. Benches and coverage come from the CI run of
-the landing commit. Setup is at the slow corner (1.08 V, 125 C) with 5% OCV
+Lane figures come from run `closure-7` (commits 8240aab and 02631d6), which
+routed the layout of run `closure-6` again from its global route. Top figures
+come from run `top-closure-7` (commit bd4bc45), built on that lane. The
+sign-off figures and the project's checks of both come from run `release-2`
+(commit 93d84e1), `make signoff` on those layouts. Benches and coverage come
+from the CI run of the landing commit. Setup is at the slow corner (1.08 V, 125 C) with 5% OCV
 and 0.23 ns uncertainty, on sign-off's extraction (1.12 times nominal
 capacitance for setup, 0.88 times for hold).
 
@@ -64,20 +62,20 @@ capacitance for setup, 0.88 times for hold).
 | Through-bus latency | exactly 2 cycles | 2 | top bench |
 | Lane latency | at most 10 cycles | 9 | lane bench |
 | Core clock, setup, lane | 7.5 ns met | +0.134 ns, TNS 0 | `closure-7`, sign-off |
-| Core clock, setup, top | 7.5 ns met | +0.058 ns, TNS 0, recovery met | `top-closure-7`, flow and `make flat-timing`; sign-off's slack check passes |
-| Hold, fast corner | met | lane +0.001 ns, top +0.008 ns; flat timing of both +0.002 ns | `closure-7` sign-off, `top-closure-7` flow, `make flat-timing`; sign-off's slack check passes |
+| Core clock, setup, top | 7.5 ns met | +0.058 ns, TNS 0, recovery met | `release-2`, sign-off and `make flat-timing` |
+| Hold, fast corner | met | lane +0.001 ns, top +0.008 ns; flat timing of both +0.002 ns | `closure-7` and `release-2` sign-off, `make flat-timing` |
 | Lane cells (estimate 18,000) | `SPAN` nearest the estimate | 18,498 at `SPAN` = 6 | `closure-6` synthesis |
 | Top cells (estimate 14,000) | | 14,048 | `top-closure-7` synthesis |
 | Lane outline at RTL freeze | 938.88 x 1,372.14 um, within 1% | 938.88 x 1,372.14 um (1,288,275 um2) | `closure-7`, sign-off goal |
-| Top outline at RTL freeze | 3,905.28 x 1,954.26 um, within 1% | 3,905.28 x 1,954.26 um (7,631,932 um2) | `top-closure-7` floorplan; sign-off's goals check not reached |
-| Lane utilization | 53% +/- 1 | 56.4% (342,883 um2 of cells), the product stage added after the freeze | `closure-7` |
-| Channels between lanes | at most 30 um | 29.76 um | `top-closure-7`, `make floorplan-check` |
-| Power, workload / virus / virus at 0.5 | | lane 44.8 / 74.8 / 65.7 mW; whole block 240.2 / 383.1 / 350.3 mW | `closure-7`, `top-closure-7`, sign-off's power check (top's `power/instances.tsv` with each lane at its own run's figure) |
-| Static IR drop, share at the virus | lane 0.4%, top 1.2% | lane 0.33% VDD, 0.36% VSS; top 0.38% VDD, 0.31% VSS | `closure-7`, `top-closure-7`, sign-off's ir check |
-| Static IR drop, sum at 1.25 times the virus | 2% of 1.2 V | 1.25 x (4.72 + 3.93) mV = 0.90% on VDD, 1.25 x (3.91 + 4.31) mV = 0.86% on VSS, with the SRAM reads that the top's report leaves out | `make ir-sum` on `closure-7` and `top-closure-4` |
-| Scan shift, MBIST on the final netlists | pass | scan 21 chains, 10,228 flip-flops, longest 582; MBIST March C- over 20 SRAMs in 2,578 cycles | `top-closure-7`, `make scan-sim-delphinus_mod`, `make mbist-sim` |
-| DRC, LVS | clean | lane clean; top LVS clean, DRC's main rules and four of six extra decks without a marker, two extra decks unfinished | `closure-7`, `top-closure-7`, sign-off |
-| Electrical | no pin over its limit | lane clean; top clean, the worst SRAM input 0.5799 ns against 0.5952 | `closure-7`, `top-closure-7`, sign-off |
+| Top outline at RTL freeze | 3,905.28 x 1,954.26 um, within 1% | 3,905.28 x 1,954.26 um (7,631,932 um2) | `release-2`, sign-off goal |
+| Lane utilization | 53% +/- 1 | 56.4% (342,883 um2 of cells), the product stage added after the freeze | `closure-7`, `make floorplan-check` |
+| Channels between lanes | at most 30 um | 29.76 um | `release-2`, `make floorplan-check` |
+| Power, workload / virus / virus at 0.5 | | lane 44.8 / 74.8 / 65.7 mW; whole block 240.2 / 383.1 / 350.3 mW | `closure-7`, `release-2`, sign-off's power check, each lane at its own run's figure |
+| Static IR drop, share at the virus | lane 0.4%, top 1.2% | lane 0.33% VDD, 0.36% VSS; top 0.38% VDD, 0.31% VSS | `closure-7`, `release-2`, sign-off's ir check |
+| Static IR drop, sum at 1.25 times the virus | 2% of 1.2 V | 1.25 x (4.59 + 3.93) mV = 0.887% on VDD, 1.25 x (3.75 + 4.31) mV = 0.840% on VSS, with the SRAM reads that the top's report leaves out | `release-2`, `make ir-sum` |
+| Scan shift, MBIST on the final netlists | pass | scan 21 chains, 10,228 flip-flops, longest 582; MBIST March C- over 20 SRAMs in 2,578 cycles | `release-2`, `make scan-sim-delphinus_mod`, `make mbist-sim` |
+| DRC, LVS | clean | both levels clean under the kit's main and extra rules; its density rules were not run | `closure-7`, `release-2`, sign-off |
+| Electrical | no pin over its limit | lane clean; top clean, the worst SRAM input 0.5799 ns against 0.5952 | `closure-7`, `release-2`, sign-off; SRAM input from a probe of `top-closure-7` |
 
 Cell counts leave out buffers and tie cells. `runs/index.rst` has the table of
 runs and a record of each run that decided something.
