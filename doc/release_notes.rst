@@ -24,7 +24,8 @@ layouts with that item open.
    * - Item
      - Value
    * - commit
-     - to be filled from ``make handoff``
+     - f33b5df, from which ``make handoff`` gathered the views; the commit
+       tagged ``v1.0`` adds only these notes
    * - working tree at ``make handoff``
      - clean, as ``manifest.json`` records it
    * - run of ``filter_lane``
@@ -35,7 +36,7 @@ layouts with that item open.
    * - sign-off
      - ``release-2`` (commit 93d84e1)
    * - SHA-256 of ``manifest.json``
-     - to be filled from ``make handoff``
+     - 8e613740533375ecc3c1290fff2e321edab1ac40f638c2d2a7d5c3eb82575cd9
 
 Contents
 --------
