@@ -272,6 +272,36 @@ DRC are given once the run reaches a stage that measures them.
      - 0
      - 0 at both levels, main and extra rules
      - 342,883 lane, 385,975 top
+   * - ``lane-area-1``
+     - a6d2db4 with ``sg13g2_buf_8`` and 30 um tie bins
+     - ``filter_lane``
+     - global route, stopped
+     - +0.312 at the clock tree
+     - 0
+     - +0.099 fast at the clock tree
+     - not reached
+     - not run
+     - 310,995 at the clock tree
+   * - ``lane-area-2``
+     - a6d2db4 at density 0.62
+     - ``filter_lane``
+     - global route, GRT-0116
+     - +0.259 at the clock tree
+     - 0
+     - +0.099 fast at the clock tree
+     - 8
+     - not run
+     -
+   * - ``lane-area-3``
+     - a6d2db4
+     - ``filter_lane``
+     - route stage, stopped in its first antenna round
+     - -0.136 after the route stage's repair; -0.192 at global route
+     - -0.369 at global route
+     - +0.054 fast as routed
+     - 0
+     - not run
+     - 312,848 at global route (54.06%)
 
 Cell areas count every placed standard cell, buffers and scan flip-flops included,
 without the SRAMs
@@ -303,3 +333,4 @@ Records
    release-1
    top-closure-7
    release-2
+   lane-area

@@ -192,6 +192,16 @@ SIGNOFF_FLAGS=--release THREADS=8`` ran at the lane and then at the top::
     == delphinus_mod virus: SIGNOFF PASS delphinus_mod-virus: 32 passed; not applicable: frozen, rebuilt
     == delphinus_mod virus_half: SIGNOFF PASS delphinus_mod-virus_half: 32 passed; not applicable: frozen, rebuilt
 
+Hand-off
+--------
+
+``make handoff RUN_filter_lane=closure-7 RUN_delphinus_mod=top-closure-7``
+on a clean checkout of commit f33b5df gathered 20 files of the two levels
+into ``build/handoff/``. Its manifest records that commit, a clean working
+tree, and that every stage's inputs hash as the checkout's. The SHA-256 of
+``manifest.json`` is in the release notes. The commit tagged ``v1.0`` adds
+only the release notes' commit and hash.
+
 Not run
 -------
 
