@@ -156,8 +156,9 @@ was split over two cycles and hold repair added cells. A trial flow that
 shares tie cells between neighbouring pins and builds the lane's clock tree
 from ``sg13g2_buf_4`` (runs ``lane-area-1`` to ``lane-area-3``) is not part
 of this release, since a new lane means building and signing off the top
-again. Recorded after the release, it reached 54.06% at global route and
-missed setup by 0.136 ns after routing.
+again. Recorded after the release, its last run (``lane-area-5``) routed the
+lane to GDS at 53.9% with setup +0.385 ns, and failed sign-off's electrical
+check on eight SRAM pins that share a tie cell.
 
 Changes from the first pass
 ---------------------------

@@ -302,6 +302,26 @@ DRC are given once the run reaches a stage that measures them.
      - 0
      - not run
      - 312,848 at global route (54.06%)
+   * - ``lane-area-4``
+     - b427eb0 at density 0.58
+     - ``filter_lane``
+     - global route, GRT-0116
+     - +0.309 at the clock tree
+     - 0
+     - +0.097 fast at the clock tree
+     - 372
+     - not run
+     - 304,304 at the clock tree
+   * - ``lane-area-5``
+     - b427eb0
+     - ``filter_lane``
+     - GDS, floorplan check PASS (53.9%); sign-off slack passes, electrical fails on 8 tied SRAM pins
+     - +0.385 (flow and sign-off)
+     - 0
+     - +0.008 fast (flow)
+     - 0
+     - not run
+     - 310,732
 
 Cell areas count every placed standard cell, buffers and scan flip-flops included,
 without the SRAMs

@@ -1,4 +1,4 @@
-lane-area-1 to lane-area-3: trial flow for the lane's utilization
+lane-area-1 to lane-area-5: trial flow for the lane's utilization
 ==================================================================
 
 The lane's final layout (run ``closure-7``) fills 56.4% of its core with
@@ -8,8 +8,8 @@ registers, and before hold repair at 0.1 ns added its delay cells. These runs
 try a change of the lane's flow that takes cells out without touching the
 RTL or the outline. They ran at 3 threads beside the sign-off runs of
 ``release-2``, from nothing, in a build folder of their own, on the branch
-``lane-area`` (commit a6d2db4). Main and release 1.0 do not contain
-the change.
+``lane-area`` (commits a6d2db4 and b427eb0). Main and release 1.0 do not
+contain the change.
 
 Where the area is
 -----------------
@@ -82,6 +82,18 @@ Runs
      - 0.58
      - routed, then stopped in the route stage's first antenna round, where
        the router had spent over an hour at 5 or 6 violations
+   * - ``lane-area-4``
+     - ``sg13g2_buf_4``, 200 um apart
+     - 200 um
+     - 0.58
+     - global routing ended with 372 overflows, most of them in Metal2 and
+       Metal4 between x = 100 and 300 um and y = 100 and 300 um
+   * - ``lane-area-5``
+     - ``sg13g2_buf_4``, 200 um apart
+     - 200 um
+     - 0.56
+     - routed to GDS: 53.9%, setup +0.385 ns, hold +0.008 ns at the fast
+       corner; sign-off's electrical check fails on 8 tied SRAM pins
 
 ``lane-area-2`` took 8% of the cells' area out, so at the same density the
 placer drew the logic together and the east ports' fan-out ran short of
@@ -145,17 +157,110 @@ layout that could be released either. The router then did not converge in its
 first antenna round, and the run was stopped to leave the session time to
 land.
 
-So sharing tie cells and smaller clock buffers together come within about
-0.2 points of the band but do not reach it. What the next attempt needs on
-top of them:
+So sharing tie cells and smaller clock buffers together came within about
+0.2 points of the band but did not reach it. Two more cells' worth of area
+were left in the change itself:
 
-- tie bins large enough for eight pins each (271 cells for 2,165 pins, about
-  640 um2 less),
-- a clock tree whose inner levels are not doubled by ``CTS_BUF_DISTANCE`` of
-  100 um, and leaves of ``sg13g2_buf_4`` with upper levels of
-  ``sg13g2_buf_8``, so that the hold cells do not grow,
-- and setup margin on the sample path of the output stage, which the larger
-  clock buffers gave.
+- With 60 um bins a tie cell held six pins on average. Bins of 200 um let
+  most hold eight (287 cells for 2,165 pins).
+- At 100 um between buffers the tree builder put two buffers on every inner
+  level of the tree (``clkbuf_1_0_0`` then ``clkbuf_1_0_1``, and so on).
+  At 200 um the register tree took 331 buffers in place of 369, and each
+  read clock's 43 in place of 65.
 
-Each lane change means building and signing off the top again, about 5.5
-hours, which is why the change stays on its branch.
+``lane-area-4`` took both at the density of ``lane-area-3``, and global
+routing failed with 372 overflows near the coefficient banks' pins in the
+lane's south-west corner. The cells' area had dropped again, by 2% at the
+clock tree (304,304 um2), so the same cause as in ``lane-area-2`` is the
+likely one, and ``lane-area-5`` scaled the density once more (0.62 x 304/335,
+taken as 0.56). Whether the longer tie nets of 200 um bins add to the
+crowding there was not measured.
+
+.. list-table:: ``closure-7`` against ``lane-area-5`` at global route
+   :header-rows: 1
+
+   * - Figure
+     - ``closure-7``
+     - ``lane-area-5``
+   * - cells
+     - 341,543 um2
+     - 309,442 um2
+   * - utilization
+     - 56.3%
+     - 53.80%
+   * - tie cells
+     - 2,165
+     - 287
+   * - hold delay cells
+     - 335
+     - 354
+   * - overflow
+     - 0
+     - 0
+   * - setup at the clock tree
+     - +0.312 ns
+     - +0.300 ns
+   * - setup at global route
+     - -0.233 ns, TNS -1.473 ns
+     - -0.021 ns, TNS -0.023 ns
+   * - hold at global route, fast corner
+     - +0.100 ns
+     - +0.101 ns
+
+``lane-area-5`` then ran to GDS at 12 threads in 35 minutes from its global
+route. As routed, setup was +0.387 ns, and the route stage's repair found no
+path within 0.1 ns of a setup miss. It buffered 13 nets over a slew or
+capacitance limit and 23 clock nets with register pins over 0.14 ns, most of
+them leaves of ``read_clk_i`` and ``read_clk_q``, rerouted 72 nets, and the
+router ended with no violation.
+
+.. list-table:: ``closure-7`` against ``lane-area-5``, final layouts
+   :header-rows: 1
+
+   * - Figure
+     - ``closure-7``
+     - ``lane-area-5``
+   * - cells
+     - 342,883 um2
+     - 310,732 um2
+   * - utilization (``check_floorplan.py``)
+     - 56.4%, FAIL
+     - 53.9%, PASS
+   * - setup, slow corner, flow
+     - +0.134 ns
+     - +0.385 ns
+   * - hold, slow and fast corners, flow
+     - +0.306 ns, +0.001 ns
+     - +0.138 ns, +0.008 ns
+   * - scan chains
+     - 4, longest 489
+     - 4, longest 490
+
+The floorplan check on its final database::
+
+    PASS  utilization: 53.9% (310,732 um2 of cells and 372,722 um2 of macros over a core of 1,268,077 um2), target 53% within 1 points at this stage
+    floorplan check: PASS, 6 checks passed, 0 failed
+
+A sign-off run of some checks on that layout (``signoff run
+signoff/filter_lane.toml -D variant=workload --only
+slack,electrical,antenna,routing,placement``) passed placement, antennas,
+routing and slack (63 items, setup +0.385 ns, hold +0.008 ns at the fast
+corner) and failed the electrical check::
+
+    FAIL  electrical   19 of 28 items passed, 86 s
+        fail slew/func/slow_1p08V_125C: 8 pins over; worst u_bank_i0.u_macro/A_BIST_BM[31] 0.665 ns (at most 0.5952), u_bank_i0.u_macro/A_BIST_BM[32] 0.6638 ns (at most 0.5952)
+
+The eight pins are tied bit-mask inputs of one SRAM's test port. With one tie
+cell for eight SRAM pins, the tie cell drives a wire along the SRAM's pin row,
+and its slew passes the SRAM's limit, which a cell of its own for each pin
+kept. The next run needs fewer SRAM pins on each tie cell: at most four cost
+about 32 more tie cells (230 um2, 53.92%), and one for each pin about 1,630 um2
+(54.03%, just outside the band). The checks not listed above were not run on
+this layout.
+
+So the trial flow of ``lane-area-5`` meets the utilization band with more
+setup margin than ``closure-7``, but breaks the SRAM's input slew limit on
+eight tied pins. It is not released. The lane was not signed off in full on
+it, and the top, whose placement reads the lane's timing views,
+was not built on it. Merging the branch means building both levels again
+(about 4 hours) and signing them off (about 2 hours).

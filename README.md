@@ -27,12 +27,14 @@ sign-off command, described below, and `make floorplan-check` on the lane's
 utilization, so the command exits with an error on these two items.
 
 The utilization grew after the outline was frozen, when the lane's product
-was split over two cycles and hold repair added cells. A trial of the lane's
-flow that shares tie cells between neighbouring pins and builds the clock
-tree from smaller buffers (runs `lane-area-1` to `lane-area-3`) took it to
-54.06% at global route, still outside the band, and missed setup by 0.136 ns
-after routing. It is kept on the branch `lane-area` and is not part of this
-release, since a new lane means building and signing off the top again. Every open item is listed in `signoff/pending` with its figure
+was split over two cycles and hold repair added cells. A change of the
+lane's flow on the branch `lane-area` shares tie cells between neighbouring
+pins, builds the clock tree from `sg13g2_buf_4` in place of `sg13g2_buf_16`
+and lowers the placement density to match. Run `lane-area-5` routed the lane
+with it to GDS at 53.9%, inside the band, with setup +0.385 ns and hold
++0.008 ns, but sign-off's electrical check failed on eight SRAM pins that now
+share a tie cell. It is not part of this release: a new lane means building
+and signing off both levels again. Every open item is listed in `signoff/pending` with its figure
 and cause, and `runs/` holds the record of each run, failed ones too. From a
 clean checkout, `make signoff` takes about 6 hours at 6 to 8 threads: 70
 minutes for the lane, 2 hours 50 minutes for the top (2 hours 7 minutes of
@@ -70,7 +72,7 @@ capacitance for setup, 0.88 times for hold).
 | Top cells (estimate 14,000) | | 14,048 | `top-closure-7` synthesis |
 | Lane outline at RTL freeze | 938.88 x 1,372.14 um, within 1% | 938.88 x 1,372.14 um (1,288,275 um2) | `closure-7`, sign-off goal |
 | Top outline at RTL freeze | 3,905.28 x 1,954.26 um, within 1% | 3,905.28 x 1,954.26 um (7,631,932 um2) | `release-2`, sign-off goal |
-| Lane utilization | 53% +/- 1 | 56.4% (342,883 um2 of cells), the product stage added after the freeze; 54.06% at global route in the trial flow of `lane-area-3` | `closure-7`, `make floorplan-check` |
+| Lane utilization | 53% +/- 1 | 56.4% (342,883 um2 of cells), the product stage added after the freeze; 53.9% in the trial flow of `lane-area-5` on the branch `lane-area`, not released | `closure-7`, `make floorplan-check` |
 | Channels between lanes | at most 30 um | 29.76 um | `release-2`, `make floorplan-check` |
 | Power, workload / virus / virus at 0.5 | | lane 44.8 / 74.8 / 65.7 mW; whole block 240.2 / 383.1 / 350.3 mW | `closure-7`, `release-2`, sign-off's power check, each lane at its own run's figure |
 | Static IR drop, share at the virus | lane 0.4%, top 1.2% | lane 0.33% VDD, 0.36% VSS; top 0.38% VDD, 0.31% VSS | `closure-7`, `release-2`, sign-off's ir check |
