@@ -262,6 +262,66 @@ DRC are given once the run reaches a stage that measures them.
      - 0
      - main rules and 4 of 6 extra decks 0; 2 extra decks unfinished
      - not reached (sign-off)
+   * - ``release-2``
+     - 93d84e1
+     - both
+     - sign-off of the layouts of ``top-closure-7``: ``make signoff`` SIGNOFF PASS at both levels in all three variants, and the release runs too; floorplan check fails on the lane's utilization
+     - +0.134 lane, +0.058 top (sign-off)
+     - 0
+     - +0.001 lane, +0.008 top, fast (sign-off); flat timing +0.002
+     - 0
+     - 0 at both levels, main and extra rules
+     - 342,883 lane, 385,975 top
+   * - ``lane-area-1``
+     - a6d2db4 with ``sg13g2_buf_8`` and 30 um tie bins
+     - ``filter_lane``
+     - global route, stopped
+     - +0.312 at the clock tree
+     - 0
+     - +0.099 fast at the clock tree
+     - not reached
+     - not run
+     - 310,995 at the clock tree
+   * - ``lane-area-2``
+     - a6d2db4 at density 0.62
+     - ``filter_lane``
+     - global route, GRT-0116
+     - +0.259 at the clock tree
+     - 0
+     - +0.099 fast at the clock tree
+     - 8
+     - not run
+     -
+   * - ``lane-area-3``
+     - a6d2db4
+     - ``filter_lane``
+     - route stage, stopped in its first antenna round
+     - -0.136 after the route stage's repair; -0.192 at global route
+     - -0.369 at global route
+     - +0.054 fast as routed
+     - 0
+     - not run
+     - 312,848 at global route (54.06%)
+   * - ``lane-area-4``
+     - b427eb0 at density 0.58
+     - ``filter_lane``
+     - global route, GRT-0116
+     - +0.309 at the clock tree
+     - 0
+     - +0.097 fast at the clock tree
+     - 372
+     - not run
+     - 304,304 at the clock tree
+   * - ``lane-area-5``
+     - b427eb0
+     - ``filter_lane``
+     - GDS, floorplan check PASS (53.9%); sign-off slack passes, electrical fails on 8 tied SRAM pins
+     - +0.385 (flow and sign-off)
+     - 0
+     - +0.008 fast (flow)
+     - 0
+     - not run
+     - 310,732
 
 Cell areas count every placed standard cell, buffers and scan flip-flops included,
 without the SRAMs
@@ -292,3 +352,5 @@ Records
    top-closure-6
    release-1
    top-closure-7
+   release-2
+   lane-area
