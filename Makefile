@@ -70,7 +70,8 @@ grt_inputs = $(call stamp,$(1),cts) $(call backend_inputs,$(1)) \
   flow/lib/pre_global_route.tcl flow/lib/post_global_route.tcl $(GRT_INPUTS_$(1))
 route_inputs = $(call stamp,$(1),grt) $(call backend_inputs,$(1)) flow/lib/post_detail_route.tcl \
   flow/lib/routed.tcl flow/lib/eco.tcl $(ROUTE_INPUTS_$(1))
-final_inputs = $(call stamp,$(1),route) $(call backend_inputs,$(1)) $(FINAL_INPUTS_$(1)) $(FINAL_SCRIPTS_$(1))
+final_inputs = $(call stamp,$(1),route) $(call backend_inputs,$(1)) $(FINAL_INPUTS_$(1)) $(FINAL_SCRIPTS_$(1)) \
+  flow/lib/pre_global_route.tcl constraints/$(1)/flow.sdc
 routed_picture_inputs = $(call stamp,$(1),final) flow/lib/picture.tcl
 grid_picture_inputs = $(call stamp,$(1),final) flow/lib/picture.tcl
 abstract_inputs = $(call stamp,$(1),final) flow/lib/abstract.tcl flow/lib/parasitics.tcl \
@@ -115,9 +116,11 @@ FLOORPLAN_INPUTS_delphinus_mod := flow/delphinus_mod/taps.tcl build/filter_lane/
 PLACE_INPUTS_delphinus_mod := $(foreach corner,$(VIEW_CORNERS),build/filter_lane/filter_lane_$(corner).lib)
 FINAL_INPUTS_delphinus_mod := build/filter_lane/6_final.gds
 
-# Scripts that the final stage runs on a routed level before its final report
-FINAL_SCRIPTS_delphinus_mod := flow/lib/port_nets.tcl
-FINAL_SCRIPTS_filter_lane := flow/lib/port_nets.tcl
+# Scripts that the final stage runs on a routed level before its final report,
+# with both corners loaded: the port nets' names, then hold at the budgets
+# that sign-off reads and a delay cell in front of each endpoint under margin
+FINAL_SCRIPTS_delphinus_mod := flow/lib/port_nets.tcl flow/lib/hold_check.tcl flow/lib/hold_eco.tcl
+FINAL_SCRIPTS_filter_lane := flow/lib/port_nets.tcl flow/lib/hold_check.tcl flow/lib/hold_eco.tcl
 GRT_INPUTS_delphinus_mod := flow/delphinus_mod/global_route.tcl flow/delphinus_mod/post_global_route.tcl \
   flow/lib/grt_allow.tcl
 ROUTE_INPUTS_delphinus_mod := flow/delphinus_mod/detail_route.tcl flow/lib/grt_allow.tcl
@@ -184,7 +187,7 @@ $(1)-route: $(1)-grt
 $(1)-final: $(1)-route
 	@$(call fresh,$(1),final,$(call final_outputs,$(1))) || { \
 	  $(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc && \
-	  $(foreach script,$(FINAL_SCRIPTS_$(1)),$(call orfs_script,$(1),$(script),slow) &&) \
+	  $(foreach script,$(FINAL_SCRIPTS_$(1)),$(call orfs_script,$(1),$(script),slow fast) &&) \
 	  $(call orfs,$(1)) do-6_final.sdc do-6_report do-gds && \
 	  $(call stage_timing,$(1),6_final) && \
 	  $(call record,$(1),final,$(call final_outputs,$(1))); }

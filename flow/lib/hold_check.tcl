@@ -1,0 +1,54 @@
+# Hold on the routed level, with the port budgets that sign-off reads
+#
+# The flow's constraints take the ports' budgets from the registers' mean
+# clock arrival, which the clock tree step fixes as a reference pin. After
+# routing the mean moves: in run lane-area-6 the reference pin stood 37 ps
+# from the routed mean, so that the flow read scan_in[0] to
+# table_data[1]/SCD at +0.032 ns of hold at the fast corner and sign-off at
+# -0.005 ns. This session extracts the routed wires, reads the constraints
+# again so that the budgets count from the routed mean, and lists each
+# endpoint whose hold slack at any corner is under the margin, with setup
+# slack to spare, for hold_eco.tcl. It writes no database: extraction drops
+# the router's patches from the database it would write.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+source $::env(FLOW_LIB)/routed.tcl
+set_propagated_clock [all_clocks]
+read_routed_parasitics hold_check
+report_routed_timing "final, budgets from the clock tree step"
+
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+report_routed_timing "final, budgets from the routed mean arrival"
+
+# Margin for the endpoints to repair, and the setup slack that a delay cell
+# needs left (it adds about 0.5 ns at the slow corner)
+set hold_margin 0.02
+set setup_needed 1.5
+
+set paths [find_timing_paths -path_delay min -group_path_count 1000 \
+  -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack]
+set listed [dict create]
+foreach path $paths {
+  set pin [get_full_name [$path pin]]
+  if { [dict exists $listed $pin] } {
+    continue
+  }
+  set hold [$path slack]
+  set setup [get_property [get_pins $pin] slack_max]
+  if { $setup < $setup_needed } {
+    puts [format "Hold check: %s hold %.4f ns, setup %.3f ns: too little setup slack, left" \
+      $pin $hold $setup]
+    continue
+  }
+  dict set listed $pin [list $hold $setup]
+  puts [format "Hold check: %s hold %.4f ns, setup %.3f ns: listed" $pin $hold $setup]
+}
+set file [open $::env(OBJECTS_DIR)/hold_eco_pins.txt w]
+foreach pin [dict keys $listed] {
+  puts $file $pin
+}
+close $file
+puts "Hold check: [dict size $listed] endpoints under $hold_margin ns listed"
