@@ -36,7 +36,7 @@ foreach path $paths {
   if { [dict exists $listed $pin] } {
     continue
   }
-  set hold [$path slack]
+  set hold [expr { [$path slack] * 1e9 }]
   set setup [get_property [get_pins $pin] slack_max]
   if { $setup < $setup_needed } {
     puts [format "Hold check: %s hold %.4f ns, setup %.3f ns: too little setup slack, left" \

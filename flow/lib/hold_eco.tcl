@@ -58,9 +58,7 @@ foreach name [lsort -unique $touched] {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/hold_eco_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/hold_eco_drc.rpt -verbose 1
 set file [open $::env(REPORTS_DIR)/hold_eco_drc.rpt]
 set violations [regexp -all {violation type:} [read $file]]
 close $file
