@@ -87,6 +87,18 @@ against a Metal2 pitch of 0.48 um.
 Utilization is counted as standard cells and SRAMs over the core area, on the
 final routed layout and without fill. The target is 53%.
 
+Two flow settings of the lane keep cells out that the logic does not need
+(records ``lane-area`` and ``lane-area-6``). The clock tree is built from
+``sg13g2_buf_4``, 200 um apart at its root, where the tree builder left to
+itself took ``sg13g2_buf_16`` for all of about 540 buffers (24,400 um2). After
+global placement, one tie cell holds up to eight tied pins of cells within a
+200 um bin, and up to four SRAM pins, binned by the pins' own positions
+(``TIE_SHARE = 8 200 4``), where the flow's tie repair gave each of 2,165 pins
+its own tie cell (15,713 um2). The placement density is 0.56, scaled down from
+0.62 with the cells' area, since at higher densities the smaller logic drew
+together and global routing overflowed. The top keeps one tie cell for each
+pin and the tree builder's own buffers.
+
 .. list-table:: Lane area (estimate)
    :header-rows: 1
 
@@ -596,12 +608,38 @@ detailed route. This is the flow's ECO step on the routed database:
    the rule.
 
 The database is written without extracting it again, because extraction drops
-the router's patches and the routing check then fails on minimum area. A
-separate ECO stage on the saved database is not used: a new router session
-stops on the bent pin accesses that the router wrote at the SRAMs' pins
-(``DRT-1010``). The final stage extracts and times the level, and renames the
-nets that keep a port's name but no longer carry the port, so that the
-netlist writer does not join them to the port in a loop. The records of runs
+the router's patches and the routing check then fails on minimum area. The
+route stage's repair runs in the router's own session: in run ``route-2`` a
+new router session stopped on the bent pin accesses that the router had
+written at the banks' pins and the ports (``DRT-1010``). The final stage extracts and
+times the level, and renames the nets that keep a port's name but no longer
+carry the port, so that the netlist writer does not join them to the port in
+a loop.
+
+The final stage then checks hold as sign-off reads it and repairs what
+misses, in two sessions (``hold_check.tcl``, ``hold_eco.tcl``):
+
+#. The port budgets count from the registers' mean clock arrival, which the
+   clock tree step fixes as a reference pin. Routing moves the mean: in run
+   ``lane-area-6`` the flow read hold at the fast corner as +0.032 ns
+   against the reference pin of the clock tree step, and sign-off -0.005 ns
+   on ``scan_in[0]`` to ``table_data[1]``'s scan input. The first session
+   extracts the wires, reads the constraints again so that the budgets count
+   from the routed mean, and lists every endpoint whose hold slack is under
+   0.02 ns at either corner and whose setup slack is at least 1.5 ns. It
+   writes no database.
+#. The second session reads the saved database, puts an
+   ``sg13g2_dlygate4sd3_1`` in front of each listed endpoint, beside it,
+   legalizes only the new cells, destroys the wires of the split nets and
+   routes incrementally. It fails if the router leaves a violation, or stops
+   as ``route-2``'s session did. In ``lane-area-6`` it listed one endpoint
+   at -0.0081 ns; the router's first pass in the new session found 34
+   violations around the existing routes and ended with none, without
+   ``DRT-1010``.
+
+The final report after it still times the ports against the clock tree
+step's reference pin, so its hold figure at the fast corner reads higher than
+sign-off's; the first session's log gives the figure that sign-off reads. The records of runs
 ``route-2`` to ``route-4`` and ``closure-1`` to ``closure-7`` tell how this was
 found.
 

@@ -322,6 +322,36 @@ DRC are given once the run reaches a stage that measures them.
      - 0
      - not run
      - 310,732
+   * - ``lane-area-6``
+     - 46fc461; final stage again at 1c03bd5
+     - ``filter_lane``
+     - GDS, floorplan check PASS (53.99%); sign-off failed one hold path at a port (-0.005 ns), mended by the final stage's hold ECO
+     - +0.181 (flow)
+     - 0
+     - -0.005 fast at sign-off; -0.008 fast in the flow at the routed budgets, +0.058 after the ECO at the clock tree step's budgets
+     - 0
+     - 0 after the router
+     - 311,919; 311,935 after the ECO
+   * - ``lane-area-7``
+     - 46fc461 at 8 threads
+     - ``filter_lane``
+     - stopped in its first detailed routing pass, a second routing of ``lane-area-6``'s global route kept while that run was stuck at one short
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``top-area-1``
+     - 46fc461 at 12 threads
+     - ``delphinus_mod``
+     - stopped in the route stage's antenna rounds, since the lane it read was mended after it started
+     - +0.067 as routed
+     - 0
+     - +0.029 fast as routed
+     - 0
+     - not run
+     -
 
 Cell areas count every placed standard cell, buffers and scan flip-flops included,
 without the SRAMs
@@ -354,3 +384,4 @@ Records
    top-closure-7
    release-2
    lane-area
+   lane-area-6

@@ -1,6 +1,9 @@
 lane-area-1 to lane-area-5: trial flow for the lane's utilization
 ==================================================================
 
+The runs that follow, with the fault of ``lane-area-5`` mended, are in the
+record ``lane-area-6``.
+
 The lane's final layout (run ``closure-7``) fills 56.4% of its core with
 cells and SRAMs, against the specification's 53% +/- 1. The outline was
 frozen before the product was split over two cycles, which added 640
@@ -250,13 +253,16 @@ corner) and failed the electrical check::
     FAIL  electrical   19 of 28 items passed, 86 s
         fail slew/func/slow_1p08V_125C: 8 pins over; worst u_bank_i0.u_macro/A_BIST_BM[31] 0.665 ns (at most 0.5952), u_bank_i0.u_macro/A_BIST_BM[32] 0.6638 ns (at most 0.5952)
 
-The eight pins are tied bit-mask inputs of one SRAM's test port. With one tie
-cell for eight SRAM pins, the tie cell drives a wire along the SRAM's pin row,
-and its slew passes the SRAM's limit, which a cell of its own for each pin
-kept. The next run needs fewer SRAM pins on each tie cell: at most four cost
-about 32 more tie cells (230 um2, 53.92%), and one for each pin about 1,630 um2
-(54.03%, just outside the band). The checks not listed above were not run on
-this layout.
+The eight pins are tied bit-mask inputs of one SRAM's test port. The first
+reading, that one tie cell's wire along the SRAM's pin row was too long for
+eight pins, was wrong. A probe of the final database (run ``lane-area-6``'s
+record) found the cause: ``share_tie_cells`` binned every pin by its
+instance's origin, which for an SRAM is its south-west corner, so the kept tie
+cells moved there, about 300 um from the bit-mask pins on the SRAM's north
+edge, and the route stage put a buffer on one of those nets. The checks not
+listed above were not run in that session; a later full run of the virus on
+this layout passed every check but electrical and record (run
+``lane-area-6``'s record).
 
 So the trial flow of ``lane-area-5`` meets the utilization band with more
 setup margin than ``closure-7``, but breaks the SRAM's input slew limit on
