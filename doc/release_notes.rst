@@ -152,13 +152,23 @@ repair on the routed wires that closed it, and ``top-closure-5`` to
 ``top-closure-7`` the repair of the pattern SRAMs' input slews at the top.
 
 The lane's utilization grew after the outline was frozen, when the product
-was split over two cycles and hold repair added cells. A trial flow that
-shares tie cells between neighbouring pins and builds the lane's clock tree
-from ``sg13g2_buf_4`` (runs ``lane-area-1`` to ``lane-area-3``) is not part
-of this release, since a new lane means building and signing off the top
-again. Recorded after the release, its last run (``lane-area-5``) routed the
-lane to GDS at 53.9% with setup +0.385 ns, and failed sign-off's electrical
-check on eight SRAM pins that share a tie cell.
+was split over two cycles and hold repair added cells. A change of the lane's
+flow that shares tie cells between neighbouring pins and builds the lane's
+clock tree from ``sg13g2_buf_4`` (records ``lane-area`` and ``lane-area-6``)
+is not part of this release, since a new lane means building and signing off
+the top again.
+
+After release 1.0
+~~~~~~~~~~~~~~~~~
+
+Recorded after the release and not delivered: with that change, SRAM pins at
+most four to a tie cell, and a hold repair in the final stage at the port
+budgets that sign-off reads, run ``lane-area-6`` built the lane at 53.99%
+(311,935 um2 of cells, inside the band), and its sign-off runs with
+``--record`` passed in all three variants (setup +0.181 ns, hold +0.058 ns,
+36.0 / 64.8 / 55.5 mW). The top on that lane (run ``top-area-2``) is not yet
+signed off. A release made from these layouts would replace the lane's views
+and the top's, and its figures would replace those above.
 
 Changes from the first pass
 ---------------------------

@@ -352,6 +352,16 @@ DRC are given once the run reaches a stage that measures them.
      - 0
      - not run
      -
+   * - ``top-area-2``
+     - 1c03bd5 at 12 threads
+     - ``delphinus_mod``
+     - route stage, stopped in its last antenna round; not signed off
+     - +0.074 as routed
+     - 0
+     - +0.041 fast as routed
+     - 0
+     - not run
+     -
 
 Cell areas count every placed standard cell, buffers and scan flip-flops included,
 without the SRAMs

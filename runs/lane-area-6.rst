@@ -155,3 +155,117 @@ existing routes, and its third iteration ended with none. The cells grew by
 16 um2 to 311,935 um2; the floorplan check still passes at 53.99%. Its final
 report gives hold +0.058 ns at the fast corner against the clock tree step's
 reference pin.
+
+The sign-off command's SRAM share, tried again
+----------------------------------------------
+
+The open item ``sram-share`` (a fault of the sign-off command) was tried
+again on release 1.0's top layout (``top-closure-7``), with signoff 1.6d, in a
+power-only run of the workload (``signoff run signoff/delphinus_mod.toml -D
+variant=workload -j 2 --only power``), followed by ``scripts/sram_share.py``
+on its output::
+
+    sram-share: all SRAMs: 200235 pJ for 7998 reads, 25.04 pJ a read; 49.634 pJ x reads = 396973 pJ, other states at most 2154 pJ
+    sram-share: reads missing from the report: 6.559 mW, at most 6.631 mW with the other states' bound, of 240.156 mW
+
+The four pattern SRAMs still read 25.03 to 25.04 pJ a read against the
+Liberty's 49.63, as in run ``release-2``, so the item stays open.
+
+The top on the new lane
+-----------------------
+
+The top's placement reads the lane's timing views, so a new lane means a new
+top. Both top runs used 12 threads, with the lane's sign-off runs beside them
+on one core each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``top-closure-7`` (release 1.0)
+     - ``top-area-1``
+     - ``top-area-2``
+   * - lane views
+     - ``closure-7``
+     - ``lane-area-6`` before the hold ECO
+     - ``lane-area-6`` after the hold ECO
+   * - clock tree, setup / hold fast
+     - -0.617 / +0.090 ns
+     - +0.028 / +0.091 ns
+     - +0.200 / +0.094 ns
+   * - global route, setup / TNS / hold fast
+     - -0.250 / -2.508 / +0.076 ns
+     - -0.349 / -12.178 / -0.001 ns
+     - -0.111 / -1.541 / +0.077 ns
+   * - as routed, setup / hold fast
+     - -0.000 / +0.002 ns
+     - +0.067 / +0.029 ns
+     - +0.074 / +0.041 ns
+   * - final, setup / hold fast
+     - +0.058 / +0.008 ns
+     - stopped
+     - not reached
+
+``top-area-1`` was stopped in its route stage's antenna rounds once the
+lane's hold ECO had changed the lane's views that it read.
+
+``top-area-2`` (``make filter_lane-routed-picture filter_lane-views
+delphinus_mod-final delphinus_mod-routed-picture delphinus_mod-views
+THREADS=12``) built the lane's views after the ECO and the top from its
+synthesis on. Its route stage's repair on the routed wires buffered 16 nets
+over a slew or capacitance limit and 12 loaded nets on paths within 0.1 ns of
+a setup miss, sized up 3 cells and routed 59 nets again. After its three
+antenna rounds the top's repair of the nets that the new diodes load
+buffered 14 nets along the strip, and its own antenna round was running
+when this record was written, 2 hours 25 minutes after the run began; the
+run was then stopped. The top's final stage, its hold check and its sign-off
+on this lane are still to run, from the saved global route.
+
+Sign-off of the lane after the hold ECO
+---------------------------------------
+
+``make signoff-runs SIGNOFF_LEVELS=filter_lane THREADS=2
+SIGNOFF_FLAGS=--record`` on the mended layout (about 70 minutes, one core a
+run beside the top's build) ended in each variant::
+
+    SIGNOFF PASS filter_lane-virus: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+
+and wrote the lane's figures to ``runs/signoff.csv``. These runs held the
+kit's extra DRC rules, since they were no release. ``make signoff-runs
+SIGNOFF_LEVELS=filter_lane THREADS=2 SIGNOFF_FLAGS=--release`` then compared
+its figures with that record and ended, in each variant::
+
+    SIGNOFF PASS filter_lane-workload: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    SIGNOFF PASS filter_lane-virus: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    SIGNOFF PASS filter_lane-virus_half: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+.. list-table:: The lane's sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - ``closure-7`` (release 1.0)
+     - ``lane-area-6``
+   * - setup, slow corner
+     - +0.134 ns
+     - +0.181 ns
+   * - hold, fast corner
+     - +0.001 ns
+     - +0.058 ns
+   * - cells
+     - 342,883 um2
+     - 311,935 um2
+   * - power, workload / virus / virus at 0.5
+     - 44.8 / 74.8 / 65.7 mW
+     - 36.0 / 64.8 / 55.5 mW
+   * - IR drop under the virus, VDD / VSS
+     - 0.33% / 0.36%
+     - 0.286% (3.43 mV) / 0.310% (3.71 mV), against 0.4%
+   * - DRC
+     - 0
+     - 0, 590 rules in the release runs; the kit's extra rules in the
+       ``--record`` runs
+
+The voltage maps of the virus run are ``filter_lane_ir_vdd.png`` and
+``filter_lane_ir_vss.png``; the drop is largest in band A, the worst
+points at its north end under bank Q0 (clock buffers at y = 752.6 and
+755.5 um).

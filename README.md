@@ -10,36 +10,45 @@ cycle with a root-raised-cosine polyphase filter.
 
 ![Top level of run top-closure-7 after routing, grid hidden, the four lanes as blocks along the north edge](runs/delphinus_mod_routed.png)
 
-Both levels pass sign-off, but the block is **not signed off in full**,
-because one of the project's own targets is missed: the lane's utilization is
-56.4% against the specification's 53% +/- 1 (`make floorplan-check`).
+Release 1.0 (tag `v1.0`) is the delivered block. Both of its levels pass
+sign-off, but it is **not signed off in full**, because one of the project's
+own targets is missed: its lane's utilization is 56.4% against the
+specification's 53% +/- 1 (`make floorplan-check`). In run `release-2`,
+`make signoff` ran as one command on the layouts of run `top-closure-7`, and
+every sign-off run of both levels, for the workload, the virus and the virus
+at rate 0.5 (`virus_half`), ended SIGNOFF PASS, the top's with the kit's
+extra DRC rules; the release runs (`signoff run --release`) passed at both
+levels on the same layouts.
 
-In run `release-2`, `make signoff` ran as one command on the layouts that run
-`top-closure-7` built from nothing at commit bd4bc45, and every sign-off run
-ended SIGNOFF PASS: the lane (`filter_lane`) and the top (`delphinus_mod`),
-each for the workload, the virus and the virus at rate 0.5 (`virus_half`).
-The top's runs are the first to reach their end, with the kit's extra DRC
-rules in about 75 minutes and no marker. The release runs (`signoff run
---release`) passed at both levels on the same layouts. Of the project's own
-checks, scan shift, unknown outputs after reset, MBIST on the netlists, flat
-timing and the summed IR drop pass. `make sram-share` fails on a fault of the
-sign-off command, described below, and `make floorplan-check` on the lane's
-utilization, so the command exits with an error on these two items.
+**The flow on main has moved on from release 1.0, and its top is not yet
+signed off.** The lane's flow now shares tie cells between neighbouring pins
+(at most four SRAM pins to a tie cell), builds the lane's clock tree from
+`sg13g2_buf_4` in place of `sg13g2_buf_16`, places at a density of 0.56, and
+its final stage repairs hold at the port budgets that sign-off reads (records
+`lane-area` and `lane-area-6`). Run `lane-area-6` built the lane with it at
+**53.99%**, inside the band, and its sign-off runs with `--record` ended
+SIGNOFF PASS for the workload, the virus and `virus_half`, with setup
++0.181 ns and hold +0.058 ns, and so did the release runs that followed
+them. The top on that lane (run `top-area-2`) routed with setup +0.074 ns and
+hold +0.041 ns at the fast corner, as the flow read it before its repair on
+the routed wires, and was stopped in that repair's last antenna rounds when
+this state landed. The top is not signed off on the new lane, so the block on
+main is not signed off, and release 1.0 stays the delivered block until the
+top's run ends, both levels pass `make signoff` and a release 1.1 is made.
 
-The utilization grew after the outline was frozen, when the lane's product
-was split over two cycles and hold repair added cells. A change of the
-lane's flow on the branch `lane-area` shares tie cells between neighbouring
-pins, builds the clock tree from `sg13g2_buf_4` in place of `sg13g2_buf_16`
-and lowers the placement density to match. Run `lane-area-5` routed the lane
-with it to GDS at 53.9%, inside the band, with setup +0.385 ns and hold
-+0.008 ns, but sign-off's electrical check failed on eight SRAM pins that now
-share a tie cell. It is not part of this release: a new lane means building
-and signing off both levels again. Every open item is listed in `signoff/pending` with its figure
+Of the project's own checks on release 1.0's layouts, scan shift, unknown
+outputs after reset, MBIST on the netlists, flat timing and the summed IR
+drop pass; `make sram-share` fails on a fault of the sign-off command,
+described below, and `make floorplan-check` failed on the old lane's
+utilization. Every open item is listed in `signoff/pending` with its figure
 and cause, and `runs/` holds the record of each run, failed ones too. From a
-clean checkout, `make signoff` takes about 6 hours at 6 to 8 threads: 70
-minutes for the lane, 2 hours 50 minutes for the top (2 hours 7 minutes of
-them in its route stage) and 2 hours 13 minutes for the sign-off runs and
-checks. Release 1.0 is made from these layouts.
+clean checkout, `make signoff` took about 6 hours at 6 to 8 threads for
+release 1.0: 70 minutes for the lane, 2 hours 50 minutes for the top and
+2 hours 13 minutes for the sign-off runs and checks. With the lane's new flow,
+the lane took 83 minutes at 6 threads and its final stage's hold repair about
+14 minutes more (run `lane-area-6`), and the top at 12 threads had not ended
+its route stage after 2 hours 25 minutes, beside the lane's sign-off runs
+(run `top-area-2`).
 
 The SRAM share of the top's power is read low by the sign-off command's power
 analysis, which weights an SRAM's read state by the separate probabilities of
@@ -50,7 +59,7 @@ fault of the tool in `signoff/pending`.
 
 ## Targets and results
 
-Lane figures come from run `closure-7` (commits 8240aab and 02631d6), which
+The first table gives release 1.0's figures. Lane figures come from run `closure-7` (commits 8240aab and 02631d6), which
 routed the layout of run `closure-6` again from its global route. Top figures
 come from run `top-closure-7` (commit bd4bc45), built on that lane. The
 sign-off figures and the project's checks of both come from run `release-2`
@@ -72,7 +81,7 @@ capacitance for setup, 0.88 times for hold).
 | Top cells (estimate 14,000) | | 14,048 | `top-closure-7` synthesis |
 | Lane outline at RTL freeze | 938.88 x 1,372.14 um, within 1% | 938.88 x 1,372.14 um (1,288,275 um2) | `closure-7`, sign-off goal |
 | Top outline at RTL freeze | 3,905.28 x 1,954.26 um, within 1% | 3,905.28 x 1,954.26 um (7,631,932 um2) | `release-2`, sign-off goal |
-| Lane utilization | 53% +/- 1 | 56.4% (342,883 um2 of cells), the product stage added after the freeze; 53.9% in the trial flow of `lane-area-5` on the branch `lane-area`, not released | `closure-7`, `make floorplan-check` |
+| Lane utilization | 53% +/- 1 | 56.4% (342,883 um2 of cells), the product stage added after the freeze; 53.99% with the flow on main (`lane-area-6`), not released | `closure-7`, `make floorplan-check` |
 | Channels between lanes | at most 30 um | 29.76 um | `release-2`, `make floorplan-check` |
 | Power, workload / virus / virus at 0.5 | | lane 44.8 / 74.8 / 65.7 mW; whole block 240.2 / 383.1 / 350.3 mW | `closure-7`, `release-2`, sign-off's power check, each lane at its own run's figure |
 | Static IR drop, share at the virus | lane 0.4%, top 1.2% | lane 0.33% VDD, 0.36% VSS; top 0.38% VDD, 0.31% VSS | `closure-7`, `release-2`, sign-off's ir check |
@@ -80,6 +89,18 @@ capacitance for setup, 0.88 times for hold).
 | Scan shift, MBIST on the final netlists | pass | scan 21 chains, 10,228 flip-flops, longest 582; MBIST March C- over 20 SRAMs in 2,578 cycles | `release-2`, `make scan-sim-delphinus_mod`, `make mbist-sim` |
 | DRC, LVS | clean | both levels clean under the kit's main and extra rules; its density rules were not run | `closure-7`, `release-2`, sign-off |
 | Electrical | no pin over its limit | lane clean; top clean, the worst SRAM input 0.5799 ns against 0.5952 | `closure-7`, `release-2`, sign-off; SRAM input from a probe of `top-closure-7` |
+
+The lane that the flow on main builds, run `lane-area-6` (flow of commit
+46fc461, final stage of commit 1c03bd5), against release 1.0's lane
+(`closure-7`). Sign-off figures are from its `--record` runs.
+
+| Target | Required | `closure-7` (release 1.0) | `lane-area-6` (main) |
+|---|---|---|---|
+| Lane utilization | 53% +/- 1 | 56.4%, 342,883 um2 of cells | 53.99%, 311,935 um2 of cells (`make floorplan-check` of the lane: PASS) |
+| Setup, slow corner | 7.5 ns met | +0.134 ns | +0.181 ns |
+| Hold, fast corner | met | +0.001 ns | +0.058 ns |
+| Power, workload / virus / virus at 0.5 | | 44.8 / 74.8 / 65.7 mW | 36.0 / 64.8 / 55.5 mW |
+| Sign-off | SIGNOFF PASS | PASS in all three variants | PASS in all three variants, `--record` and then `--release` |
 
 Cell counts leave out buffers and tie cells. `runs/index.rst` has the table of
 runs and a record of each run that decided something.
@@ -107,7 +128,7 @@ Verilator, Icarus Verilog, KLayout and Python 3, and the IHP SG13G2 kit in
 
 A stage is rebuilt only when the content of its inputs changes. Results go to
 `build/`, which you can make a link to a scratch disk. `THREADS` sets the
-thread count of every tool (4 by default); the runs in `runs/` used 6 to 8, and
+thread count of every tool (4 by default); the runs in `runs/` used 6 to 12, and
 routing repeats exactly only at the same count.
 
 ## Layout of the repository
