@@ -848,9 +848,11 @@ did not finish, and a missing or mismatched summary.
 Status of the figures
 ---------------------
 
-Both levels have been through the flow to GDS. The lane's layout is run
-``route-3`` and the top's is run ``top-route-1``, and their measured figures
-are in the README and in the run records. The sizes on this page that rest on
+Both levels have been through the flow to GDS and sign-off. Release 1.0 is
+made from the lane of run ``closure-7`` and the top of run
+``top-closure-7`` (record ``release-2``). The flow on main builds the lane of
+run ``lane-area-6``, whose top (run ``top-area-2``) is not yet signed off.
+The measured figures are in the README and in the run records. The sizes on this page that rest on
 estimated cell counts stay as they were planned. The outline that follows from
 the measured cell area is derived under RTL freeze in the specification. The
 SRAM figures are the kit's Liberty values, and the SRAM macros are timed only
