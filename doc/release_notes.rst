@@ -166,8 +166,9 @@ most four to a tie cell, and a hold repair in the final stage at the port
 budgets that sign-off reads, run ``lane-area-6`` built the lane at 53.99%
 (311,935 um2 of cells, inside the band), and its sign-off runs with
 ``--record`` passed in all three variants (setup +0.181 ns, hold +0.058 ns,
-36.0 / 64.8 / 55.5 mW). The top on that lane (run ``top-area-2``) is not yet
-signed off. A release made from these layouts would replace the lane's views
+36.0 / 64.8 / 55.5 mW). The top on that lane (run ``top-area-2``) reached GDS
+with setup +0.266 ns and hold +0.056 ns in the flow, and is not yet signed
+off. A release made from these layouts would replace the lane's views
 and the top's, and its figures would replace those above.
 
 Changes from the first pass

@@ -355,13 +355,13 @@ DRC are given once the run reaches a stage that measures them.
    * - ``top-area-2``
      - 1c03bd5 at 12 threads
      - ``delphinus_mod``
-     - route stage, stopped in its last antenna round; not signed off
-     - +0.074 as routed
+     - GDS and views, floorplan check PASS at both levels; not signed off
+     - +0.294 (flow); +0.266 at the routed budgets
      - 0
-     - +0.041 fast as routed
+     - +0.056 fast at the routed budgets
      - 0
      - not run
-     -
+     - 385,164
 
 Cell areas count every placed standard cell, buffers and scan flip-flops included,
 without the SRAMs

@@ -204,7 +204,7 @@ on one core each.
    * - final, setup / hold fast
      - +0.058 / +0.008 ns
      - stopped
-     - not reached
+     - +0.294 / +0.042 ns; +0.266 / +0.056 ns with the budgets at the routed mean
 
 ``top-area-1`` was stopped in its route stage's antenna rounds once the
 lane's hold ECO had changed the lane's views that it read.
@@ -216,10 +216,18 @@ synthesis on. Its route stage's repair on the routed wires buffered 16 nets
 over a slew or capacitance limit and 12 loaded nets on paths within 0.1 ns of
 a setup miss, sized up 3 cells and routed 59 nets again. After its three
 antenna rounds the top's repair of the nets that the new diodes load
-buffered 14 nets along the strip, and its own antenna round was running
-when this record was written, 2 hours 25 minutes after the run began; the
-run was then stopped. The top's final stage, its hold check and its sign-off
-on this lane are still to run, from the saved global route.
+buffered 14 nets along the strip and routed clean. The final stage's hold
+check listed no endpoint under 0.02 ns, so the hold ECO left the database as
+it was. The run reached the top's views 2 hours 33 minutes after it began.
+Cells take 385,164 um2 (385,975 in ``top-closure-7``). ``make
+floorplan-check`` on both final layouts::
+
+    PASS  utilization: 54.0% (311,935 um2 of cells and 372,722 um2 of macros over a core of 1,268,077 um2), target 53% within 1 points at this stage
+    floorplan check: PASS, 6 checks passed, 0 failed
+    PASS  channels: widths 29.76 um, 29.76 um, 29.76 um
+    floorplan check: PASS, 7 checks passed, 0 failed
+
+The top's sign-off runs on this lane did not run before this state landed.
 
 Sign-off of the lane after the hold ECO
 ---------------------------------------

@@ -8,7 +8,7 @@ pattern memory, the mapper, the symbol timing, the register port and the MBIST
 engine. Four hardened filter lanes (`filter_lane`) each compute one sample per
 cycle with a root-raised-cosine polyphase filter.
 
-![Top level of run top-closure-7 after routing, grid hidden, the four lanes as blocks along the north edge](runs/delphinus_mod_routed.png)
+![Top level of run top-area-2 after routing, grid hidden, the four lanes as blocks along the north edge](runs/delphinus_mod_routed.png)
 
 Release 1.0 (tag `v1.0`) is the delivered block. Both of its levels pass
 sign-off, but it is **not signed off in full**, because one of the project's
@@ -29,12 +29,13 @@ its final stage repairs hold at the port budgets that sign-off reads (records
 **53.99%**, inside the band, and its sign-off runs with `--record` ended
 SIGNOFF PASS for the workload, the virus and `virus_half`, with setup
 +0.181 ns and hold +0.058 ns, and so did the release runs that followed
-them. The top on that lane (run `top-area-2`) routed with setup +0.074 ns and
-hold +0.041 ns at the fast corner, as the flow read it before its repair on
-the routed wires, and was stopped in that repair's last antenna rounds when
-this state landed. The top is not signed off on the new lane, so the block on
-main is not signed off, and release 1.0 stays the delivered block until the
-top's run ends, both levels pass `make signoff` and a release 1.1 is made.
+them. The top on that lane (run `top-area-2`) reached GDS and its views with
+setup +0.266 ns and hold +0.056 ns at the fast corner in the flow, with the
+port budgets counted from the routed mean clock arrival, and `make
+floorplan-check` passes at both levels. The top's sign-off runs on the new
+lane have not run yet, so the block on main is not signed off, and release
+1.0 stays the delivered block until both levels pass `make signoff` and a
+release 1.1 is made.
 
 Of the project's own checks on release 1.0's layouts, scan shift, unknown
 outputs after reset, MBIST on the netlists, flat timing and the summed IR
@@ -46,9 +47,8 @@ clean checkout, `make signoff` took about 6 hours at 6 to 8 threads for
 release 1.0: 70 minutes for the lane, 2 hours 50 minutes for the top and
 2 hours 13 minutes for the sign-off runs and checks. With the lane's new flow,
 the lane took 83 minutes at 6 threads and its final stage's hold repair about
-14 minutes more (run `lane-area-6`), and the top at 12 threads had not ended
-its route stage after 2 hours 25 minutes, beside the lane's sign-off runs
-(run `top-area-2`).
+14 minutes more (run `lane-area-6`), and the top 2 hours 33 minutes at 12 threads from synthesis to its
+views, beside the lane's sign-off runs (run `top-area-2`).
 
 The SRAM share of the top's power is read low by the sign-off command's power
 analysis, which weights an SRAM's read state by the separate probabilities of
