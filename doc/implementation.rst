@@ -723,6 +723,17 @@ parasitics, so the check lists them apart and passes them. A lane output that
 the top leaves open (``smp_valid`` of ``u_lane1`` to ``u_lane3``) loses its
 SPEF port node with a warning. Every other SPEF warning fails the check.
 
+The ports are constrained by the top's functional SDC as the top's views
+resolve it on the top's routed layout (``delphinus_mod_func.sdc`` of the
+views), so that each port budget counts from the register that the top's
+level picks near its mean clock arrival, as the top's sign-off and its
+Liberty views count it. The source SDC, read on the flat netlist, would take
+the mean over the lanes' registers too. The lanes' trees reach their
+registers earlier than the top's tree reaches its own, so that mean moves the
+budgets' reference about 0.1 ns earlier and reads hold at the through bus's
+input registers 0.106 ns worse than the top's sign-off does (record
+``release-3``). ``FLAT_TIMING_SDC`` names another file.
+
 .. list-table:: Flat timing of ``route-3`` and ``top-route-1`` on sign-off's workload runs
    :header-rows: 1
 
@@ -848,10 +859,11 @@ did not finish, and a missing or mismatched summary.
 Status of the figures
 ---------------------
 
-Both levels have been through the flow to GDS and sign-off. Release 1.0 is
-made from the lane of run ``closure-7`` and the top of run
-``top-closure-7`` (record ``release-2``). The flow on main builds the lane of
-run ``lane-area-6``, whose top (run ``top-area-2``) is not yet signed off.
+Both levels have been through the flow to GDS and sign-off. Release 1.1 is
+made from the lane of run ``lane-area-6`` and the top of run ``top-area-2``
+(record ``release-3``), which the flow on main builds. Release 1.0 was made
+from the lane of run ``closure-7`` and the top of run ``top-closure-7``
+(record ``release-2``).
 The measured figures are in the README and in the run records. The sizes on this page that rest on
 estimated cell counts stay as they were planned. The outline that follows from
 the measured cell area is derived under RTL freeze in the specification. The

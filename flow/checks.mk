@@ -66,8 +66,15 @@ mbist-sim: $(call check_netlist,delphinus_mod) $(call check_netlist,filter_lane)
 # Flat timing at the slow and the fast corner, one session each, from sign-off's netlists and parasitics,
 # else from the flow's netlists and extraction scaled as sign-off scales it.
 # FLAT_TIMING_FLAGS=--no-parasitics lets a development run without them pass.
+# The ports are constrained by the top's functional SDC as the top's views resolve it on the top's
+# routed layout, with each budget counted from the register that the top's level picks. The top's
+# sign-off and its Liberty views count the budgets from the same point. Read flat, the source SDC
+# would take the mean clock arrival over the lanes' registers too, which are no port registers of
+# the top (record release-3).
 FLAT_TIMING_VARIANT ?= workload
-flat_timing_inputs = --top-signoff $(call signoff_out,delphinus_mod,$(FLAT_TIMING_VARIANT)) \
+FLAT_TIMING_SDC ?= build/views/delphinus_mod/delphinus_mod_func.sdc
+flat_timing_inputs = --sdc $(FLAT_TIMING_SDC) \
+  --top-signoff $(call signoff_out,delphinus_mod,$(FLAT_TIMING_VARIANT)) \
   --lane-signoff $(call signoff_out,filter_lane,$(FLAT_TIMING_VARIANT)) \
   --top-netlist $(call check_netlist,delphinus_mod) --lane-netlist $(call check_netlist,filter_lane) \
   --top-spef build/delphinus_mod/$(CHECK_STAGE).spef --lane-spef build/filter_lane/$(CHECK_STAGE).spef
