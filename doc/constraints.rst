@@ -94,6 +94,9 @@ file takes the clock with ``at_mean_arrival`` from the sign-off helper, which
 names no reference pin before the clock tree is built and the register nearest
 the mean arrival after it. In the flow, source ``flow.sdc`` again once the tree
 is built, with ``clock_tree_built`` set, so that the budgets follow the tree.
+At the top the lanes are macros, so the mean runs over the top's own
+registers; flat timing reads the SDC as the top's views resolve it, so that
+it counts from the same register (Implementation, section Flat timing).
 
 Top-level budgets
 -----------------

@@ -729,9 +729,9 @@ views), so that each port budget counts from the register that the top's
 level picks near its mean clock arrival, as the top's sign-off and its
 Liberty views count it. The source SDC, read on the flat netlist, would take
 the mean over the lanes' registers too. The lanes' trees reach their
-registers earlier than the top's tree reaches its own, so that mean moves the
-budgets' reference about 0.1 ns earlier and reads hold at the through bus's
-input registers 0.106 ns worse than the top's sign-off does (record
+registers earlier than the top's tree reaches its own, so at the fast corner
+that mean lies 0.17 ns before the top's, and hold at the through bus's input
+registers read 0.106 ns worse than the top's sign-off reads it (record
 ``release-3``). ``FLAT_TIMING_SDC`` names another file.
 
 .. list-table:: Flat timing of ``route-3`` and ``top-route-1`` on sign-off's workload runs

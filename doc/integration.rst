@@ -9,15 +9,14 @@ bring it up. The ports and registers are specified in Interface, and the
 floorplan and power grid in Implementation.
 
 Every measured figure on this page names the run that produced it. The
-lane's figures come from run ``closure-7``, its layout at the outline of RTL
-freeze, which is signed off for the workload and both rates of the virus.
-That run started from the global route of run ``closure-6``, so its synthesis
-is that of ``closure-6``. The top's layout figures come from run
-``top-closure-7``, built at the same outline on the lane views of
-``closure-7``, and its sign-off figures from run ``release-2``, the sign-off
-of that layout. The first pass
-(runs ``route-3`` and ``top-route-1``, at the earlier outline and with the
-earlier grid) is quoted only where a figure is compared with it. The release
+lane's figures come from run ``lane-area-6``, its layout at the outline of RTL
+freeze. The top's layout figures come from run ``top-area-2``, built at the
+same outline on the lane views of ``lane-area-6``, and the sign-off figures
+of both levels from run ``release-3``, the sign-off of those layouts. Release
+1.0 was made from runs ``closure-7`` and ``top-closure-7`` (run
+``release-2``), and its figures are quoted only where a figure is compared
+with it. The first pass (runs ``route-3`` and ``top-route-1``, at the earlier
+outline and with the earlier grid) is quoted in the same way. The release
 notes name the runs of each delivery.
 
 Views
@@ -32,7 +31,7 @@ command line:
 .. code-block:: sh
 
    make views
-   make handoff RUN_filter_lane=closure-7 RUN_delphinus_mod=top-closure-7
+   make handoff RUN_filter_lane=lane-area-6 RUN_delphinus_mod=top-area-2
 
 ``build/handoff/manifest.json`` lists every file with its size and SHA-256,
 the run of each level, the commit of the checkout, whether its working tree
@@ -97,7 +96,7 @@ The block is a 2:1 rectangle with its four lanes along the north edge and its
 own logic in a strip along the south edge. It is built at the outline derived
 at RTL freeze (see the specification, section RTL freeze). The top measures
 3,905.28 x 1,954.26 um, with a strip of 521.64 um under the lanes (run
-``top-closure-7``), and each lane 938.88 x 1,372.14 um (run ``closure-7``).
+``top-area-2``), and each lane 938.88 x 1,372.14 um (run ``lane-area-6``).
 The first pass was built at 3,872.64 x 1,939.14 um (run ``top-route-1``). The
 LEF of each delivery gives its exact size.
 
@@ -140,7 +139,7 @@ The four lanes (``u_lane0`` to ``u_lane3``, west to east) are one hardened
 layout, placed in R0. You do not place or feed them yourself, but their
 figures make up most of the block's power and drop.
 
-.. list-table:: The lane at the frozen outline (run ``closure-7``)
+.. list-table:: The lane at the frozen outline (runs ``lane-area-6`` and ``release-3``)
    :header-rows: 1
 
    * - Figure
@@ -150,17 +149,22 @@ figures make up most of the block's power and drop.
    * - cells at synthesis
      - 18,498
    * - utilization, cells and SRAMs over the core
-     - 56.4%
+     - 53.99%
    * - latency, input port to output port
      - 9 cycles
    * - supply pins
      - TopMetal1 straps 4 um wide at a 50 um pitch, full height
    * - power, workload and virus at 0x7FC00000
-     - 44.8 mW, 74.8 mW
+     - 36.0 mW, 64.8 mW
    * - power, virus at 0x80000000
-     - 65.7 mW
+     - 55.5 mW
    * - scan chains
      - 4 chains, 1,954 flip-flops
+
+Release 1.0's lane (run ``closure-7``) filled 56.4% of its core and drew
+44.8, 74.8 and 65.7 mW. The lane of release 1.1 shares tie cells between
+neighbouring pins and builds its clock tree from smaller buffers, as
+Implementation describes.
 
 Supply
 ------
@@ -172,7 +176,7 @@ tenths of the block's width, rounded onto the 5 nm manufacturing grid. At each
 place VDD and VSS are on opposite edges, and the edges alternate from one
 place to the next. Each tap is a TopMetal2 pin 30 um wide at the die's edge.
 
-.. list-table:: Supply taps at the frozen outline (run ``top-closure-7``)
+.. list-table:: Supply taps at the frozen outline (run ``top-area-2``)
    :header-rows: 1
 
    * - Fraction of width
@@ -201,13 +205,13 @@ place to the next. Each tap is a TopMetal2 pin 30 um wide at the die's edge.
      - south
 
 The currents below come from sign-off's static IR analysis of the top (run
-``release-2``), summed over the branches that leave each tap pin.
+``release-3``), summed over the branches that leave each tap pin.
 ``make tap-currents`` prints them from the sign-off runs in
 ``build/signoff/``. The workload is the throughput run at rate 0.5. The last
 two columns are 1.25 times the virus at 0x7FC00000, the power at which the IR
 limit applies.
 
-.. list-table:: Tap currents (run ``release-2``)
+.. list-table:: Tap currents (run ``release-3``)
    :header-rows: 1
 
    * - Fraction of width
@@ -222,55 +226,55 @@ limit applies.
      - 390.530 um
      - north
      - south
-     - 34.5 mA
-     - 34.5 mA
-     - 70.2 mA
-     - 69.7 mA
+     - 28.8 mA
+     - 29.9 mA
+     - 62.2 mA
+     - 63.1 mA
    * - 3/10
      - 1,171.585 um
      - south
      - north
-     - 47.2 mA
-     - 50.1 mA
-     - 94.2 mA
-     - 101.9 mA
+     - 41.3 mA
+     - 41.9 mA
+     - 85.9 mA
+     - 90.3 mA
    * - 5/10
      - 1,952.640 um
      - north
      - south
-     - 37.3 mA
-     - 33.2 mA
-     - 75.5 mA
-     - 64.3 mA
+     - 31.1 mA
+     - 29.2 mA
+     - 66.7 mA
+     - 58.6 mA
    * - 7/10
      - 2,733.695 um
      - south
      - north
-     - 45.8 mA
-     - 47.7 mA
-     - 87.9 mA
-     - 96.6 mA
+     - 40.1 mA
+     - 39.7 mA
+     - 79.8 mA
+     - 85.2 mA
    * - 9/10
      - 3,514.750 um
      - north
      - south
-     - 35.3 mA
-     - 34.7 mA
-     - 71.2 mA
-     - 66.6 mA
+     - 29.4 mA
+     - 30.0 mA
+     - 62.8 mA
+     - 60.0 mA
    * - all five
      -
      -
      -
-     - 200.1 mA
-     - 200.1 mA
-     - 399.1 mA
-     - 399.1 mA
+     - 170.7 mA
+     - 170.7 mA
+     - 357.3 mA
+     - 357.3 mA
 
-The totals are the power of each run at 1.2 V, 240.2 mW for the workload and
-383.1 mW for the virus (run ``release-2``), against 206.9 and 327.9 mW in the
-first pass (run ``top-route-1``), most of the rise in the lanes. The largest
-tap carries 101.9 mA at 1.25 times the virus (VSS at 1,171.585 um on the north
+The totals are the power of each run at 1.2 V, 204.8 mW for the workload and
+343.0 mW for the virus (run ``release-3``), against 240.2 and 383.1 mW in
+release 1.0 (run ``release-2``), the difference in the lanes. The largest
+tap carries 90.3 mA at 1.25 times the virus (VSS at 1,171.585 um on the north
 edge). Sign-off's power analysis charges a pattern SRAM that is read at half
 the clock edges only half its read energy, so these figures are 6.6 mW low in
 the workload and 3.3 mW low in the virus (``make sram-share`` on the same
@@ -278,8 +282,8 @@ runs). Allow for that margin when you size the chip's grid.
 
 The virus is run at two rates, as Verification, section Power virus,
 describes, and the higher of its two powers is the one signed off. At
-0x7FC00000 the block draws 383.1 mW, and at 0x80000000 (``virus_half``)
-350.3 mW, so the virus columns above are those of 0x7FC00000.
+0x7FC00000 the block draws 343.0 mW, and at 0x80000000 (``virus_half``)
+309.2 mW, so the virus columns above are those of 0x7FC00000.
 
 Grid layers
 ~~~~~~~~~~~
@@ -340,35 +344,36 @@ power, shared out between the two levels, whose drops add.
      - Run
    * - top, from its taps to each lane's TopMetal1 pins
      - 1.2% (14.4 mV)
-     - 0.38% (4.55 mV)
-     - 0.31% (3.72 mV)
-     - ``release-2``
+     - 0.36% (4.35 mV)
+     - 0.27% (3.28 mV)
+     - ``release-3``
    * - lane, from its TopMetal1 pins to its cells
      - 0.4% (4.8 mV)
-     - 0.33% (3.93 mV)
-     - 0.36% (4.31 mV)
-     - ``closure-7``
+     - 0.29% (3.43 mV)
+     - 0.31% (3.71 mV)
+     - ``release-3``
    * - sum at 1.25 times the virus, with the SRAM reads that sign-off's
        power leaves out
      - 2.0% (24 mV)
-     - 0.887% (10.65 mV)
-     - 0.840% (10.08 mV)
-     - ``release-2``, ``make ir-sum``, PASS
+     - 0.815% (9.78 mV)
+     - 0.731% (8.78 mV)
+     - ``release-3``, ``make ir-sum``, PASS
 
-The sum adds 1.25 times the drops of both virus runs, the top's taken 1.0086
+The sum adds 1.25 times the drops of both virus runs, the top's taken 1.0096
 times for the 3.3 mW of SRAM reads that its power report leaves out (VDD
-1.25 x (4.59 + 3.93) mV, VSS 1.25 x (3.75 + 4.31) mV). The first pass summed
-to 4.896% and 3.571% (runs ``route-3`` and ``top-route-1``).
+1.25 x (4.39 + 3.43) mV, VSS 1.25 x (3.31 + 3.71) mV). Release 1.0 summed
+to 0.887% and 0.840% (run ``release-2``), and the first pass to 4.896% and
+3.571% (runs ``route-3`` and ``top-route-1``).
 
 The top meets its share with a wide margin. The first pass missed it, at
 3.78% on VDD and 2.75% on VSS (run ``top-route-1``), because its north taps
 reached the lanes only through the ring. The present grid feeds the lanes at
 the north bars and the south feed rows instead. The specification estimated
 its drop at 0.42% on VDD and 0.76% on VSS under the first pass's virus power
-(section Power grid), and sign-off measures 0.38% and 0.31% (run
-``release-2``). The top's analysis is fed at its ten taps only.
+(section Power grid), and sign-off measures 0.36% and 0.27% (run
+``release-3``). The top's analysis is fed at its ten taps only.
 
-.. list-table:: Static drop of the top, fed at its taps (run ``release-2``)
+.. list-table:: Static drop of the top, fed at its taps (run ``release-3``)
    :header-rows: 1
 
    * - Variant
@@ -376,26 +381,26 @@ its drop at 0.42% on VDD and 0.76% on VSS under the first pass's virus power
      - VDD
      - VSS
    * - ``workload``
-     - 240.2 mW
-     - 0.22% (2.66 mV)
-     - 0.19% (2.29 mV)
+     - 204.8 mW
+     - 0.20% (2.45 mV)
+     - 0.17% (2.00 mV)
    * - ``virus``, at 0x7FC00000
-     - 383.1 mW
-     - 0.38% (4.55 mV)
-     - 0.31% (3.72 mV)
+     - 343.0 mW
+     - 0.36% (4.35 mV)
+     - 0.27% (3.28 mV)
    * - ``virus_half``, at 0x80000000
-     - 350.3 mW
-     - 0.36% (4.27 mV)
-     - 0.29% (3.50 mV)
+     - 309.2 mW
+     - 0.34% (4.07 mV)
+     - 0.27% (3.27 mV)
 
 The lane's analysis is fed only where the top's TopMetal1 to TopMetal2 vias
 land on the lane's straps, so the drop along the straps between the two rows
-counts in the lane's share. Run ``closure-7`` takes 36 feed points a rail,
+counts in the lane's share. Run ``release-3`` takes 36 feed points a rail,
 those that all four lanes have. Each strap is fed once under the north bars
 and once under the south feed bars, except two VSS straps, which lose their
 north crossing where a VDD tap's spur passes.
 
-.. list-table:: Static drop of the lane, fed at the top's vias only (run ``closure-7``)
+.. list-table:: Static drop of the lane, fed at the top's vias only (run ``release-3``)
    :header-rows: 1
 
    * - Variant
@@ -403,20 +408,21 @@ north crossing where a VDD tap's spur passes.
      - VDD
      - VSS
    * - ``workload``
-     - 44.8 mW
-     - 0.21% (2.55 mV)
-     - 0.26% (3.07 mV)
+     - 36.0 mW
+     - 0.16% (1.97 mV)
+     - 0.18% (2.19 mV)
    * - ``virus``, at 0x7FC00000
-     - 74.8 mW
-     - 0.33% (3.93 mV)
-     - 0.36% (4.31 mV)
-   * - ``virus_half``, at 0x80000000
-     - 65.7 mW
+     - 64.8 mW
      - 0.29% (3.43 mV)
-     - 0.32% (3.86 mV)
+     - 0.31% (3.71 mV)
+   * - ``virus_half``, at 0x80000000
+     - 55.5 mW
+     - 0.25% (3.04 mV)
+     - 0.28% (3.30 mV)
 
-The lane meets its 0.4% share in every variant (run ``closure-7``). The drop is largest in band A,
-half way between the two feed rows.
+The lane meets its 0.4% share in every variant (run ``release-3``). The
+worst points are clock buffers at y = 752.6 and 755.5 um, between
+the two feed rows.
 
 Clocks, resets and modes
 ------------------------
@@ -476,7 +482,8 @@ Port budgets
 ------------
 
 The budgets give the time outside the block, against the clock's mean arrival
-at the port registers. They assume that every input is driven by
+at the top's own registers, the lanes' not counted, as the SDC of each mode
+in the views resolves it. They assume that every input is driven by
 ``sg13g2_buf_2`` or an equivalent and that every output sees 20 fF. Every
 port has a register beside its pin.
 
@@ -590,17 +597,17 @@ operation.
      - ``clk``
      - top registers
      - 582 each
-     - ``release-2`` (``make scan-sim-delphinus_mod``, PASS)
+     - ``release-3`` (``make scan-sim-delphinus_mod``, PASS)
    * - 4
      - ``reg_clk``
      - register-port registers
      - 84
-     - ``release-2`` (``make scan-sim-delphinus_mod``, PASS)
+     - ``release-3`` (``make scan-sim-delphinus_mod``, PASS)
    * - 5 + 4 *k* + *c*
      - ``clk``
      - chain *c* (0 to 3) of lane *k*
-     - 489, 488, 489, 488 for *c* = 0 to 3
-     - ``release-2`` (``make scan-sim-filter_lane``, PASS)
+     - 489, 487, 490, 488 for *c* = 0 to 3
+     - ``release-3`` (``make scan-sim-filter_lane``, PASS)
 
 Each lane holds 1,954 scan flip-flops and the top 2,412, so the 21 chains
 hold 10,228. The top's four ``clk`` chains are the longest and set the load
@@ -614,7 +621,7 @@ MBIST tests all 20 SRAMs in parallel with March C- at speed on ``clk``. Start
 it with a rising ``mbist_mode``, which is synchronized inside, or by writing 1
 to ``MBIST`` bit 0. It takes 2,560 operation cycles and a few at each end, so
 2,578 ``clk`` cycles or 19.3 us in the simulation of the final netlists
-(run ``release-2``, ``make mbist-sim``, PASS).
+(run ``release-3``, ``make mbist-sim``, PASS).
 ``mbist_done`` then rises, and ``mbist_fail`` is high with it if any SRAM
 failed. ``MBIST_FAIL`` tells which. MBIST is refused while playback is armed
 or running, so stop playback first. A core reset clears the result.
@@ -654,45 +661,46 @@ Known limits
 Open items
 ----------
 
-Both levels pass sign-off (run ``release-2``), but the block is not signed
-off in full, because the lane misses its utilization target. The release
-notes give the state of each delivery, and ``signoff/pending`` lists every
-open item with its figure.
+Both levels pass sign-off (run ``release-3``), and every project check
+passes but ``make sram-share``, which fails on a fault of the sign-off
+command's power analysis. The release notes give the state of each delivery,
+and ``signoff/pending`` lists every open item with its figure.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Lane (``closure-7``)
-     - Top (``top-closure-7``)
+     - Lane (``lane-area-6``)
+     - Top (``top-area-2``)
    * - sign-off runs, workload and both rates of the virus
-     - SIGNOFF PASS, 31 checks passed, and with ``--release``
-     - SIGNOFF PASS, 32 checks passed, and with ``--release``
+     - SIGNOFF PASS, 31 checks passed, with ``--release``
+     - SIGNOFF PASS, 32 checks passed, with ``--release``
    * - setup at the slow corner
-     - passes, +0.134 ns
-     - passes, +0.058 ns
+     - passes, +0.181 ns
+     - passes, +0.294 ns
    * - hold at the fast corner
-     - passes, +0.001 ns
-     - passes, +0.008 ns
+     - passes, +0.058 ns
+     - passes, +0.056 ns
    * - slew and capacitance
      - passes
-     - passes; the worst pattern-SRAM input is ``A_DIN[51]`` of ``u_sram1``
-       at 0.5799 ns against the SRAM's 0.5952 ns
+     - passes; the worst pin is ``A_DIN[51]`` of the pattern SRAM
+       ``u_sram1`` at 0.5915 ns against the SRAM's 0.5952 ns at the slow
+       corner, 3.7 ps under its limit
    * - DRC
      - passes, the kit's main and extra rules
      - passes, the kit's main and extra rules
    * - static IR drop
-     - passes, 0.36% on VSS under the virus against 0.4%
-     - passes, 0.38% on VDD under the virus against 1.2%
+     - passes, 0.31% on VSS under the virus against 0.4%
+     - passes, 0.36% on VDD under the virus against 1.2%
    * - summed IR drop at 1.25 times the virus
      -
-     - passes, 0.887% on VDD with the lane's drop, against 2%
+     - passes, 0.815% on VDD with the lane's drop, against 2%
    * - flat timing across both levels
      -
-     - passes at both corners, hold +0.002 ns at the fast corner
+     - passes at both corners, hold +0.056 ns at the fast corner, with the
+       ports constrained as the top's views resolve them (record ``release-3``)
    * - floorplan check
-     - utilization 56.4% against 53%, because the two-cycle product and hold
-       repair added cells after the outline was frozen
+     - passes, utilization 53.99%
      - passes
    * - power of the pattern SRAMs
      -

@@ -1,6 +1,159 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 replaces release 1.0. It has the same RTL, ports, outlines and
+power grid, and the same kinds of views, from a new layout of the filter lane
+and a new layout of the top built on it. The lane now fills 53.99% of its core, inside the specification's
+53% +/- 1, where release 1.0's lane filled 56.4%.
+
+Both levels pass sign-off and every project check passes but ``make
+sram-share``, which fails on a fault of the sign-off command's power analysis
+(listed in ``signoff/pending`` as a fault of the tool, with ``make ir-sum``
+adding the missing power to the summed drop). ``make signoff
+SIGNOFF_FLAGS=--release`` ran as one command on the layouts of runs
+``lane-area-6`` and ``top-area-2``, and every sign-off run of both levels,
+for the workload and both rates of the virus, ended SIGNOFF PASS (run
+``release-3``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - commit
+     - entered by the commit tagged ``v1.1``, from which ``make handoff`` gathered the views; the
+       commit tagged ``v1.1`` adds only these notes
+   * - working tree at ``make handoff``
+     - clean, as ``manifest.json`` records it
+   * - run of ``filter_lane``
+     - ``lane-area-6`` (flow of commit 46fc461, final stage with its hold
+       repair of commit 1c03bd5)
+   * - run of ``delphinus_mod``
+     - ``top-area-2`` (commit 1c03bd5), on the lane views of ``lane-area-6``
+   * - sign-off
+     - ``release-3`` (``make signoff`` at commit a87a54b; the figures recorded at 4cd0677)
+   * - SHA-256 of ``manifest.json``
+     - entered by the commit tagged ``v1.1``
+
+The deliverables are those of release 1.0, listed under its Contents below,
+gathered by ``make handoff RUN_filter_lane=lane-area-6
+RUN_delphinus_mod=top-area-2``.
+
+Changes from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL, the benches, the constraints and the top's flow are those of
+release 1.0. The lane's flow changed, and the top was built again because its
+placement and sign-off read the lane's views:
+
+- The lane shares tie cells between neighbouring pins: at most eight cell
+  pins or four SRAM pins to a tie cell, binned by each pin's own position
+  (record ``lane-area-6``). Release 1.0 gave each of 2,165 tied pins a tie
+  cell of its own; release 1.1 has 323.
+- The lane's clock tree is built from ``sg13g2_buf_4``, in place of
+  ``sg13g2_buf_16``, and its cells are placed at a density of 0.56 (record
+  ``lane-area``).
+- The final stage of both levels checks hold on the extracted layout with the
+  port budgets counted from the routed mean clock arrival, as sign-off counts
+  them, and puts a delay cell in front of each endpoint under 0.02 ns. In the
+  lane it added one cell in front of ``table_data[1]``'s scan input; in the
+  top it listed no endpoint.
+- The lane's scan chains hold 489, 487, 490 and 488 flip-flops (release 1.0:
+  489, 488, 489, 488), since they are stitched by location on the new
+  placement. The top's chains are unchanged.
+- The lane draws 36.0 / 64.8 / 55.5 mW in the workload, the virus and
+  ``virus_half`` (release 1.0: 44.8 / 74.8 / 65.7), and the whole block
+  204.8 / 343.0 / 309.2 mW (release 1.0: 240.2 / 383.1 / 350.3). The tap
+  currents in Integration, section Supply, are those of release 1.1.
+
+.. list-table:: Sign-off runs (run ``release-3``, ``make signoff SIGNOFF_FLAGS=--release``)
+   :header-rows: 1
+
+   * - Level
+     - Variant
+     - Result
+   * - ``filter_lane``
+     - ``workload``, ``virus``, ``virus_half``
+     - SIGNOFF PASS, 31 passed in each
+   * - ``delphinus_mod``
+     - ``workload``, ``virus``, ``virus_half``
+     - SIGNOFF PASS, 32 passed in each
+
+The checks ``frozen`` and ``rebuilt`` do not apply to either level, nor
+``levels`` to the lane. A release of over 10,000 cells leaves out the kit's
+extra DRC rules, so these runs checked the main rules (590). The extra rules
+ran on the same GDS in runs of their own: the lane's in its ``--record`` runs
+(record ``lane-area-6``), the top's in a DRC run with them (record
+``release-3``). None found a marker.
+
+.. list-table:: Figures of release 1.1 (run ``release-3``)
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Top
+   * - setup at the slow corner
+     - +0.181 ns
+     - +0.294 ns
+   * - hold at the fast corner
+     - +0.058 ns
+     - +0.056 ns
+   * - cell area
+     - 311,935 um2, 53.99% of the core with the SRAMs
+     - 385,164 um2
+   * - static IR drop under the virus, VDD / VSS
+     - 0.29% / 0.31%, against 0.4%
+     - 0.36% / 0.27%, against 1.2%
+
+.. list-table:: Project checks (run ``release-3``)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift through every chain (``make scan-sim``)
+     - PASS at both levels: the lane's 4 chains, 1,954 flip-flops, the longest
+       490, and the block's 21 chains, 10,228 flip-flops, the longest 582
+   * - unknown outputs after reset (``make xcheck``)
+     - PASS
+   * - MBIST on the netlists (``make mbist-sim``)
+     - PASS, March C- over all 20 SRAMs in 2,578 cycles
+   * - flat timing across both levels (``make flat-timing``)
+     - PASS at both corners: setup +0.181 ns at the slow corner, hold
+       +0.056 ns at the fast one, with the ports constrained as the top's
+       views resolve them. The first run of ``make signoff`` read the
+       source SDC on the flat netlist and failed hold at -0.050 ns, since
+       the mean clock arrival then took in the lanes' registers; record
+       ``release-3`` gives the cause and the change
+   * - summed IR drop at 1.25 times the higher virus (``make ir-sum``)
+     - PASS, 0.815% on VDD and 0.731% on VSS against 2%
+   * - SRAM share of power (``make sram-share``)
+     - FAIL as expected, a fault of the tool: the top's pattern SRAMs are
+       charged about 25.0 pJ a read against the Liberty's 49.63, 6.6 mW
+       missing in the workload and 3.3 mW under the virus. In ``virus_half``
+       the top's ``u_sram1``, read at every edge, is charged 49.64 pJ a
+       read, at the check's bound. The lane's SRAMs pass
+   * - floorplan and scan targets (``make floorplan-check``)
+     - PASS at both levels: the lane's utilization 53.99%, channels of
+       29.76 um, and each row under a lane holds that lane's 232 input
+       diodes and nothing else
+
+Known limits
+~~~~~~~~~~~~
+
+Those of release 1.0 below, but for the lane's utilization, which is now
+inside its band. In addition:
+
+- The worst input slew at the slow corner is ``A_DIN[51]`` of the pattern
+  SRAM ``u_sram1``, 0.5915 ns against the SRAM's limit of 0.5952 ns: it
+  passes by 3.7 ps (release 1.0: 0.5799 ns on the same pin, from a probe).
+- The lane's layout leaves about 120 um2 of cells before its utilization
+  leaves the band, so a later repair that adds cells to it needs room found
+  elsewhere first.
+
+
 Release 1.0
 -----------
 
@@ -161,15 +314,10 @@ the top again.
 After release 1.0
 ~~~~~~~~~~~~~~~~~
 
-Recorded after the release and not delivered: with that change, SRAM pins at
-most four to a tie cell, and a hold repair in the final stage at the port
-budgets that sign-off reads, run ``lane-area-6`` built the lane at 53.99%
-(311,935 um2 of cells, inside the band), and its sign-off runs with
-``--record`` passed in all three variants (setup +0.181 ns, hold +0.058 ns,
-36.0 / 64.8 / 55.5 mW). The top on that lane (run ``top-area-2``) reached GDS
-with setup +0.266 ns and hold +0.056 ns in the flow, and is not yet signed
-off. A release made from these layouts would replace the lane's views
-and the top's, and its figures would replace those above.
+That change, with SRAM pins at most four to a tie cell and a hold repair in
+the final stage at the port budgets that sign-off reads, was built and signed
+off after this release (runs ``lane-area-6``, ``top-area-2`` and
+``release-3``) and is delivered as release 1.1 above.
 
 Changes from the first pass
 ---------------------------

@@ -667,7 +667,9 @@ Both grids pass ``check_power_grid`` on that placement. The lane keeps the
 on VSS at the virus (run ``closure-7``). Sign-off measured the top's grid at
 0.39% (4.68 mV) on VDD and 0.32% (3.87 mV) on VSS at the virus, fed at the
 ten taps (run ``top-closure-4``), below the 0.42% and 0.76% computed here,
-and on VSS by more than half.
+and on VSS by more than half. On the layouts of release 1.1, whose lanes draw
+less, sign-off measured the lane at 0.29% on VDD and 0.31% on VSS and the top
+at 0.36% and 0.27% at the virus (run ``release-3``).
 
 Why the two figures bound the drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

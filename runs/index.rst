@@ -355,13 +355,23 @@ DRC are given once the run reaches a stage that measures them.
    * - ``top-area-2``
      - 1c03bd5 at 12 threads
      - ``delphinus_mod``
-     - GDS and views, floorplan check PASS at both levels; not signed off
+     - GDS and views, floorplan check PASS at both levels; signed off in ``release-3``
      - +0.294 (flow); +0.266 at the routed budgets
      - 0
      - +0.056 fast at the routed budgets
      - 0
-     - not run
+     - 0 (``release-3``)
      - 385,164
+   * - ``release-3``
+     - 4cd0677 and a87a54b
+     - both
+     - sign-off of the layouts of ``lane-area-6`` and ``top-area-2`` (release 1.1): ``--record`` runs of the top, its DRC with the kit's extra rules, then ``make signoff SIGNOFF_FLAGS=--release`` twice, SIGNOFF PASS at both levels in all three variants; flat timing failed hold at the fast corner (-0.050 ns) with the ports counted from the flat mean clock arrival, and passed once it read the top's resolved SDC
+     - +0.181 lane, +0.294 top (sign-off)
+     - 0
+     - +0.058 lane, +0.056 top, fast (sign-off); flat timing +0.056
+     - 0
+     - 0 at both levels, main and extra rules
+     - 311,935 lane, 385,164 top
 
 Cell areas count every placed standard cell, buffers and scan flip-flops included,
 without the SRAMs
@@ -395,3 +405,4 @@ Records
    release-2
    lane-area
    lane-area-6
+   release-3

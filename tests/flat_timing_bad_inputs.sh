@@ -1,5 +1,5 @@
 #!/bin/bash
-# Flat timing without parasitics, with a shortened clock, a lost net and a wrong capacitance unit
+# Flat timing without parasitics, with a shortened clock, without its SDC, with a lost net and with a wrong capacitance unit
 set -u
 
 top=$1
@@ -61,6 +61,19 @@ elif ! awk -v a="$func_wns" -v b="$short_wns" 'BEGIN { exit !(b < a - 4.0) }'; t
   status=1
 else
   echo "flat timing: setup WNS $func_wns ns at 7.5 ns, $short_wns ns at 3.0 ns: $(tail -1 "$out/short_clock.log")"
+fi
+
+# make flat-timing reads the top's SDC as its views resolve it: without that file the check must fail
+echo "flat timing: running with the top's resolved SDC missing"
+if flat missing_sdc --no-parasitics --sdc "$out/no_views/delphinus_mod_func.sdc"; then
+  echo "flat timing: FAIL, a run without its SDC passed"
+  status=1
+elif ! grep -q "missing SDC" "$out/missing_sdc.log"; then
+  echo "flat timing: FAIL, the run without its SDC failed without saying so"
+  tail -3 "$out/missing_sdc.log"
+  status=1
+else
+  echo "flat timing: $(grep "missing SDC" "$out/missing_sdc.log" | head -1)"
 fi
 
 # Copy sign-off's folders with the lane's slow SPEF changed by a Python statement on its text

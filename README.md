@@ -10,45 +10,30 @@ cycle with a root-raised-cosine polyphase filter.
 
 ![Top level of run top-area-2 after routing, grid hidden, the four lanes as blocks along the north edge](runs/delphinus_mod_routed.png)
 
-Release 1.0 (tag `v1.0`) is the delivered block. Both of its levels pass
-sign-off, but it is **not signed off in full**, because one of the project's
-own targets is missed: its lane's utilization is 56.4% against the
-specification's 53% +/- 1 (`make floorplan-check`). In run `release-2`,
-`make signoff` ran as one command on the layouts of run `top-closure-7`, and
+Release 1.1 (tag `v1.1`) is the delivered block, and it replaces release 1.0
+(tag `v1.0`). In run `release-3`, `make signoff SIGNOFF_FLAGS=--release` ran
+as one command on the layouts of runs `lane-area-6` and `top-area-2`, and
 every sign-off run of both levels, for the workload, the virus and the virus
-at rate 0.5 (`virus_half`), ended SIGNOFF PASS, the top's with the kit's
-extra DRC rules; the release runs (`signoff run --release`) passed at both
-levels on the same layouts.
+at rate 0.5 (`virus_half`), ended SIGNOFF PASS. A first run of the same
+command failed flat timing on hold at -0.050 ns, because the check counted
+the port budgets from the mean clock arrival over the lanes' registers as well
+as the top's; the check now reads the top's SDC as the top's views resolve
+it, and record `release-3` gives the cause. The kit's extra DRC rules,
+which a release of over 10,000 cells leaves out, passed on the same GDS in
+runs of their own. Of the project's own checks, scan shift, unknown outputs
+after reset, MBIST on the netlists, flat timing, the summed IR drop and the
+floorplan check pass; `make sram-share` fails on a fault of the sign-off
+command, described below, and stays open in `signoff/pending`. The lane fills
+53.99% of its core, inside the specification's 53% +/- 1; release 1.0's lane
+filled 56.4%.
 
-**The flow on main has moved on from release 1.0, and its top is not yet
-signed off.** The lane's flow now shares tie cells between neighbouring pins
-(at most four SRAM pins to a tie cell), builds the lane's clock tree from
-`sg13g2_buf_4` in place of `sg13g2_buf_16`, places at a density of 0.56, and
-its final stage repairs hold at the port budgets that sign-off reads (records
-`lane-area` and `lane-area-6`). Run `lane-area-6` built the lane with it at
-**53.99%**, inside the band, and its sign-off runs with `--record` ended
-SIGNOFF PASS for the workload, the virus and `virus_half`, with setup
-+0.181 ns and hold +0.058 ns, and so did the release runs that followed
-them. The top on that lane (run `top-area-2`) reached GDS and its views with
-setup +0.266 ns and hold +0.056 ns at the fast corner in the flow, with the
-port budgets counted from the routed mean clock arrival, and `make
-floorplan-check` passes at both levels. The top's sign-off runs on the new
-lane have not run yet, so the block on main is not signed off, and release
-1.0 stays the delivered block until both levels pass `make signoff` and a
-release 1.1 is made.
-
-Of the project's own checks on release 1.0's layouts, scan shift, unknown
-outputs after reset, MBIST on the netlists, flat timing and the summed IR
-drop pass; `make sram-share` fails on a fault of the sign-off command,
-described below, and `make floorplan-check` failed on the old lane's
-utilization. Every open item is listed in `signoff/pending` with its figure
-and cause, and `runs/` holds the record of each run, failed ones too. From a
-clean checkout, `make signoff` took about 6 hours at 6 to 8 threads for
-release 1.0: 70 minutes for the lane, 2 hours 50 minutes for the top and
-2 hours 13 minutes for the sign-off runs and checks. With the lane's new flow,
-the lane took 83 minutes at 6 threads and its final stage's hold repair about
-14 minutes more (run `lane-area-6`), and the top 2 hours 33 minutes at 12 threads from synthesis to its
-views, beside the lane's sign-off runs (run `top-area-2`).
+Every open item is listed in `signoff/pending` with its figure and cause, and
+`runs/` holds the record of each run, failed ones too. From a clean checkout
+at 6 to 12 threads, the lane takes about 83 minutes to GDS and its final
+stage's hold repair about 14 more (run `lane-area-6`), the top 2 hours
+33 minutes at 12 threads from synthesis to its views (run `top-area-2`), and
+the release runs and checks 52 minutes at 8 threads, and the top's DRC with
+the kit's extra rules 57 minutes at 4 (run `release-3`).
 
 The SRAM share of the top's power is read low by the sign-off command's power
 analysis, which weights an SRAM's read state by the separate probabilities of
@@ -59,14 +44,14 @@ fault of the tool in `signoff/pending`.
 
 ## Targets and results
 
-The first table gives release 1.0's figures. Lane figures come from run `closure-7` (commits 8240aab and 02631d6), which
-routed the layout of run `closure-6` again from its global route. Top figures
-come from run `top-closure-7` (commit bd4bc45), built on that lane. The
-sign-off figures and the project's checks of both come from run `release-2`
-(commit 93d84e1), `make signoff` on those layouts. Benches and coverage come
-from the CI run of the landing commit. Setup is at the slow corner (1.08 V, 125 C) with 5% OCV
-and 0.23 ns uncertainty, on sign-off's extraction (1.12 times nominal
-capacitance for setup, 0.88 times for hold).
+Lane figures come from run `lane-area-6` (flow of commit 46fc461, final stage
+of commit 1c03bd5), top figures from run `top-area-2`, built on that lane.
+The sign-off figures and the project's checks of both come from run
+`release-3` (commit a87a54b), `make signoff SIGNOFF_FLAGS=--release` on those
+layouts. Benches and coverage come from the CI run of the landing commit.
+Setup is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.23 ns
+uncertainty, on sign-off's extraction (1.12 times nominal capacitance for
+setup, 0.88 times for hold).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -74,33 +59,34 @@ capacitance for setup, 0.88 times for hold).
 | Symbol rate | 266 MBd | 266.67 MBd | top bench, `test=workload` |
 | Through-bus latency | exactly 2 cycles | 2 | top bench |
 | Lane latency | at most 10 cycles | 9 | lane bench |
-| Core clock, setup, lane | 7.5 ns met | +0.134 ns, TNS 0 | `closure-7`, sign-off |
-| Core clock, setup, top | 7.5 ns met | +0.058 ns, TNS 0, recovery met | `release-2`, sign-off and `make flat-timing` |
-| Hold, fast corner | met | lane +0.001 ns, top +0.008 ns; flat timing of both +0.002 ns | `closure-7` and `release-2` sign-off, `make flat-timing` |
-| Lane cells (estimate 18,000) | `SPAN` nearest the estimate | 18,498 at `SPAN` = 6 | `closure-6` synthesis |
-| Top cells (estimate 14,000) | | 14,048 | `top-closure-7` synthesis |
-| Lane outline at RTL freeze | 938.88 x 1,372.14 um, within 1% | 938.88 x 1,372.14 um (1,288,275 um2) | `closure-7`, sign-off goal |
-| Top outline at RTL freeze | 3,905.28 x 1,954.26 um, within 1% | 3,905.28 x 1,954.26 um (7,631,932 um2) | `release-2`, sign-off goal |
-| Lane utilization | 53% +/- 1 | 56.4% (342,883 um2 of cells), the product stage added after the freeze; 53.99% with the flow on main (`lane-area-6`), not released | `closure-7`, `make floorplan-check` |
-| Channels between lanes | at most 30 um | 29.76 um | `release-2`, `make floorplan-check` |
-| Power, workload / virus / virus at 0.5 | | lane 44.8 / 74.8 / 65.7 mW; whole block 240.2 / 383.1 / 350.3 mW | `closure-7`, `release-2`, sign-off's power check, each lane at its own run's figure |
-| Static IR drop, share at the virus | lane 0.4%, top 1.2% | lane 0.33% VDD, 0.36% VSS; top 0.38% VDD, 0.31% VSS | `closure-7`, `release-2`, sign-off's ir check |
-| Static IR drop, sum at 1.25 times the virus | 2% of 1.2 V | 1.25 x (4.59 + 3.93) mV = 0.887% on VDD, 1.25 x (3.75 + 4.31) mV = 0.840% on VSS, with the SRAM reads that the top's report leaves out | `release-2`, `make ir-sum` |
-| Scan shift, MBIST on the final netlists | pass | scan 21 chains, 10,228 flip-flops, longest 582; MBIST March C- over 20 SRAMs in 2,578 cycles | `release-2`, `make scan-sim-delphinus_mod`, `make mbist-sim` |
-| DRC, LVS | clean | both levels clean under the kit's main and extra rules; its density rules were not run | `closure-7`, `release-2`, sign-off |
-| Electrical | no pin over its limit | lane clean; top clean, the worst SRAM input 0.5799 ns against 0.5952 | `closure-7`, `release-2`, sign-off; SRAM input from a probe of `top-closure-7` |
+| Core clock, setup, lane | 7.5 ns met | +0.181 ns, TNS 0 | `release-3`, sign-off |
+| Core clock, setup, top | 7.5 ns met | +0.294 ns, TNS 0, recovery met | `release-3`, sign-off and `make flat-timing` |
+| Hold, fast corner | met | lane +0.058 ns, top +0.056 ns; flat timing of both +0.056 ns | `release-3`, sign-off and `make flat-timing` |
+| Lane cells (estimate 18,000) | `SPAN` nearest the estimate | 18,498 at `SPAN` = 6 | `lane-area-6` synthesis |
+| Top cells (estimate 14,000) | | 14,048 (sign-off counts 14,044) | `top-area-2` synthesis |
+| Lane outline at RTL freeze | 938.88 x 1,372.14 um, within 1% | 938.88 x 1,372.14 um (1,288,275 um2) | `release-3`, sign-off goal |
+| Top outline at RTL freeze | 3,905.28 x 1,954.26 um, within 1% | 3,905.28 x 1,954.26 um (7,631,932 um2) | `release-3`, sign-off goal |
+| Lane utilization | 53% +/- 1 | 53.99% (311,935 um2 of cells and 372,722 um2 of SRAMs over a core of 1,268,077 um2) | `release-3`, `make floorplan-check` |
+| Channels between lanes | at most 30 um | 29.76 um | `release-3`, `make floorplan-check` |
+| Power, workload / virus / virus at 0.5 | | lane 36.0 / 64.8 / 55.5 mW; whole block 204.8 / 343.0 / 309.2 mW | `release-3`, sign-off's power check, each lane at its own run's figure |
+| Static IR drop, share at the virus | lane 0.4%, top 1.2% | lane 0.29% VDD, 0.31% VSS; top 0.36% VDD, 0.27% VSS | `release-3`, sign-off's ir check |
+| Static IR drop, sum at 1.25 times the virus | 2% of 1.2 V | 1.25 x (4.39 + 3.43) mV = 0.815% on VDD, 1.25 x (3.31 + 3.71) mV = 0.731% on VSS, with the SRAM reads that the top's report leaves out | `release-3`, `make ir-sum` |
+| Scan shift, MBIST on the final netlists | pass | scan 21 chains, 10,228 flip-flops, longest 582; MBIST March C- over 20 SRAMs in 2,578 cycles | `release-3`, `make scan-sim-delphinus_mod`, `make mbist-sim` |
+| DRC, LVS | clean | both levels clean under the kit's main and extra rules; its density rules were not run | `release-3`, sign-off; the lane's extra rules in `lane-area-6` |
+| Electrical | no pin over its limit | lane clean; top clean, the worst pin the SRAM input `A_DIN[51]` at 0.5915 ns against 0.5952 | `release-3`, sign-off |
 
-The lane that the flow on main builds, run `lane-area-6` (flow of commit
-46fc461, final stage of commit 1c03bd5), against release 1.0's lane
-(`closure-7`). Sign-off figures are from its `--record` runs.
+Release 1.0 (runs `closure-7` and `top-closure-7`, sign-off `release-2`)
+against release 1.1:
 
-| Target | Required | `closure-7` (release 1.0) | `lane-area-6` (main) |
+| Target | Required | Release 1.0 | Release 1.1 |
 |---|---|---|---|
-| Lane utilization | 53% +/- 1 | 56.4%, 342,883 um2 of cells | 53.99%, 311,935 um2 of cells (`make floorplan-check` of the lane: PASS) |
-| Setup, slow corner | 7.5 ns met | +0.134 ns | +0.181 ns |
-| Hold, fast corner | met | +0.001 ns | +0.058 ns |
-| Power, workload / virus / virus at 0.5 | | 44.8 / 74.8 / 65.7 mW | 36.0 / 64.8 / 55.5 mW |
-| Sign-off | SIGNOFF PASS | PASS in all three variants | PASS in all three variants, `--record` and then `--release` |
+| Lane utilization | 53% +/- 1 | 56.4%, 342,883 um2 of cells | 53.99%, 311,935 um2 of cells |
+| Setup, slow corner, lane / top | 7.5 ns met | +0.134 / +0.058 ns | +0.181 / +0.294 ns |
+| Hold, fast corner, lane / top | met | +0.001 / +0.008 ns | +0.058 / +0.056 ns |
+| Power of the block, workload / virus / virus at 0.5 | | 240.2 / 383.1 / 350.3 mW | 204.8 / 343.0 / 309.2 mW |
+| Summed IR drop at 1.25 times the virus, VDD / VSS | 2% | 0.887% / 0.840% | 0.815% / 0.731% |
+| Sign-off | SIGNOFF PASS | PASS at both levels, all three variants | PASS at both levels, all three variants |
+| Own checks | pass | floorplan check FAIL (utilization), sram-share FAIL (tool) | sram-share FAIL (tool) |
 
 Cell counts leave out buffers and tie cells. `runs/index.rst` has the table of
 runs and a record of each run that decided something.
