@@ -24,8 +24,8 @@ for the workload and both rates of the virus, ended SIGNOFF PASS (run
    * - Item
      - Value
    * - commit
-     - entered by the commit tagged ``v1.1``, from which ``make handoff`` gathered the views; the
-       commit tagged ``v1.1`` adds only these notes
+     - 9f12a83, from which ``make handoff`` gathered the views; the commit
+       tagged ``v1.1`` adds only these notes
    * - working tree at ``make handoff``
      - clean, as ``manifest.json`` records it
    * - run of ``filter_lane``
@@ -36,7 +36,7 @@ for the workload and both rates of the virus, ended SIGNOFF PASS (run
    * - sign-off
      - ``release-3`` (``make signoff`` at commit a87a54b; the figures recorded at 4cd0677)
    * - SHA-256 of ``manifest.json``
-     - entered by the commit tagged ``v1.1``
+     - 9b6982e0785737ff17f3c86def258bbfa5b2da1d63cb9d47f02a1340df1be5ed
 
 The deliverables are those of release 1.0, listed under its Contents below,
 gathered by ``make handoff RUN_filter_lane=lane-area-6
