@@ -17,15 +17,16 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 STAMP := $(PYTHON) flow/scripts/stamp.py
 
-# OpenROAD-flow-scripts on one level, with every result under build/LEVEL
+# OpenROAD-flow-scripts on one level, with every result under build/LEVEL.
+# Each level's configuration fixes the flow's thread count; THREADS sets only
+# the sign-off runs, the own checks and the pictures.
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/build/$(1) \
   RESULTS_DIR=$(CURDIR)/build/$(1) \
   LOG_DIR=$(CURDIR)/build/$(1)/logs \
   REPORTS_DIR=$(CURDIR)/build/$(1)/reports \
-  OBJECTS_DIR=$(CURDIR)/build/$(1)/objects \
-  NUM_CORES=$(THREADS)
+  OBJECTS_DIR=$(CURDIR)/build/$(1)/objects
 
 # An own script in a session of the flow, with the corners named
 orfs_script = $(call orfs,$(1)) run CORNERS="$(3)" RUN_SCRIPT=$(CURDIR)/$(2) \
@@ -57,14 +58,14 @@ floorplan_inputs = $(call stamp,$(1),synth) $(call setup_inputs,$(1)) \
   flow/$(1)/floorplan.tcl flow/$(1)/keepouts.tcl flow/$(1)/pdn.tcl $(FLOORPLAN_INPUTS_$(1)) \
   flow/lib/post_floorplan.tcl flow/lib/rows.tcl flow/scripts/outline.py flow/scripts/netlist_stats.py
 globalplace_inputs = $(call stamp,$(1),floorplan) $(call setup_inputs,$(1)) \
-  flow/lib/post_global_place.tcl flow/lib/ties.tcl $(wildcard flow/$(1)/global_place.tcl) $(PLACE_INPUTS_$(1))
+  flow/lib/post_global_place.tcl flow/lib/ties.tcl flow/lib/spares.tcl $(wildcard flow/$(1)/global_place.tcl) $(PLACE_INPUTS_$(1))
 place_inputs = $(call stamp,$(1),globalplace) $(call setup_inputs,$(1)) flow/lib/post_resize.tcl $(PLACE_INPUTS_$(1))
 timing_inputs = $(call stamp,$(1),place) flow/lib/timing.tcl
 picture_inputs = $(call stamp,$(1),place) flow/lib/picture.tcl
 backend_inputs = flow/backend.mk flow/$(1)/backend.mk flow/lib/timing.tcl flow/lib/routed.tcl \
   flow/scripts/scale_spef.py
 cts_inputs = $(call stamp,$(1),place) $(call backend_inputs,$(1)) constraints/$(1)/flow.sdc \
-  flow/lib/pre_cts.tcl flow/lib/clock.tcl flow/$(1)/clock.tcl flow/lib/post_cts.tcl \
+  flow/lib/pre_cts.tcl flow/lib/clock.tcl flow/$(1)/clock.tcl flow/lib/post_cts.tcl flow/lib/spares.tcl \
   flow/lib/ports.tcl
 grt_inputs = $(call stamp,$(1),cts) $(call backend_inputs,$(1)) \
   flow/lib/pre_global_route.tcl flow/lib/post_global_route.tcl $(GRT_INPUTS_$(1))

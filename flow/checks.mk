@@ -110,6 +110,7 @@ checks-test: checks-test-scan checks-test-xcheck checks-test-mbist checks-test-f
 
 checks-test-scan: $(call check_netlist,filter_lane)
 	tests/scan_shift_broken_chain.sh $(call check_netlist,filter_lane) $(CHECKS_DIR)/tests/scan
+	tests/scan_shift_spare_flop.sh $(call check_netlist,filter_lane) $(CHECKS_DIR)/tests/scan
 
 checks-test-xcheck:
 	tests/xcheck_unreset_sample.sh $(CHECKS_DIR)/tests/xcheck
@@ -133,6 +134,8 @@ checks-test-sram:
 checks-test-floorplan:
 	$(OPENROAD) -exit -no_splash -threads $(THREADS) -python tests/floorplan_lane_pin_row.py \
 	  build/delphinus_mod/$(CHECK_STAGE).odb $(CHECKS_DIR)/tests/floorplan
+	$(OPENROAD) -exit -no_splash -threads $(THREADS) -python tests/floorplan_spare_flop.py \
+	  build/filter_lane/$(CHECK_STAGE).odb final $(CHECKS_DIR)/tests/floorplan
 
 .PHONY: checks-test-handoff
 checks-test-handoff:

@@ -22,6 +22,7 @@ LANE_CELL = "filter_lane"
 DIODE_CELL = "sg13g2_antennanp"
 LANE_CHAINS = 4
 TOP_CHAINS = 5
+SPARE_REASON = "spare flops for changes in metal only, kept off the chains (implementation guide, spare cells)"
 
 LEVELS = {
     "filter_lane": {
@@ -405,6 +406,11 @@ def clock_root(iterm):
     return None
 
 
+def is_spare(name):
+    """Whether the last component of an instance name names a spare cell."""
+    return re.split(r"[/.]", name.replace("\\", ""))[-1].startswith("spare_")
+
+
 def trace_chain(layout, index):
     """The flops of chain index in shift order, the lane chain it passes through, and the scan_out it reaches."""
     start = layout.block.findBTerm(f"scan_in[{index}]")
@@ -463,12 +469,14 @@ def check_chains(layout, stage):
                                     f"and passes {', '.join(through) or 'no lane'} with {len(flops)} flops of the top")
         chained |= {flop.getName() for flop in flops}
         figures.append(len(flops))
-    loose = scan_flops - chained
+    spares = {name for name in scan_flops - chained if is_spare(name)}
+    loose = scan_flops - chained - spares
     if loose:
-        problems.append(f"{len(loose)} scan flops are on no chain, such as {sorted(loose)[0]}")
+        problems.append(f"{len(loose)} scan flops are on no chain, such as {', '.join(sorted(loose)[:3])}")
     own = [length for length in figures if length]
     return problems, (f"{count} chains, {sum(figures)} flops, longest {max(figures)}"
-                      + (f", shortest own chain {min(own)}" if own else ""))
+                      + (f", shortest own chain {min(own)}" if own else "")
+                      + f"; {len(spares)} spare scan flops accepted on no chain: {SPARE_REASON}")
 
 
 # Routing layers

@@ -13,6 +13,13 @@ TOOL = "scan-sim"
 MAX_FLOPS = 800
 WINDOW_BITS = 128
 SHIFT_PERIOD_NS = 40
+SPARE_REASON = ("spare flops for changes in metal only, kept off the chains "
+                "(implementation guide, spare cells)")
+
+
+def is_spare(path):
+    """Whether the last component of an instance path names a spare cell."""
+    return re.split(r"[/.]", path.replace("\\", ""))[-1].startswith("spare_")
 
 
 class Tracer:
@@ -275,16 +282,23 @@ def main():
         failures.append(f"{len(twice)} flops lie on two chains, such as {twice[0]} on {chains_of[twice[0]]}")
     own = tracer.flops(arguments.level)
     missing = [name for name in own if name not in chains_of]
+    spares = {arguments.level: sum(map(is_spare, missing))}
+    loose = [name for name in missing if not is_spare(name)]
     say(TOOL, f"{arguments.level}: {len(own) - len(missing)} of its own {len(own)} flops on a chain")
-    if missing:
-        failures.append(f"{len(missing)} flops of {arguments.level} lie on no chain, such as {', '.join(missing[:3])}")
+    if loose:
+        failures.append(f"{len(loose)} flops of {arguments.level} lie on no chain, such as {', '.join(loose[:3])}")
     for cell, instance, _ in top.instances:
         if cell in blocks:
-            total = len(tracer.flops(cell))
-            chained = sum(path.startswith(f"{instance}/") for path in chains_of)
-            say(TOOL, f"{instance}: {chained} of its {total} flops on a chain")
-            if chained != total:
-                failures.append(f"{instance}: {total - chained} of its flops lie on no chain")
+            paths = [f"{instance}/{name}" for name in tracer.flops(cell)]
+            missing = [path for path in paths if path not in chains_of]
+            spares[instance] = sum(map(is_spare, missing))
+            loose = [path for path in missing if not is_spare(path)]
+            say(TOOL, f"{instance}: {len(paths) - len(missing)} of its {len(paths)} flops on a chain")
+            if loose:
+                failures.append(f"{instance}: {len(loose)} of its flops lie on no chain, "
+                                f"such as {', '.join(loose[:3])}")
+    where = "".join(f", {count} in {name}" for name, count in spares.items() if count)
+    say(TOOL, f"accepted {sum(spares.values())} spare flops on no chain{where}: {SPARE_REASON}")
     if failures:
         raise CheckError("; ".join(failures))
 

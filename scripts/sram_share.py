@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import math
 import os
 import re
 import sys
@@ -26,6 +27,10 @@ WRITE_STATES = [(1, 1, 0), (1, 1, 1)]
 # window's edges is charged about f too little for its reads. Allow 1% below the reads' energy, and
 # no more, since every other state of the Liberty only adds energy.
 LOW_ALLOWANCE = 0.01
+
+# Rounding of the report's figures
+SINGLE_ROUNDING = 2.0 ** -24
+WINDOW_DIGITS = 6
 
 # Pin groups that the probe counts toggles of, in its order
 PROBE_TOGGLES = ["A_ADDR", "A_DIN", "A_BM", "A_MEN", "A_WEN", "A_REN", "A_DLY", "A_DOUT",
@@ -467,6 +472,22 @@ def resolution(text):
     return 0.5 * 10.0 ** (-decimals + (int(exponent) if exponent else 0))
 
 
+def significant_rounding(value, digits):
+    """Half a unit of the last of so many significant digits of a value."""
+    if value == 0:
+        return 0.0
+    return 0.5 * 10.0 ** (math.floor(math.log10(abs(value))) - digits + 1)
+
+
+def window_rounding(window):
+    """Largest relative error of the window's length from the note's rounded bounds."""
+    start, end = (significant_rounding(bound, WINDOW_DIGITS) for bound in window)
+    if max(start, end) >= PERIOD_NS / 2:
+        raise CheckError(f"the note rounds the window {window[0]:g} to {window[1]:g} ns by up to "
+                         f"{max(start, end):g} ns, enough to move a read across a bound")
+    return (start + end) / (window[1] - window[0] - start - end)
+
+
 def separate_estimate(liberty, probe):
     """Clock pin energy with each state weighted by the product of its enables' separate probabilities."""
     energy = 0.0
@@ -504,8 +525,9 @@ def match_instances(probes, srams, cells):
         tell(f"{len(inside)} probed SRAMs lie inside hardened blocks, whose power comes from their own runs")
 
 
-def judge(liberty, probes, srams, window_ns):
+def judge(liberty, probes, srams, window):
     """Energy per read of every SRAM in the report, against the Liberty's read energy and the other states' bound."""
+    window_ns = window[1] - window[0]
     read_pj = liberty["clocks"]["A_CLK"][READ_STATE][0]
     tell(f"Liberty {os.path.basename(liberty['path'])}: {read_pj} pJ a read at {liberty['corner']}, "
          f"{liberty['leakage_mw'] * 1e6:.1f} nW leakage, A_DOUT loads of at most "
@@ -515,7 +537,17 @@ def judge(liberty, probes, srams, window_ns):
     if liberty["clocks"]["A_BIST_CLK"][READ_STATE][0] != read_pj:
         raise CheckError("the BIST port's read energy differs from the functional port's")
 
+    # A read's energy is P W / N. Sign-off holds the power P in single precision and prints it
+    # in full, so P is within 2**-24 (or half its last printed digit, where that is coarser),
+    # and it rounds each bound of the window W to six significant digits. The count N is
+    # exact, since the benches put the bounds on falling edges and no rounding under half a
+    # period moves a rising edge across one. The upper bound allows both errors compounded.
+    window_allowance = window_rounding(window)
+    tell(f"upper bound allowance for rounding: {window_allowance:.3e} for the window's bounds to "
+         f"{WINDOW_DIGITS} significant digits, {SINGLE_ROUNDING:.3e} for single-precision power")
+
     failures = []
+    sram_figures = {}
     totals = {"energy": 0.0, "reads": 0, "expected": 0.0, "other": 0.0, "missing": 0.0, "missing_bound": 0.0}
     for instance, sram in sorted(srams.items()):
         probe = probes[instance]
@@ -553,31 +585,36 @@ def judge(liberty, probes, srams, window_ns):
 
         expected_pj = read_pj * reads
         low = expected_pj * (1 - LOW_ALLOWANCE) - slack_pj
-        high = expected_pj + bound_pj + slack_pj
+        power_allowance = max(SINGLE_ROUNDING, sram["resolution_mw"] / sram["mw"] if sram["mw"] else 0.0)
+        allowance = (1 + power_allowance) * (1 + window_allowance) - 1
+        high = (expected_pj + bound_pj) * (1 + allowance)
+        sram_figures[instance] = {"reads": reads, "energy_pj": energy_pj, "ceiling_pj": expected_pj + bound_pj,
+                                  "allowance": allowance, "low_pj": low, "high_pj": high}
         if reads == 0:
             state = "pass" if energy_pj <= high else "FAIL"
-            tell(f"{instance}: not read, {energy_pj:.1f} pJ against at most {high:.1f} pJ: {state}")
+            tell(f"{instance}: not read, {energy_pj:.1f} pJ against at most {high:.1f} pJ "
+                 f"({allowance:.3e} for rounding): {state}")
             if state != "pass":
                 failures.append(f"{instance} draws {energy_pj:.1f} pJ without a read, more than {high:.1f} pJ")
         else:
             state = "pass" if low <= energy_pj <= high else "FAIL"
             internal_pj = sram["internal_mw"] * window_ns / reads
             tell(f"{instance}: {energy_pj / reads:.2f} pJ a read ({internal_pj:.2f} internal) against {read_pj:.2f} pJ, "
-                 f"allowed {low / reads:.2f} to {high / reads:.2f}, not read at {100 * (1 - reads / edges):.2f}% "
-                 f"of edges: {state}")
+                 f"allowed {low / reads:.2f} to {high / reads:.4f} ({allowance:.3e} for rounding), not read at "
+                 f"{100 * (1 - reads / edges):.2f}% of edges: {state}")
             if state != "pass":
                 separate_pj = separate_estimate(liberty, probe)
                 tell(f"{instance}: weighting each clock state by the separate probabilities of its enables gives "
                      f"{separate_pj / reads:.2f} pJ a read")
-                failures.append(f"{instance} draws {energy_pj / reads:.2f} pJ a read, outside {low / reads:.2f} "
-                                f"to {high / reads:.2f} pJ")
+                failures.append(f"{instance} draws {energy_pj / reads:.4f} pJ a read, outside {low / reads:.2f} "
+                                f"to {high / reads:.4f} pJ")
         totals["energy"] += energy_pj
         totals["reads"] += reads
         totals["expected"] += expected_pj
         totals["other"] += bound_pj
         totals["missing"] += max(0.0, expected_pj - energy_pj)
         totals["missing_bound"] += max(0.0, expected_pj + bound_pj - energy_pj)
-    return read_pj, totals, failures
+    return read_pj, totals, sram_figures, failures
 
 
 def main():
@@ -607,7 +644,7 @@ def main():
     # Count the accesses of the same bench run over the same window
     probes = count_accesses(arguments.level, config, window, arguments.out, arguments.threads, arguments.timeout)
     match_instances(probes, srams, cells)
-    read_pj, totals, failures = judge(liberty, probes, srams, window[1] - window[0])
+    read_pj, totals, sram_figures, failures = judge(liberty, probes, srams, window)
     if totals["reads"]:
         tell(f"all SRAMs: {totals['energy']:.0f} pJ for {totals['reads']} reads, "
              f"{totals['energy'] / totals['reads']:.2f} pJ a read; {read_pj} pJ x reads = {totals['expected']:.0f} pJ, "
@@ -624,6 +661,7 @@ def main():
         "charged_pj": totals["energy"],
         "missing_mw": totals["missing"] / window_ns,
         "missing_bound_mw": totals["missing_bound"] / window_ns,
+        "srams": sram_figures,
         "failures": failures,
     }
     summary_path = os.path.join(arguments.out, "summary.json")

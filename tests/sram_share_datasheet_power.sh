@@ -4,10 +4,19 @@ set -u
 
 out=$1
 root=$(cd "$(dirname "$0")/.." && pwd)
-good=$root/tests/cases/sram_share_lane_virus
 rm -rf "$out"
 mkdir -p "$out"
 status=0
+
+# The case was taken when the lane's latency was 8 cycles, and the lane's bench now
+# gives its first sample a cycle later. Move the window with it.
+good=$out/lane_virus
+cp -r "$root/tests/cases/sram_share_lane_virus" "$good"
+sed -i 's/from 7882.5 to 27075 ns/from 7890 to 27082.5 ns/' "$good/report.json"
+if ! grep -q "from 7890 to 27082.5 ns" "$good/report.json"; then
+  echo "sram share: FAIL, the case's window note is not the one this test moves"
+  exit 1
+fi
 
 # Run the check on one sign-off folder and compare the exit status and the last line
 expect() {
@@ -58,6 +67,46 @@ missing() {
 echo "sram share: the lane's virus power run as sign-off reported it"
 expect pass "$good" "PASS"
 missing below 0.001
+cp "$out/sim/summary.json" "$out/lane_virus_summary.json"
+
+# Scale the first SRAM that is read so that its energy per read is its ceiling
+# before rounding (reads and the bound on everything else) times a factor, which
+# may use that SRAM's allowance for rounding
+at_ceiling() {
+  local name=$1 factor=$2
+  variant "$name" "
+summary = json.load(open('$out/lane_virus_summary.json'))
+instance, figures = next(item for item in sorted(summary['srams'].items()) if item[1]['reads'])
+allowance = figures['allowance']
+ceiling = figures['ceiling_pj'] / figures['reads']
+target = ceiling * ($factor)
+scale = target * figures['reads'] / figures['energy_pj']
+print(f'sram share: {instance} at {target:.4f} pJ a read, its ceiling {ceiling:.4f} and allowance {allowance:.3e}')
+for row in rows:
+    if row[0] == instance:
+        added = [float(value) * (scale - 1) for value in row[2:6]]
+        row[2:6] = [repr(float(value) * scale) for value in row[2:6]]
+        for part, watts in zip(('internal', 'switching', 'leakage'), added):
+            report['figures'][f'{part}_power_mw'] += 1e3 * watts
+        report['figures']['power_mw'] += 1e3 * added[3]
+        report['figures']['macro_power_mw'] += 1e3 * added[3]
+"
+}
+
+# Readings just inside and just outside the allowance for the report's rounding
+echo "sram share: an SRAM at 0.9 of its allowance above its ceiling"
+at_ceiling within_rounding "1 + 0.9 * allowance"
+expect pass "$out/within_rounding" "PASS"
+echo "sram share: an SRAM one unit of single precision above its allowance"
+at_ceiling above_rounding "(1 + allowance) * (1 + 2 ** -23)"
+expect fail "$out/above_rounding" "pJ a read, outside"
+
+# The top's virus_half run read u_sram1 at 49.637 pJ (49.64 printed) against a
+# ceiling of 49.6355, 3.0e-5 and up to 9.1e-5 above it, ten to thirty times what
+# rounding can explain
+echo "sram share: an SRAM at 49.64 against a ceiling of 49.6355, as the top's virus_half run read u_sram1"
+at_ceiling top_virus_half "49.64 / 49.6355"
+expect fail "$out/top_virus_half" "pJ a read, outside"
 
 # Add the datasheet's 72.56 uW/MHz at 133.3 MHz to every SRAM, which counts its reads twice
 echo "sram share: the datasheet's write-through figure added to every SRAM"
@@ -95,7 +144,7 @@ for item in report["checks"]["power"]["items"]:
 expect fail "$out/slow_corner" "at the corner slow_1p08V_125C"
 variant later_window '
 power = report["checks"]["power"]
-power["notes"] = [note.replace("from 7882.5 to 27075 ns", "from 7890 to 27082.5 ns") for note in power["notes"]]
+power["notes"] = [note.replace("from 7890 to 27082.5 ns", "from 7897.5 to 27090 ns") for note in power["notes"]]
 '
 expect fail "$out/later_window" "so the stimulus differs"
 variant garbled 'rows[0][5] = "about 6.7 mW"'

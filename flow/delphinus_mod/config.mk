@@ -18,6 +18,11 @@ export ADDITIONAL_TYP_LIBS += $(LANE)/filter_lane_typ.lib
 
 include $(PROJECT_DIR)/flow/common.mk
 
+# Threads of every stage, fixed here, where the count is an input of every
+# stage, so that a build at any THREADS starts from the same settings as the
+# released database
+override export NUM_CORES = 12
+
 # Synthesis maps the top's own logic, before the lanes' views exist
 export LIB_FILES = $(filter-out $(LANE)/%,$(SLOW_LIB_FILES))
 
@@ -30,6 +35,13 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/delphinus_mod/taps.tcl
 # (27 minutes); the strip has room to spare east and west of the centre.
 export PLACE_DENSITY = 0.42
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/delphinus_mod/global_place.tcl
+
+# Spare cells: 1.25% of the top's cell area, with full clusters beside the
+# register port, symbol timing, mapper and reader and gate clusters on a grid
+# over the strip (implementation guide, spare cells)
+export SPARE_BUDGET = 4800
+export SPARE_FULL = u_reg_port.* u_symbol_path.u_timing.* u_symbol_path.u_mapper.* u_symbol_path.u_reader.*
+export SPARE_CLOCK = clk
 
 # Routing: every layer for signals up to TopMetal1, TopMetal2 for power only
 export MAX_ROUTING_LAYER = TopMetal1

@@ -5,6 +5,10 @@
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 
+# Keep the spare flops, now sinks of the tree
+source $::env(FLOW_LIB)/spares.tcl
+keep_spare_flops
+
 # Buffer the ports that the stock port buffering missed, the scan chains' ends
 source $::env(FLOW_LIB)/ports.tcl
 buffer_bare_ports sg13g2_buf_4

@@ -10,6 +10,10 @@ if { [info exists ::env(TIE_SHARE)] && $::env(TIE_SHARE) ne "" } {
 
 # Stitch by global placement, so each chain runs through one region
 stitch_scan_chains $::scan_domains 800
+
+# Spare cells, after the chains and the shared ties, so that they join neither
+source $::env(FLOW_LIB)/spares.tcl
+place_spares $::env(SPARE_BUDGET) $::env(SPARE_FULL) $::env(SPARE_CLOCK)
 estimate_parasitics -placement
 
 # Put the cells that placement added on the supplies
