@@ -24,8 +24,8 @@ for the workload and both rates of the virus, ended SIGNOFF PASS (run
    * - Item
      - Value
    * - commit
-     - 9f12a83, from which ``make handoff`` gathered the views; the commit
-       tagged ``v1.1`` adds only these notes
+     - 9f12a83, from which ``make handoff`` gathered the views; commit
+       207e1b2, the release, adds only these notes
    * - working tree at ``make handoff``
      - clean, as ``manifest.json`` records it
    * - run of ``filter_lane``
@@ -152,6 +152,13 @@ inside its band. In addition:
 - The lane's layout leaves about 120 um2 of cells before its utilization
   leaves the band, so a later repair that adds cells to it needs room found
   elsewhere first.
+- Release 1.1's top does not rebuild from commit 207e1b2. A clean checkout
+  built with ``make signoff THREADS=8`` gave the lane of ``lane-area-6``
+  again, but a top with 384,910 um2 of cells and 26,280 timed and 4,410
+  excepted endpoints (``top-area-2``: 385,164 um2, 26,285 and 4,420), and its
+  sign-off record check failed in all three variants. Start any change to
+  release 1.1 from the views and GDS that ``make handoff`` gathered, not from
+  a rebuild.
 
 
 Release 1.0
@@ -177,8 +184,8 @@ layouts with that item open.
    * - Item
      - Value
    * - commit
-     - f33b5df, from which ``make handoff`` gathered the views; the commit
-       tagged ``v1.0`` adds only these notes
+     - f33b5df, from which ``make handoff`` gathered the views; commit
+       cbec29e, the release, adds only these notes
    * - working tree at ``make handoff``
      - clean, as ``manifest.json`` records it
    * - run of ``filter_lane``

@@ -83,13 +83,6 @@ proc spare_cluster { name kinds x y clock_net } {
     incr x [[$inst getMaster] getWidth]
   }
 
-  # Keep gates and ties from sizing and removal; the flops stay free for the
-  # tree builder, which stops on a kept sink, and are kept after the tree
-  foreach inst $cells {
-    if { [$inst findITerm CLK] eq "NULL" } {
-      $inst setDoNotTouch 1
-    }
-  }
   return $cells
 }
 
@@ -232,6 +225,15 @@ proc place_spares { budget full_patterns clock_port } {
     spare_cluster g$index $::spare_gate_kinds $x $y $clock_net
     incr index
     set area [expr { $area + $gate_area }]
+  }
+  # Put the spares on the supplies, then keep gates and ties from sizing and
+  # removal. A kept cell is skipped by global_connect, and the flops stay free
+  # for the tree builder, which stops on a kept sink; they are kept after it.
+  global_connect
+  foreach inst [$block getInsts] {
+    if { [string match spare_* [$inst getName]] && [$inst findITerm CLK] eq "NULL" } {
+      $inst setDoNotTouch 1
+    }
   }
   puts [format "Spares: %d gate clusters on a %d um grid, %d full clusters, %.0f um2 with ties (budget %.0f um2; %.1f um2 a gate cluster, %.1f a full one)" \
     $index $pitch_um $created $area $budget $gate_area $full_area]

@@ -10,8 +10,9 @@ cycle with a root-raised-cosine polyphase filter.
 
 ![Top level of run top-area-2 after routing, grid hidden, the four lanes as blocks along the north edge](runs/delphinus_mod_routed.png)
 
-Release 1.1 (tag `v1.1`) is the delivered block, and it replaces release 1.0
-(tag `v1.0`). In run `release-3`, `make signoff SIGNOFF_FLAGS=--release` ran
+Release 1.1 (commit 207e1b2) is the delivered block, and it replaces release
+1.0 (commit cbec29e). No release tag is in the repository: name a release by
+its commit. In run `release-3`, `make signoff SIGNOFF_FLAGS=--release` ran
 as one command on the layouts of runs `lane-area-6` and `top-area-2`, and
 every sign-off run of both levels, for the workload, the virus and the virus
 at rate 0.5 (`virus_half`), ended SIGNOFF PASS. A first run of the same
@@ -41,6 +42,29 @@ its enables, so a pattern SRAM read at half the edges is charged half its read
 energy. `make sram-share` stands in for that part of the power figure, `make
 ir-sum` adds the missing power to the summed drop, and the item is listed as a
 fault of the tool in `signoff/pending`.
+
+## Rebuilding release 1.1, and main after it
+
+Release 1.1's top does not rebuild from its commit. A clean checkout of
+207e1b2 with an empty `build/`, run as `make signoff THREADS=8`, gave a lane
+equal in every figure to `lane-area-6`, but a top that differs from
+`top-area-2`: 384,910 against 385,164 um2 of cells, 26,280 against 26,285
+timed endpoints and 4,410 against 4,420 excepted ones, hold +0.063 ns, and
+the worst SRAM input `u_sram0` `A_DIN[51]` at 0.5789 ns. The top's sign-off
+record check then failed in all three variants. The counts of the rebuild
+equal those of `top-closure-7`, so the netlist or views of `top-area-2`
+differ from what the committed flow gives, not only its placement and
+routing. The cause is not found. The lane's layout was found independent of
+the thread count: its final DEF, without the header, and its netlist were
+byte-equal from builds at 6 and 8 threads (record `lane-base`).
+
+Main after release 1.1 carries the flow of release 1.2, which is not yet
+built at both levels or signed off: spare cells at both levels
+(`flow/lib/spares.tcl`), a flow thread count fixed in each level's
+configuration (`NUM_CORES`, lane 6, top 12), the scan-shift and floorplan
+checks' rule for spare flops, an allowance for rounding in `make
+sram-share`, and `scripts/area_breakdown.py`, which counts the cell area of a
+level by stage and origin. The figures below are release 1.1's.
 
 ## Targets and results
 
