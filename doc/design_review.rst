@@ -175,3 +175,72 @@ fixes had changed.
        applies pending rate changes and slips. The first sample follows 11
        edges after the edge that samples the trigger.
      - ``test=trigger``
+
+Review of release 1.2
+---------------------
+
+The plan's section on spare cells and changes after release, and the work for
+release 1.2, were reviewed once against the requirements, the plan and the
+project as landed after release 1.1. The last column gives what shows each
+fix in this repository, and says where that is still to be run.
+
+.. list-table:: Review of release 1.2
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - A full cluster at the smallest drives is about 13 cells and 223 um2.
+       With every cell within 100 um, full clusters would take 3.2% of a
+       lane's cells and about 9% of the top's.
+     - serious
+     - A budget of 1% to 1.5% of each level's cell area, spares and ties
+       together, sets the count and the pitch. Gate clusters go on the grid,
+       full clusters only beside the likeliest logic. The lane's cells are
+       held to 305,700 um2.
+     - ``place_spares`` prints count, pitch and area from the budget (lane at
+       global placement: 40 gate and 3 full clusters, 122 um, 3,877 um2);
+       the floorplan check on release 1.2's final layouts is still to run
+   * - 12
+     - The scan-shift check failed any flop on no chain, and the floorplan
+       check any scan cell on no chain, so a spare flop failed both.
+     - serious
+     - Spare flops are sinks of the clock tree and off the chains. Both
+       checks accept a ``spare_*`` flop off the chains with the reason
+       printed and still fail any other loose flop.
+     - ``tests/scan_shift_spare_flop.sh`` and ``tests/floorplan_spare_flop.py``
+       (a loose flop fails, a spare passes); scan-sim and floorplan-check on
+       release 1.2 still to run
+   * - 13
+     - The sign-off record's 2% bands pass a layout that differs in placement
+       and routing, so they cannot show that a rebuild repeats a release.
+     - serious
+     - A second clean build at another thread count is compared with the
+       recorded layout by identity. Each level's configuration fixes the
+       flow's thread count.
+     - record ``lane-base``: the lane's final DEF and netlist byte-equal from
+       builds at 6 and 8 threads; the comparison of release 1.2 at both
+       levels is still to run
+   * - 14
+     - A spare trial of frozen, routing and LVS alone skips the checks that a
+       change in metal only most often fails, and wiring a gate into a net
+       changes the function.
+     - serious
+     - The trial puts a spare buffer or two spare inverters into a long net,
+       in a configuration of its own with the same limits and a ``[frozen]``
+       table, and runs frozen, placement, routing, antenna, drc, lvs, equiv,
+       slack and electrical.
+     - still to run, on release 1.2's lane
+   * - 15
+     - The lane's tie sharing moves loads by reconnecting them, which a kept
+       cell refuses, so spares added after it would keep one tie cell a pin.
+     - serious
+     - Each cluster has its own tie-high and tie-low cells, at most eight pins
+       each, at both levels, and is kept only once its ties are final.
+     - ``spare_cluster`` (8 low and 7 high pins in a gate cluster, 16 and 13
+       on two of each in a full one); the electrical check on release 1.2
+       still to run

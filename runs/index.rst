@@ -372,6 +372,16 @@ DRC are given once the run reaches a stage that measures them.
      - 0
      - 0 at both levels, main and extra rules
      - 311,935 lane, 385,164 top
+   * - ``lane-base``
+     - 207e1b2 at 6 and at 8 threads
+     - ``filter_lane``
+     - GDS and views twice; final DEF and netlist byte-equal; cell area by stage and origin
+     - +0.181
+     - 0
+     - +0.058 fast
+     - 0
+     - not run
+     - 311,935
 
 Cell areas count every placed standard cell, buffers and scan flip-flops included,
 without the SRAMs
@@ -406,3 +416,4 @@ Records
    lane-area
    lane-area-6
    release-3
+   lane-base
