@@ -294,6 +294,32 @@ signoff-runs:
 	  done; \
 	done; exit $$status
 
+# Spare trial: a spare buffer put into a long net of a copy of the routed lane,
+# in metal only (flow/lib/spare_trial.tcl), then the stock final report and GDS,
+# and sign-off of the result with its own configuration, whose [frozen] table
+# compares it with the lane's final database. Not released.
+SPARE_TRIAL := build/filter_lane_spare_trial
+spare_trial_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/filter_lane/config.mk WORK_HOME=$(CURDIR)/$(SPARE_TRIAL) \
+  RESULTS_DIR=$(CURDIR)/$(SPARE_TRIAL) LOG_DIR=$(CURDIR)/$(SPARE_TRIAL)/logs \
+  REPORTS_DIR=$(CURDIR)/$(SPARE_TRIAL)/reports OBJECTS_DIR=$(CURDIR)/$(SPARE_TRIAL)/objects
+.PHONY: spare-trial spare-trial-signoff
+spare-trial: filter_lane-final
+	rm -rf $(SPARE_TRIAL) && mkdir -p $(SPARE_TRIAL)
+	cp build/filter_lane/6_final.odb $(SPARE_TRIAL)/6_start.odb
+	cp build/filter_lane/6_final.sdc $(SPARE_TRIAL)/6_start.sdc
+	cp build/filter_lane/6_final.spef $(SPARE_TRIAL)/6_start.spef
+	cp build/filter_lane/6_final.sdc $(SPARE_TRIAL)/6_1_fill.sdc
+	cp build/filter_lane/outline.mk build/filter_lane/clock_period.txt $(SPARE_TRIAL)/
+	$(spare_trial_orfs) run CORNERS="slow fast" RUN_SCRIPT=$(CURDIR)/flow/lib/spare_trial.tcl \
+	  RUN_LOG_NAME_STEM=spare_trial
+	$(spare_trial_orfs) do-6_final.sdc do-6_report do-gds
+
+SPARE_TRIAL_CHECKS := frozen,placement,routing,antenna,drc,lvs,equiv,slack,electrical
+spare-trial-signoff: spare-trial
+	signoff run signoff/filter_lane_spare_trial.toml --only $(SPARE_TRIAL_CHECKS) \
+	  -j $(SIGNOFF_JOBS) --out build/signoff/filter_lane-spare-trial
+
 # Outlines at RTL freeze: the lane at 53% from its final cell area, and the
 # top's 2:1 outline that follows
 .PHONY: outline-freeze

@@ -102,6 +102,10 @@ for { set round 1 } { $round <= 3 } { incr round } {
 }
 check_antennas
 
+# Judge the SRAM inputs again after the antenna rounds, with the routing
+# blockages still in place, and repair until none is late (eco.tcl)
+repair_sram_inputs 0.9 3
+
 # Take the routing blockages away, so that the layout holds only wires, vias
 # and the macros' own obstructions. The level is not extracted again here,
 # since extraction drops the router's patches from the database that the flow
