@@ -75,6 +75,7 @@ final_inputs = $(call stamp,$(1),route) $(call backend_inputs,$(1)) $(FINAL_INPU
   flow/lib/pre_global_route.tcl constraints/$(1)/flow.sdc
 routed_picture_inputs = $(call stamp,$(1),final) flow/lib/picture.tcl
 grid_picture_inputs = $(call stamp,$(1),final) flow/lib/picture.tcl
+spares_picture_inputs = $(call stamp,$(1),final) flow/lib/picture.tcl
 abstract_inputs = $(call stamp,$(1),final) flow/lib/abstract.tcl flow/lib/parasitics.tcl \
   flow/lib/routed.tcl flow/scripts/scale_spef.py
 
@@ -98,7 +99,7 @@ cts: $(addsuffix -cts,$(LEVELS))
 grt: $(addsuffix -grt,$(LEVELS))
 route: $(addsuffix -route,$(LEVELS))
 final: $(addsuffix -final,$(LEVELS)) $(addsuffix -routed-picture,$(LEVELS)) \
-  $(addsuffix -grid-picture,$(LEVELS))
+  $(addsuffix -grid-picture,$(LEVELS)) $(addsuffix -spares-picture,$(LEVELS))
 
 synth: $(addsuffix -synth,$(LEVELS))
 floorplan: $(addsuffix -floorplan,$(LEVELS))
@@ -129,7 +130,7 @@ GRT_INPUTS_filter_lane := flow/filter_lane/global_route.tcl
 
 define level_rules
 .PHONY: $(1)-synth $(1)-floorplan $(1)-globalplace $(1)-place $(1)-timing $(1)-picture
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-routed-picture $(1)-grid-picture
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-routed-picture $(1)-grid-picture $(1)-spares-picture
 
 $(1)-synth: $(SRAM_LIBS)
 	@$(call fresh,$(1),synth,build/$(1)/1_2_yosys.v) || { \
@@ -200,6 +201,13 @@ $(1)-grid-picture: $(1)-final
 	    -threads $(THREADS) flow/lib/picture.tcl && \
 	  $(call record,$(1),grid_picture,runs/$(1)_grid.png); }
 
+$(1)-spares-picture: $(1)-final
+	@$(call fresh,$(1),spares_picture,runs/$(1)_spares.png) || { \
+	  DATABASE=$(CURDIR)/build/$(1)/6_final.odb IMAGE=$(CURDIR)/runs/$(1)_spares.png SPARES=1 \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_settings -exit \
+	    -threads $(THREADS) flow/lib/picture.tcl && \
+	  $(call record,$(1),spares_picture,runs/$(1)_spares.png); }
+
 $(1)-routed-picture: $(1)-final
 	@$(call fresh,$(1),routed_picture,runs/$(1)_routed.png) || { \
 	  DATABASE=$(CURDIR)/build/$(1)/6_final.odb IMAGE=$(CURDIR)/runs/$(1)_routed.png WIRES=1 \
@@ -252,8 +260,8 @@ delphinus_mod-floorplan: filter_lane-abstract
 
 # Every level from a clean checkout to GDS and its views, lane first
 signoff-build:
-	$(MAKE) --no-print-directory filter_lane-final filter_lane-routed-picture filter_lane-views
-	$(MAKE) --no-print-directory delphinus_mod-final delphinus_mod-routed-picture delphinus_mod-views
+	$(MAKE) --no-print-directory filter_lane-final filter_lane-routed-picture filter_lane-spares-picture filter_lane-views
+	$(MAKE) --no-print-directory delphinus_mod-final delphinus_mod-routed-picture delphinus_mod-spares-picture delphinus_mod-views
 
 # Sign-off of the whole block: every level from a clean checkout to GDS and its
 # views, the sign-off command at both levels for the three power variants,
@@ -270,12 +278,12 @@ SIGNOFF_LEVELS ?= $(LEVELS)
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-runs
 signoff:
-	$(MAKE) --no-print-directory filter_lane-final filter_lane-routed-picture filter_lane-views
+	$(MAKE) --no-print-directory filter_lane-final filter_lane-routed-picture filter_lane-spares-picture filter_lane-views
 	@status=0; mkdir -p build/signoff; \
 	$(MAKE) --no-print-directory signoff-runs SIGNOFF_LEVELS=filter_lane \
 	  > build/signoff-filter_lane.log 2>&1 & lane=$$!; \
 	$(MAKE) --no-print-directory delphinus_mod-final delphinus_mod-routed-picture \
-	  delphinus_mod-views || status=1; \
+	  delphinus_mod-spares-picture delphinus_mod-views || status=1; \
 	wait $$lane || status=1; cat build/signoff-filter_lane.log; \
 	$(MAKE) --no-print-directory -k signoff-runs SIGNOFF_LEVELS=delphinus_mod checks \
 	  floorplan-check || status=1; \
@@ -310,6 +318,7 @@ spare-trial: filter_lane-final
 	cp build/filter_lane/6_final.sdc $(SPARE_TRIAL)/6_start.sdc
 	cp build/filter_lane/6_final.spef $(SPARE_TRIAL)/6_start.spef
 	cp build/filter_lane/6_final.sdc $(SPARE_TRIAL)/6_1_fill.sdc
+	cp build/filter_lane/6_final.sdc $(SPARE_TRIAL)/5_route.sdc
 	cp build/filter_lane/outline.mk build/filter_lane/clock_period.txt $(SPARE_TRIAL)/
 	$(spare_trial_orfs) run CORNERS="slow fast" RUN_SCRIPT=$(CURDIR)/flow/lib/spare_trial.tcl \
 	  RUN_LOG_NAME_STEM=spare_trial

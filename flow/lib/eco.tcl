@@ -196,6 +196,9 @@ proc repair_sram_inputs { margin rounds } {
     puts [format "SRAM inputs: round %d, worst %s %.4f ns, %d nets over a limit or over %.2f of 0.5952 ns" \
       $round $pin $slew [dict size $nets] $margin]
     if { [dict size $nets] == 0 } {
+      # The extraction drops the router's patches from the database, and a
+      # later session then cannot read its wires (DRT-1010): route once more
+      detailed_route {*}$::all_args
       return $total
     }
     global_route -start_incremental
@@ -253,5 +256,6 @@ proc repair_sram_inputs { margin rounds } {
   lassign [worst_sram_input] slew pin
   puts [format "SRAM inputs: after %d rounds, worst %s %.4f ns, %d nets still over" \
     $rounds $pin $slew [dict size [late_sram_nets $margin]]]
+  detailed_route {*}$::all_args
   return $total
 }

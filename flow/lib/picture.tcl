@@ -22,6 +22,12 @@ proc save_picture {} {
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Instances/Physical/*" visible false
   }
+  if { [info exists ::env(SPARES)] } {
+    # The spare cells highlighted over the placed cells, wires hidden
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    select -type Inst -name "spare_*" -highlight 2
+  }
   gui::fit
 
   # Draw 2.5 um a pixel: coarser drops the standard cells

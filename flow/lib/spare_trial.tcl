@@ -175,8 +175,10 @@ foreach inst [$block getInsts] {
 }
 puts "Spare trial: $changed cells new, moved or changed"
 
+# Write the database before extracting, since the extraction drops the
+# router's patches from it (DRT-1010 in the next session)
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 read_routed_parasitics spare_trial
 set after [get_property [get_pins $load_pin] slack_max]
 puts [format "Spare trial: setup slack at %s after: %.3f ns (%.3f ns before)" $load_pin $after $before]
 report_checks -path_delay max -through [get_pins [$spare getName]/X] -format full -fields {cap slew} -digits 3
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
