@@ -66,7 +66,8 @@ proc spare_cluster { name kinds x y clock_net } {
     for { set first 0; set index 0 } { $first < [llength $pins] } { incr first $::spare_tie_pins; incr index } {
       set suffix [expr { $value ? "tiehi" : "tielo" }]$index
       set inst [odb::dbInst_create $block [$db findMaster $tie] spare_${name}_$suffix]
-      set net [odb::dbNet_create $block spare_${name}_$suffix]
+      # The net takes a name of its own: Yosys refuses a cell and a net of one name
+      set net [odb::dbNet_create $block spare_${name}_${suffix}_net]
       [$inst findITerm $output] connect $net
       foreach iterm [lrange $pins $first [expr { $first + $::spare_tie_pins - 1 }]] {
         $iterm connect $net
