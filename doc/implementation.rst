@@ -643,6 +643,102 @@ sign-off's; the first session's log gives the figure that sign-off reads. The re
 ``route-2`` to ``route-4`` and ``closure-1`` to ``closure-7`` tell how this was
 found.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a change after the base layers are
+made can be drawn in metal only. ``flow/lib/spares.tcl`` places them after
+global placement, once the scan chains are stitched and the tie cells shared,
+and the figures below are from its log in record ``release-4``.
+
+Budget and kinds
+~~~~~~~~~~~~~~~~
+
+Each level's budget is about 1.25% of its cell area, spares and their tie
+cells together: 3,800 um2 for the lane (1.25% of the specification's lane
+limit of 305,700 um2) and 4,800 um2 for the top (1.25% of its 385,000 um2 of
+cells in release 1.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Cells, each with its inputs tied
+     - Area with its ties
+   * - gate cluster
+     - ``sg13g2_inv_1``, ``sg13g2_buf_1``, ``sg13g2_nand2_1``,
+       ``sg13g2_nor2_1``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``,
+       ``sg13g2_o21ai_1``, one ``sg13g2_tielo`` and one ``sg13g2_tiehi``
+     - 78.0 um2
+   * - full cluster
+     - the gate cluster's seven gates, ``sg13g2_and2_1``, ``sg13g2_or2_1``,
+       ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``, a ``sg13g2_dfrbpq_1`` and a
+       ``sg13g2_sdfrbpq_1``, two ``sg13g2_tielo`` and two ``sg13g2_tiehi``
+     - 252.2 um2
+
+Full clusters stand at the cell nearest the centre of the logic likeliest to
+change: at the lane, the symbol select (``u_select``) and the two output
+stages (``u_output_i``, ``u_output_q``); at the top, the register port
+(``u_reg_port``), the symbol timing, the mapper and the pattern reader. The
+gate-cluster count is what the budget leaves after the full clusters, in whole
+clusters (lane: (3,800 - 3 x 252.2) / 78.0 = 39.0; top: (4,800 - 4 x 252.2) /
+78.0 = 48.6, so 48), and the pitch is the widest
+square grid whose points in the logic area number at least that many. A grid
+point within 20 um of a macro, in a placement blockage or in a 20 um square
+with no cell is skipped. The widest such grid can hold a few more points than
+the count, and every point gets a cluster: the lane's 122 um grid holds 40
+(3,877 um2, 2% over its budget) and the top's 143 um grid 52 (5,066 um2, 5.5%
+over), both within the plan's 1% to 1.5% of the level's cell area.
+
+Each cluster has its own tie-high and tie-low cells, with at most eight pins
+on one tie cell (the kit's fanout limit). Names are
+``spare_<cluster>_<kind>``, with clusters ``g0``, ``g1``, ... and ``f0``,
+``f1``, ... Once their ties are final, gates and ties are kept from sizing and
+removal (dont_touch). The flip-flops are sinks of the level's clock (for a
+full cluster, of the clock that most of its group's registers use) and stay
+off the scan chains; they are kept only after the clock tree is built, since
+the tree builder stops on a kept sink. The scan-shift and floorplan checks
+accept a ``spare_*`` flop off the chains and print the reason, and their tests
+show a loose flop of another name failing.
+
+.. list-table:: Spares of each level (record ``release-4``)
+   :header-rows: 1
+
+   * - Level
+     - Gate clusters, pitch
+     - Full clusters (lower-left corner of the cluster, um)
+     - Area with ties
+   * - ``filter_lane``
+     - 40 on a 122 um grid
+     - ``f0`` beside ``u_select`` at (476.6, 310.1); ``f1`` beside
+       ``u_output_i`` at (547.2, 361.7); ``f2`` beside ``u_output_q`` at
+       (813.6, 571.0)
+     - 3,877 um2 (40 x 78.0 + 3 x 252.2)
+   * - ``delphinus_mod``
+     - 52 on a 143 um grid
+     - ``f0`` beside ``u_reg_port`` at (1,800.9, 121.5); ``f1`` beside
+       ``u_symbol_path.u_timing`` at (1,214.7, 465.8); ``f2`` beside
+       ``u_symbol_path.u_mapper`` at (1,493.5, 379.8); ``f3`` beside
+       ``u_symbol_path.u_reader`` at (2,100.4, 187.8)
+     - 5,066 um2 (52 x 78.0 + 4 x 252.2)
+
+``runs/filter_lane_spares.png`` and ``runs/delphinus_mod_spares.png`` show
+each level's final layout with the spares marked.
+
+A change in metal only
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make spare-trial`` shows the lane's spares serving: on a copy of the routed
+lane it frees a spare buffer's input from its tie cell, puts the buffer
+between the driver and the load of a long net (150 um or more, over 2 ns of
+setup slack, at most 40 um of detour), and routes again only the nets whose
+pins changed. ``make spare-trial-signoff`` then runs frozen, placement,
+routing, antenna, drc, lvs, equiv, slack and electrical with its own
+configuration (``signoff/filter_lane_spare_trial.toml``), whose ``[frozen]``
+table keeps the ports, pins, outline, logic, clock tree and base layers of
+the lane's final database. Record ``release-4`` gives what the trial found.
+The trial is not released.
+
 Test
 ----
 

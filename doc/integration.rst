@@ -639,6 +639,48 @@ The sample output has no ready signal either. ``dac_valid`` marks the cycles
 that carry playback samples. Lane 0 holds the earliest sample of each cycle
 and lane 3 the latest, as Interface, section Samples, states.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for a later change in metal only, named
+``spare_<cluster>_<kind>``: gate clusters ``g0``, ``g1``, ... on a grid, and
+full clusters ``f0``, ``f1``, ... beside the logic likeliest to change.
+Implementation, section Spare cells, gives the kinds and how the budget sets
+the count and the pitch. Every spare input is tied to its cluster's own
+``sg13g2_tielo`` or ``sg13g2_tiehi``, at most eight pins to a tie cell, and
+every output is open. The spare flip-flops are clocked by the level's clock
+and lie on no scan chain, so a scan pattern does not see them. Gates and
+ties are marked dont_touch in the delivered databases.
+
+.. list-table:: Spares (record ``release-4``)
+   :header-rows: 1
+
+   * - Level
+     - Gate clusters
+     - Full clusters, lower-left corner in the level's coordinates (um)
+     - Area with ties
+   * - each ``filter_lane``
+     - 40, on a 122 um grid; each an ``inv_1``, ``buf_1``, ``nand2_1``,
+       ``nor2_1``, ``mux2_1``, ``a21oi_1`` and ``o21ai_1``
+     - ``f0`` at (476.6, 310.1) by the symbol select; ``f1`` at (547.2, 361.7)
+       by the I output stage; ``f2`` at (813.6, 571.0) by the Q output stage;
+       each adds an ``and2_1``, ``or2_1``, ``xor2_1``, ``xnor2_1``,
+       ``dfrbpq_1`` and ``sdfrbpq_1``
+     - 3,877 um2
+   * - ``delphinus_mod``
+     - 52, on a 143 um grid, of the same kinds
+     - ``f0`` beside ``u_reg_port`` at (1,800.9, 121.5); ``f1`` beside
+       ``u_symbol_path.u_timing`` at (1,214.7, 465.8); ``f2`` beside
+       ``u_symbol_path.u_mapper`` at (1,493.5, 379.8); ``f3`` beside
+       ``u_symbol_path.u_reader`` at (2,100.4, 187.8)
+     - 5,066 um2 (52 x 78.0 + 4 x 252.2)
+
+A change that uses a spare is drawn on the level's database as ``make``
+rebuilds it, which a build at any thread count repeats (record ``release-4``
+gives the comparison that was run). Record ``release-4`` also gives the spare
+trial on the lane: a spare buffer put into a long net in metal only, and what
+sign-off found on it.
+
 Known limits
 ------------
 

@@ -56,45 +56,45 @@ delphinus_mod-workload,wire_length_um,4.00189e+06
 filter_lane-virus,bench_activity_end_ns,27082.5
 filter_lane-virus,bench_activity_start_ns,7890
 filter_lane-virus,bench_lane_latency_cycles,9
-filter_lane-virus,cell_area_um2,311935
+filter_lane-virus,cell_area_um2,319955
 filter_lane-virus,core_area_um2,1.26808e+06
 filter_lane-virus,die_area_um2,1.28827e+06
 filter_lane-virus,excepted_endpoints,0
 filter_lane-virus,exceptions,6
-filter_lane-virus,hold_slack_ns,0.058455
+filter_lane-virus,hold_slack_ns,0.027594
 filter_lane-virus,period_ns,7.5
-filter_lane-virus,power_mw,64.7957
-filter_lane-virus,setup_slack_ns,0.180965
+filter_lane-virus,power_mw,65.1859
+filter_lane-virus,setup_slack_ns,0.114535
 filter_lane-virus,synth_cells,18498
 filter_lane-virus,timed_endpoints,14547
-filter_lane-virus,wire_length_um,1.15128e+06
+filter_lane-virus,wire_length_um,1.17324e+06
 filter_lane-virus_half,bench_activity_end_ns,27082.5
 filter_lane-virus_half,bench_activity_start_ns,7890
 filter_lane-virus_half,bench_lane_latency_cycles,9
-filter_lane-virus_half,cell_area_um2,311935
+filter_lane-virus_half,cell_area_um2,319955
 filter_lane-virus_half,core_area_um2,1.26808e+06
 filter_lane-virus_half,die_area_um2,1.28827e+06
 filter_lane-virus_half,excepted_endpoints,0
 filter_lane-virus_half,exceptions,6
-filter_lane-virus_half,hold_slack_ns,0.058455
+filter_lane-virus_half,hold_slack_ns,0.027594
 filter_lane-virus_half,period_ns,7.5
-filter_lane-virus_half,power_mw,55.5055
-filter_lane-virus_half,setup_slack_ns,0.180965
+filter_lane-virus_half,power_mw,55.7474
+filter_lane-virus_half,setup_slack_ns,0.114535
 filter_lane-virus_half,synth_cells,18498
 filter_lane-virus_half,timed_endpoints,14547
-filter_lane-virus_half,wire_length_um,1.15128e+06
+filter_lane-virus_half,wire_length_um,1.17324e+06
 filter_lane-workload,bench_activity_end_ns,27082.5
 filter_lane-workload,bench_activity_start_ns,7890
 filter_lane-workload,bench_lane_latency_cycles,9
-filter_lane-workload,cell_area_um2,311935
+filter_lane-workload,cell_area_um2,319955
 filter_lane-workload,core_area_um2,1.26808e+06
 filter_lane-workload,die_area_um2,1.28827e+06
 filter_lane-workload,excepted_endpoints,0
 filter_lane-workload,exceptions,6
-filter_lane-workload,hold_slack_ns,0.058455
+filter_lane-workload,hold_slack_ns,0.027594
 filter_lane-workload,period_ns,7.5
-filter_lane-workload,power_mw,36.0116
-filter_lane-workload,setup_slack_ns,0.180965
+filter_lane-workload,power_mw,36.1371
+filter_lane-workload,setup_slack_ns,0.114535
 filter_lane-workload,synth_cells,18498
 filter_lane-workload,timed_endpoints,14547
-filter_lane-workload,wire_length_um,1.15128e+06
+filter_lane-workload,wire_length_um,1.17324e+06
