@@ -202,9 +202,11 @@ fix in this repository, and says where that is still to be run.
        together, sets the count and the pitch. Gate clusters go on the grid,
        full clusters only beside the likeliest logic. The lane's cells are
        held to 305,700 um2.
-     - ``place_spares`` prints count, pitch and area from the budget (lane at
-       global placement: 40 gate and 3 full clusters, 122 um, 3,877 um2);
-       the floorplan check on release 1.2's final layouts is still to run
+     - ``place_spares`` prints count, pitch and area from the budget (record
+       ``release-4``: lane 40 gate and 3 full clusters, 122 um, 3,877 um2;
+       top 52 gate and 4 full clusters, 143 um, 5,066 um2); the lane's cells
+       miss 305,700 um2 at 319,955 (record ``lane-area-7``, open in
+       ``signoff/pending``)
    * - 12
      - The scan-shift check failed any flop on no chain, and the floorplan
        check any scan cell on no chain, so a spare flop failed both.
@@ -213,8 +215,9 @@ fix in this repository, and says where that is still to be run.
        checks accept a ``spare_*`` flop off the chains with the reason
        printed and still fail any other loose flop.
      - ``tests/scan_shift_spare_flop.sh`` and ``tests/floorplan_spare_flop.py``
-       (a loose flop fails, a spare passes); scan-sim and floorplan-check on
-       release 1.2 still to run
+       (a loose flop fails, a spare passes); ``make scan-sim-filter_lane`` on
+       the lane of record ``release-4`` passes and prints the 6 spare flops
+       it accepted
    * - 13
      - The sign-off record's 2% bands pass a layout that differs in placement
        and routing, so they cannot show that a rebuild repeats a release.
@@ -222,9 +225,10 @@ fix in this repository, and says where that is still to be run.
      - A second clean build at another thread count is compared with the
        recorded layout by identity. Each level's configuration fixes the
        flow's thread count.
-     - record ``lane-base``: the lane's final DEF and netlist byte-equal from
-       builds at 6 and 8 threads; the comparison of release 1.2 at both
-       levels is still to run
+     - record ``lane-base`` (release 1.1's lane at 6 and 8 threads) and
+       record ``release-4`` (the lane of main from a clean clone at
+       ``THREADS=4`` against ``THREADS=8``): final DEF, netlist and views
+       equal; the top's comparison is given there
    * - 14
      - A spare trial of frozen, routing and LVS alone skips the checks that a
        change in metal only most often fails, and wiring a gate into a net
@@ -234,7 +238,9 @@ fix in this repository, and says where that is still to be run.
        in a configuration of its own with the same limits and a ``[frozen]``
        table, and runs frozen, placement, routing, antenna, drc, lvs, equiv,
        slack and electrical.
-     - still to run, on release 1.2's lane
+     - record ``release-4``: ``make spare-trial`` put ``spare_g35_buf`` into
+       a 773.5 um net; all nine checks passed, with 0 cells added or moved
+       and no diode needed
    * - 15
      - The lane's tie sharing moves loads by reconnecting them, which a kept
        cell refuses, so spares added after it would keep one tie cell a pin.
@@ -242,5 +248,5 @@ fix in this repository, and says where that is still to be run.
      - Each cluster has its own tie-high and tie-low cells, at most eight pins
        each, at both levels, and is kept only once its ties are final.
      - ``spare_cluster`` (8 low and 7 high pins in a gate cluster, 16 and 13
-       on two of each in a full one); the electrical check on release 1.2
-       still to run
+       on two of each in a full one); the lane's electrical and structure
+       checks pass in record ``release-4``

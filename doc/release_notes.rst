@@ -1,6 +1,52 @@
 Release notes
 =============
 
+Release 1.2 (not released)
+--------------------------
+
+Release 1.2 is to add spare cells at both levels, recover the lane's cell
+area and make each build repeat its layout at any ``THREADS``, with the
+function, ports, outlines, power grid and limits of release 1.1. Main holds
+its flow, and run ``release-4`` built both levels with it and signed them off
+with ``--record``. It is not released, and release 1.1 (below) stays the
+delivered block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State in ``release-4``
+   * - spares
+     - lane: 40 gate and 3 full clusters, 3,877 um2; top: 52 gate and 4 full
+       clusters, 5,066 um2 (Implementation, section Spare cells)
+   * - lane cells, at most 305,700 um2
+     - missed: 319,955 um2; five flow changes tried (record
+       ``lane-area-7``)
+   * - lane margins no smaller than release 1.1's
+     - missed: setup +0.1145 ns (+0.181), hold +0.0276 ns (+0.058)
+   * - SRAM inputs, at most 0.565 ns at the slow corner
+     - lane 0.5299 ns; top 0.5306 ns
+   * - same layout at another ``THREADS``
+     - lane: equal final DEF, netlist and views from a clean clone at
+       ``THREADS=4``; top: a second build at ``THREADS=8`` had not
+       ended at this commit
+   * - spare trial in metal only
+     - the nine checks pass (``make spare-trial-signoff``)
+   * - sign-off, ``--record``
+     - lane: SIGNOFF PASS in all three variants, and again with
+       ``--release``; top: SIGNOFF PASS in all three variants with ``--record``; its
+       ``--release`` runs had not ended at this commit
+   * - own checks
+     - scan shift at both levels, unknown outputs, MBIST, flat timing and
+       the summed IR drop pass; the floorplan check fails the lane's
+       utilization (54.6%); ``make sram-share`` fails on its ``tool:`` row
+
+Known limits of this state: the lane misses the two targets above, listed in
+``signoff/pending``; the top's margins are also smaller than release
+1.1's (setup +0.1968 against +0.294 ns, hold +0.0511 against +0.056 ns),
+though no target of this release binds them; and the top's identity at
+another ``THREADS`` is open.
+
 Release 1.1
 -----------
 

@@ -382,6 +382,26 @@ DRC are given once the run reaches a stage that measures them.
      - 0
      - not run
      - 311,935
+   * - ``lane-area-7``
+     - 05a6b06 to d9f6e58, attempts at 6 threads
+     - ``filter_lane``
+     - the lane with spares to GDS; five area attempts stopped at placement, the tree, global route or routing
+     - +0.113 (flow)
+     - 0
+     - +0.017 fast (flow, before hold repair)
+     - 0
+     - not run
+     - 319,855; no attempt under 305,700
+   * - ``release-4``
+     - d9f6e58
+     - both
+     - GDS, views and sign-off with ``--record``; lane rebuilt identically at another ``THREADS``; spare trial
+     - lane +0.1145, top +0.1968
+     - 0
+     - lane +0.0276, top +0.0511
+     - 0
+     - clean at both levels
+     - lane 319,955, top 391,537
 
 Cell areas count every placed standard cell, buffers and scan flip-flops included,
 without the SRAMs
@@ -417,3 +437,5 @@ Records
    lane-area-6
    release-3
    lane-base
+   lane-area-7
+   release-4

@@ -8,7 +8,7 @@ pattern memory, the mapper, the symbol timing, the register port and the MBIST
 engine. Four hardened filter lanes (`filter_lane`) each compute one sample per
 cycle with a root-raised-cosine polyphase filter.
 
-![Top level of run top-area-2 after routing, grid hidden, the four lanes as blocks along the north edge](runs/delphinus_mod_routed.png)
+![Top level of run release-4 (release 1.2 candidate, spares in) after routing, grid hidden, the four lanes as blocks along the north edge](runs/delphinus_mod_routed.png)
 
 Release 1.1 (commit 207e1b2) is the delivered block, and it replaces release
 1.0 (commit cbec29e). No release tag is in the repository: name a release by
@@ -58,13 +58,32 @@ routing. The cause is not found. The lane's layout was found independent of
 the thread count: its final DEF, without the header, and its netlist were
 byte-equal from builds at 6 and 8 threads (record `lane-base`).
 
-Main after release 1.1 carries the flow of release 1.2, which is not yet
-built at both levels or signed off: spare cells at both levels
-(`flow/lib/spares.tcl`), a flow thread count fixed in each level's
-configuration (`NUM_CORES`, lane 6, top 12), the scan-shift and floorplan
-checks' rule for spare flops, an allowance for rounding in `make
-sram-share`, and `scripts/area_breakdown.py`, which counts the cell area of a
-level by stage and origin. The figures below are release 1.1's.
+Main after release 1.1 carries the flow of release 1.2, built at both levels
+and signed off with `--record` in run `release-4`, but not released, since
+the lane misses two of the release's targets (below). It adds spare cells at
+both levels (`flow/lib/spares.tcl`; Implementation, section Spare cells), a
+flow thread count fixed in each level's configuration (`NUM_CORES`, lane 6,
+top 12), a route-stage repair that judges the SRAM inputs again after every
+antenna round at both levels, a spare trial (`make spare-trial`, `make
+spare-trial-signoff`), the scan-shift and floorplan checks' rule for spare
+flops, an allowance for rounding in `make sram-share`, and
+`scripts/area_breakdown.py`, which counts the cell area of a level by stage
+and origin. A clone of main with an empty `build/` at `THREADS=4` gave the
+lane's final DEF (without its header), netlist and views byte for byte equal
+to those of `release-4`, built at `THREADS=8`.
+
+Release 1.2's targets, as far as `release-4` measured them:
+
+| Target | Required | `release-4` | Run |
+|---|---|---|---|
+| Lane cells, spares and ties included | at most 305,700 um2 (53.5% of the core) | 319,955 um2 (54.62% with the SRAMs): missed, listed in `signoff/pending`; five flow changes tried, none reached it | `release-4`, `lane-area-7` |
+| Lane margins no smaller than release 1.1's | setup +0.181, hold +0.058 ns | setup +0.1145, hold +0.0276 ns: missed, listed in `signoff/pending` | `release-4`, sign-off |
+| Worst SRAM input, slow corner, both levels | at most 0.565 ns | lane 0.5299 ns; top 0.5306 ns | `release-4`, sign-off |
+| Top margins (not a target of this release) | release 1.1: setup +0.294, hold +0.056 ns | setup +0.1968, hold +0.0511 ns | `release-4`, sign-off |
+| Spares | 1% to 1.5% of each level's cells | lane 40 gate and 3 full clusters, 3,877 um2 (1.2%); top 52 gate and 4 full clusters, 5,066 um2 (1.3%) | `release-4`, flow log |
+| Same layout at another `THREADS` | identical | lane: final DEF, netlist and views equal at 8 and 4; top: a second build at `THREADS=8` had not ended at this commit, open in `signoff/pending` | `release-4` |
+| Spare trial in metal only | frozen, placement, routing, antenna, drc, lvs, equiv, slack, electrical pass | all nine pass; 0 cells added or moved, 11 nets rerouted | `release-4` |
+| Sign-off with `--record` | SIGNOFF PASS | lane PASS in all three variants; top PASS in all three variants; lane PASS again with `--release`; the top's `--release` runs had not ended at this commit | `release-4` |
 
 ## Targets and results
 
@@ -130,16 +149,18 @@ Verilator, Icarus Verilog, KLayout and Python 3, and the IHP SG13G2 kit in
 | `make` | both levels to GDS, lane first, and the hand-off views of each (GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC of each mode) in `build/views/` |
 | `make signoff` | everything from a clean checkout: both levels to GDS and views, `signoff run` at both levels for the workload, the virus and the virus at rate 0.5 (the lane's while the top is built), then `make checks floorplan-check`; `SIGNOFF_FLAGS=--record` records the figures, and a release then runs `make signoff-runs SIGNOFF_FLAGS=--release` on the same build |
 | `make place` | both levels through detailed placement, with timing reports and pictures |
-| `make LEVEL-STAGE` | one stage of one level, for example `make filter_lane-globalplace`; the stages are `synth`, `floorplan`, `globalplace`, `place`, `cts`, `grt`, `route`, `final`, `abstract` and `views`, and the pictures `picture`, `routed-picture` and `grid-picture` |
+| `make LEVEL-STAGE` | one stage of one level, for example `make filter_lane-globalplace`; the stages are `synth`, `floorplan`, `globalplace`, `place`, `cts`, `grt`, `route`, `final`, `abstract` and `views`, and the pictures `picture`, `routed-picture`, `grid-picture` and `spares-picture` |
 | `make handoff RUN_filter_lane=RUN RUN_delphinus_mod=RUN` | gathers both levels' views into `build/handoff/` with a manifest of sizes, hashes, runs and commit |
 | `make checks` | the project's own checks on the final layouts: scan shift, unknown outputs, MBIST on the netlists, flat timing, the summed IR drop and the SRAM share of power |
+| `make spare-trial`, `make spare-trial-signoff` | a spare buffer put into a long net of a copy of the routed lane in metal only, then sign-off of frozen, placement, routing, antenna, drc, lvs, equiv, slack and electrical on it with `signoff/filter_lane_spare_trial.toml`; not released |
 | `make floorplan-check` | utilization, keep-outs, pin sides, macro orientation, channels, chain lengths and routing layers of both final layouts |
 | `python3 tests/generate_cases.py` | the bench cases from the reference model |
 
 A stage is rebuilt only when the content of its inputs changes. Results go to
-`build/`, which you can make a link to a scratch disk. `THREADS` sets the
-thread count of every tool (4 by default); the runs in `runs/` used 6 to 12, and
-routing repeats exactly only at the same count.
+`build/`, which you can make a link to a scratch disk. Each level's
+configuration fixes the flow's thread count (`NUM_CORES`: lane 6, top 12), so
+that a build gives the same layout at any `THREADS`; `THREADS` (4 by default)
+sets the thread count of sign-off, the checks and the pictures.
 
 ## Layout of the repository
 
