@@ -28,14 +28,14 @@ delivered block.
      - lane 0.5299 ns; top 0.5306 ns
    * - same layout at another ``THREADS``
      - lane: equal final DEF, netlist and views from a clean clone at
-       ``THREADS=4``; top: a second build at ``THREADS=8`` had not
-       ended at this commit
+       ``THREADS=4``; top: not repeated, a second build diverged after
+       placement repair (record ``release-4``)
    * - spare trial in metal only
      - the nine checks pass (``make spare-trial-signoff``)
    * - sign-off, ``--record``
      - lane: SIGNOFF PASS in all three variants, and again with
-       ``--release``; top: SIGNOFF PASS in all three variants with ``--record``; its
-       ``--release`` runs had not ended at this commit
+       ``--release``; top: SIGNOFF PASS in all three variants with ``--record`` and
+       again with ``--release``
    * - own checks
      - scan shift at both levels, unknown outputs, MBIST, flat timing and
        the summed IR drop pass; the floorplan check fails the lane's
@@ -44,8 +44,8 @@ delivered block.
 Known limits of this state: the lane misses the two targets above, listed in
 ``signoff/pending``; the top's margins are also smaller than release
 1.1's (setup +0.1968 against +0.294 ns, hold +0.0511 against +0.056 ns),
-though no target of this release binds them; and the top's identity at
-another ``THREADS`` is open.
+though no target of this release binds them; and the top's flow does not
+repeat its layout from one build to the next (record ``release-4``).
 
 Release 1.1
 -----------

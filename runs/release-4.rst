@@ -68,6 +68,10 @@ hold repair put one delay cell in front of it.
 SIGNOFF_FLAGS=--record`` ended ``SIGNOFF PASS filter_lane-...: 30 passed;
 not applicable: frozen, rebuilt, levels, record`` for the workload, the virus
 and the virus at rate 0.5, and wrote their figures to ``runs/signoff.csv``.
+The same command with ``SIGNOFF_FLAGS=--release`` on the same build then
+ended ``SIGNOFF PASS filter_lane-...: 31 passed; not applicable: frozen,
+rebuilt, levels`` in all three variants, its record check within the bands of
+the figures just written.
 The equivalence check proved the netlist with the spares equal to the
 synthesised one (6 of 6 items), and the structure check found no unlisted
 constant output, unread input or undriven net. The electrical check's worst
@@ -90,8 +94,18 @@ the final netlist are equal by SHA-256 (``e1b1091d1861e522...`` and
 each corner and the netlist byte for byte, and the SPEF without its
 ``*DATE`` line. The GDS files differ, as their headers hold the time of
 writing; they were not compared without it. The same clone then built the
-top with ``make delphinus_mod-final THREADS=8``; it had not ended at this
-commit.
+top with ``make delphinus_mod-final THREADS=8`` (the top's flow at its fixed
+12 threads, as in this run's build). It did not repeat the layout. Written
+to DEF, its databases equal this run's through global placement, but after
+placement repair (``3_4_place_resized``) one net, ``net16842``, lists its
+pins in another order (``place12270`` ``A`` before
+``lane_input_buffer_24416071`` ``A``), and from global route on the routes
+differ: the route stage's first SRAM-input round found 12 nets with the worst
+at 0.9545 ns, against 11 and 0.9524 ns in this run. The build was stopped
+there. Both builds ran the flow at 12 threads, so the difference lies in
+placement repair's order of connection from one run to the next, not in
+``THREADS``; its cause inside the resizer was not found. The lane, whose
+placement repair ran the same steps, repeated byte for byte.
 
 Spare trial
 -----------
@@ -192,8 +206,10 @@ left ``A_DIN[51]`` at 0.5915 ns. Sign-off reads the same worst pin at the same
 ``make signoff-runs SIGNOFF_LEVELS=delphinus_mod THREADS=10
 SIGNOFF_FLAGS=--record`` ended ``SIGNOFF PASS delphinus_mod-...: 31 passed;
 not applicable: frozen, rebuilt, record`` for the workload, the virus and the
-virus at rate 0.5; ``levels`` passed on the lane's runs above. The ``--release`` runs of the top on the same
-build had not ended at this commit.
+virus at rate 0.5; ``levels`` passed on the lane's runs above. ``make signoff-runs SIGNOFF_LEVELS=delphinus_mod
+THREADS=10 SIGNOFF_FLAGS=--release`` on the same build then ended ``SIGNOFF
+PASS delphinus_mod-...: 32 passed; not applicable: frozen, rebuilt`` in all
+three variants.
 
 Own checks on both final layouts, at this build: ``make scan-sim-delphinus_mod``
 PASS (21 chains, 10,228 flops, longest 582, 32 spare flops accepted on no

@@ -70,7 +70,12 @@ flops, an allowance for rounding in `make sram-share`, and
 `scripts/area_breakdown.py`, which counts the cell area of a level by stage
 and origin. A clone of main with an empty `build/` at `THREADS=4` gave the
 lane's final DEF (without its header), netlist and views byte for byte equal
-to those of `release-4`, built at `THREADS=8`.
+to those of `release-4`, built at `THREADS=8`. The top did not repeat: a
+second build equalled `release-4` through global placement, but its
+placement repair connected one net's pins in another order, and its routes
+differ from global route on, with the flow at 12 threads in both builds. The
+cause is not found, and it may be what kept release 1.1's top from
+rebuilding.
 
 Release 1.2's targets, as far as `release-4` measured them:
 
@@ -81,9 +86,9 @@ Release 1.2's targets, as far as `release-4` measured them:
 | Worst SRAM input, slow corner, both levels | at most 0.565 ns | lane 0.5299 ns; top 0.5306 ns | `release-4`, sign-off |
 | Top margins (not a target of this release) | release 1.1: setup +0.294, hold +0.056 ns | setup +0.1968, hold +0.0511 ns | `release-4`, sign-off |
 | Spares | 1% to 1.5% of each level's cells | lane 40 gate and 3 full clusters, 3,877 um2 (1.2%); top 52 gate and 4 full clusters, 5,066 um2 (1.3%) | `release-4`, flow log |
-| Same layout at another `THREADS` | identical | lane: final DEF, netlist and views equal at 8 and 4; top: a second build at `THREADS=8` had not ended at this commit, open in `signoff/pending` | `release-4` |
+| Same layout at another `THREADS` | identical | lane: final DEF, netlist and views equal at 8 and 4; top: **not repeated**: a second build (`THREADS=8`, flow at its fixed 12) equalled `release-4` through global placement, then placement repair connected one net's pins in another order, and its routes differ from global route on; open in `signoff/pending` | `release-4` |
 | Spare trial in metal only | frozen, placement, routing, antenna, drc, lvs, equiv, slack, electrical pass | all nine pass; 0 cells added or moved, 11 nets rerouted | `release-4` |
-| Sign-off with `--record` | SIGNOFF PASS | lane PASS in all three variants; top PASS in all three variants; lane PASS again with `--release`; the top's `--release` runs had not ended at this commit | `release-4` |
+| Sign-off with `--record` | SIGNOFF PASS | lane PASS in all three variants; top PASS in all three variants; both levels PASS again with `--release` on the same build | `release-4` |
 
 ## Targets and results
 
