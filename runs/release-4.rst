@@ -44,7 +44,7 @@ Lane
      - +0.058 ns
      - +0.0276 ns
    * - worst SRAM input, slow corner (sign-off)
-     - 0.5725 ns in the flow's extraction before this release's repair
+     - not given by release 1.1's records
      - 0.5299 ns, ``u_bank_q1`` ``A_DIN[32]``, against 0.5952 (11% to spare)
    * - power, workload / virus / virus at 0.5 (mW)
      - 36.0 / 64.8 / 55.5
