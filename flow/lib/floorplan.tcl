@@ -256,8 +256,16 @@ proc move_registers_to_ports { pattern inset } {
       }
     }
   }
-  if { [llength $stale] > 0 } {
-    remove_buffers {*}[lmap inst [lsort -unique $stale] { get_cells [$inst getName] }]
+  # One buffer at a time, in the order of their names: a list sorted by the
+  # handles' text follows their memory addresses, so that the freed slots, and
+  # the order of every cell that takes them later, changed from run to run
+  set names [lsort -unique [lmap inst $stale { $inst getName }]]
+  foreach name $names {
+    set buffer [sta::find_instance $name]
+    if { $buffer eq "" || $buffer eq "NULL" } {
+      utl::error FLW 923 "Placement: buffer $name not found."
+    }
+    remove_buffers $buffer
   }
-  puts "Placement: [llength $found] registers of $pattern moved beside their pins with $ties tie cells, [llength [lsort -unique $stale]] buffers dropped"
+  puts "Placement: [llength $found] registers of $pattern moved beside their pins with $ties tie cells, [llength $names] buffers dropped"
 }
