@@ -27,6 +27,8 @@ ci:
 	  $(OPENROAD_PYTHON) tests/floorplan_turned_macro.py build/filter_lane/3_3_place_gp.odb global; \
 	step "floorplan check on a loose flop and a spare" \
 	  $(OPENROAD_PYTHON) tests/floorplan_spare_flop.py build/filter_lane/3_3_place_gp.odb global; \
+	step "same-layout check on changed and missing results" \
+	  tests/same_layout_changed.sh; \
 	step "top synthesis" \
 	  $(MAKE) --no-print-directory THREADS=$(CI_CORES) delphinus_mod-synth; \
 	step "top constraints on its synthesized netlist" \

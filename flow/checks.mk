@@ -18,6 +18,7 @@ signoff_out = build/signoff/$(1)-$(2)
 .PHONY: checks-test checks-test-scan checks-test-xcheck checks-test-mbist checks-test-flat checks-test-ir
 .PHONY: checks-test-floorplan
 .PHONY: sram-share checks-test-sram
+.PHONY: same-layout checks-test-same
 
 checks: scan-sim-filter_lane scan-sim-delphinus_mod xcheck mbist-sim flat-timing sram-share ir-sum
 
@@ -106,7 +107,7 @@ sram-share:
 
 # Each check seen to fail on a bad input
 checks-test: checks-test-scan checks-test-xcheck checks-test-mbist checks-test-flat checks-test-ir checks-test-sram \
-  checks-test-handoff checks-test-floorplan
+  checks-test-handoff checks-test-floorplan checks-test-same
 
 checks-test-scan: $(call check_netlist,filter_lane)
 	tests/scan_shift_broken_chain.sh $(call check_netlist,filter_lane) $(CHECKS_DIR)/tests/scan
@@ -128,6 +129,9 @@ checks-test-flat: $(call check_netlist,delphinus_mod) $(call check_netlist,filte
 checks-test-ir:
 	tests/ir_sum_over_limit.sh
 
+checks-test-same:
+	tests/same_layout_changed.sh
+
 checks-test-sram:
 	tests/sram_share_datasheet_power.sh $(CHECKS_DIR)/tests/sram_share
 
@@ -140,3 +144,11 @@ checks-test-floorplan:
 .PHONY: checks-test-handoff
 checks-test-handoff:
 	tests/handoff_missing_view.sh $(CHECKS_DIR)/tests/handoff
+
+# Same layout: both levels' final DEF, netlist, parasitics, GDS, LEF and
+# Liberty views in build/ against those of another build folder, equal but for
+# the writers' dates (scripts/same_layout.py)
+SAME_LAYOUT_OTHER ?=
+same-layout:
+	@test -n "$(SAME_LAYOUT_OTHER)" || { echo "same-layout: FAIL, SAME_LAYOUT_OTHER names no build folder"; exit 1; }
+	$(PYTHON) scripts/same_layout.py $(addprefix --level ,$(LEVELS)) --a build --b $(SAME_LAYOUT_OTHER)
