@@ -205,8 +205,8 @@ fix in this repository, and says where that is still to be run.
      - ``place_spares`` prints count, pitch and area from the budget (record
        ``release-4``: lane 40 gate and 3 full clusters, 122 um, 3,877 um2;
        top 52 gate and 4 full clusters, 143 um, 5,066 um2); the lane's cells
-       miss 305,700 um2 at 319,955 (record ``lane-area-7``, open in
-       ``signoff/pending``)
+       miss 305,700 um2 at 319,955 (record ``lane-area-7``; records
+       ``release-4`` and ``release-5``, open in ``signoff/pending``)
    * - 12
      - The scan-shift check failed any flop on no chain, and the floorplan
        check any scan cell on no chain, so a spare flop failed both.
@@ -225,10 +225,13 @@ fix in this repository, and says where that is still to be run.
      - A second clean build at another thread count is compared with the
        recorded layout by identity. Each level's configuration fixes the
        flow's thread count.
-     - record ``lane-base`` (release 1.1's lane at 6 and 8 threads) and
-       record ``release-4`` (the lane of main from a clean clone at
-       ``THREADS=4`` against ``THREADS=8``): final DEF, netlist and views
-       equal; the top's comparison is given there
+     - ``make same-layout`` and its test ``tests/same_layout_changed.sh``
+       (a moved cell, a changed view, a missing view and the rest fail);
+       record ``release-5``: both levels from clean clones at ``THREADS=8``
+       and ``THREADS=4`` equal in final DEF, netlist, SPEF, GDS, LEF and
+       Liberty, after the top's placement stopped removing buffers in an
+       order that followed memory addresses (record ``release-4`` found the
+       top not repeated)
    * - 14
      - A spare trial of frozen, routing and LVS alone skips the checks that a
        change in metal only most often fails, and wiring a gate into a net

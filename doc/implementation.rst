@@ -952,12 +952,38 @@ full, so its drops stand. Without the addition the sums were 4.849% and
 over it, a top summary whose missing power takes the sum over it, a run that
 did not finish, and a missing or mismatched summary.
 
+Same layout
+~~~~~~~~~~~
+
+A change in metal only is drawn on the database that ``make`` rebuilds, so a
+rebuild must give the released layout itself, not one within the sign-off
+record's 2% bands. ``make same-layout SAME_LAYOUT_OTHER=DIR`` compares both
+levels' final DEF (placement and every route), netlist, SPEF, GDS, LEF and
+Liberty of each corner in ``build/`` with those in another build folder. It
+leaves out only what a writer stamps with the time: the SPEF's ``*DATE`` line
+and the dates of the GDS library and its structures. Any other difference, a
+missing file or an unreadable GDS fails it. Its test feeds it two small
+builds written at different times, which must pass, then a moved cell, a
+renamed cell, changed parasitics, a changed GDS shape, a changed view, a
+missing view, a SPEF without its date line and a cut GDS, each of which must
+fail.
+
+Two things make a build repeat. Each level's configuration fixes the flow's
+thread count, since the flow's results were shown to repeat only at a fixed
+count (a build at another count was not compared). And the flow's scripts
+order what they change by name or by position: the top's placement once
+removed the buffers at its through-bus and DAC ports in a list sorted by the
+handles' text, which follows memory addresses, so the slots that the removal
+freed went to the first 338 lane input repeaters in another order each run,
+and placement repair's choices followed from that order.
+
 Status of the figures
 ---------------------
 
 Both levels have been through the flow to GDS and sign-off. Release 1.1 is
 made from the lane of run ``lane-area-6`` and the top of run ``top-area-2``
-(record ``release-3``), which the flow on main builds. Release 1.0 was made
+(record ``release-3``). The flow on main builds release 1.2's candidate,
+signed off in record ``release-5`` and not released. Release 1.0 was made
 from the lane of run ``closure-7`` and the top of run ``top-closure-7``
 (record ``release-2``).
 The measured figures are in the README and in the run records. The sizes on this page that rest on

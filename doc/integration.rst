@@ -676,8 +676,9 @@ ties are marked dont_touch in the delivered databases.
      - 5,066 um2 (52 x 78.0 + 4 x 252.2)
 
 A change that uses a spare is drawn on the level's database as ``make``
-rebuilds it, which a build at any thread count repeats (record ``release-4``
-gives the comparison that was run). Record ``release-4`` also gives the spare
+rebuilds it, which a build at any thread count repeats (record ``release-5``
+gives the comparison that was run: both levels byte-equal from clean clones
+at ``THREADS=8`` and ``THREADS=4``). Record ``release-4`` also gives the spare
 trial on the lane: a spare buffer put into a long net in metal only, and what
 sign-off found on it.
 

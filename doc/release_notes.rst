@@ -7,35 +7,39 @@ Release 1.2 (not released)
 Release 1.2 is to add spare cells at both levels, recover the lane's cell
 area and make each build repeat its layout at any ``THREADS``, with the
 function, ports, outlines, power grid and limits of release 1.1. Main holds
-its flow, and run ``release-4`` built both levels with it and signed them off
-with ``--record``. It is not released, and release 1.1 (below) stays the
-delivered block.
+its flow. Run ``release-5`` ran ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` as one command on a clean clone of commit 14ea59b,
+then the release runs on the same build, and built both levels again from a
+second clean clone at ``THREADS=4``. It is not released, since the lane
+misses its cell-area limit and with it the specification's utilization band,
+and release 1.1 (below) stays the delivered block.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - State in ``release-4``
+     - State in ``release-5`` (commit 14ea59b)
    * - spares
      - lane: 40 gate and 3 full clusters, 3,877 um2; top: 52 gate and 4 full
        clusters, 5,066 um2 (Implementation, section Spare cells)
    * - lane cells, at most 305,700 um2
-     - missed: 319,955 um2; five flow changes tried (record
+     - missed: 319,955 um2, 54.6% of the core with the SRAMs, over the
+       specification's 53% +/- 1; five flow changes tried (record
        ``lane-area-7``)
    * - lane margins no smaller than release 1.1's
      - missed: setup +0.1145 ns (+0.181), hold +0.0276 ns (+0.058)
    * - SRAM inputs, at most 0.565 ns at the slow corner
-     - lane 0.5299 ns; top 0.5306 ns
+     - lane 0.5299 ns; top 0.533 ns
    * - same layout at another ``THREADS``
-     - lane: equal final DEF, netlist and views from a clean clone at
-       ``THREADS=4``; top: not repeated, a second build diverged after
-       placement repair (record ``release-4``)
+     - both levels: final DEF, netlist, SPEF, GDS, LEF and Liberty of each
+       corner equal from clean clones at ``THREADS=8`` and ``THREADS=4``
+       (``make same-layout``), the final databases byte-equal
    * - spare trial in metal only
-     - the nine checks pass (``make spare-trial-signoff``)
-   * - sign-off, ``--record``
-     - lane: SIGNOFF PASS in all three variants, and again with
-       ``--release``; top: SIGNOFF PASS in all three variants with ``--record`` and
-       again with ``--release``
+     - the nine checks pass (``make spare-trial-signoff``, record
+       ``release-4``, on a lane whose final database equals this one's)
+   * - sign-off
+     - both levels: SIGNOFF PASS in all three variants with ``--record``,
+       and again with ``--release`` on the same build
    * - own checks
      - scan shift at both levels, unknown outputs, MBIST, flat timing and
        the summed IR drop pass; the floorplan check fails the lane's
@@ -43,9 +47,11 @@ delivered block.
 
 Known limits of this state: the lane misses the two targets above, listed in
 ``signoff/pending``; the top's margins are also smaller than release
-1.1's (setup +0.1968 against +0.294 ns, hold +0.0511 against +0.056 ns),
-though no target of this release binds them; and the top's flow does not
-repeat its layout from one build to the next (record ``release-4``).
+1.1's (setup +0.1619 against +0.294 ns, hold +0.0441 against +0.056 ns),
+though no target of this release binds them. Record ``release-5`` gives the
+cause that made the top's layout differ from build to build in release 1.1's
+flow and in ``release-4``: buffers removed in an order that followed memory
+addresses.
 
 Release 1.1
 -----------
@@ -202,9 +208,12 @@ inside its band. In addition:
   built with ``make signoff THREADS=8`` gave the lane of ``lane-area-6``
   again, but a top with 384,910 um2 of cells and 26,280 timed and 4,410
   excepted endpoints (``top-area-2``: 385,164 um2, 26,285 and 4,420), and its
-  sign-off record check failed in all three variants. Start any change to
-  release 1.1 from the views and GDS that ``make handoff`` gathered, not from
-  a rebuild.
+  sign-off record check failed in all three variants. Its flow removes
+  buffers at the top's through-bus and DAC ports in an order that follows
+  memory addresses, so each build of its top places and routes differently
+  (record ``release-5``); the endpoint counts are not explained by that.
+  Start any change to release 1.1 from the views and GDS that ``make
+  handoff`` gathered, not from a rebuild.
 
 
 Release 1.0

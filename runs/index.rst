@@ -402,6 +402,16 @@ DRC are given once the run reaches a stage that measures them.
      - 0
      - clean at both levels
      - lane 319,955, top 391,537
+   * - ``release-5``
+     - 14ea59b
+     - both
+     - ``make signoff`` from a clean clone with ``--record``, then ``--release`` on the same build; a second clean clone at another ``THREADS`` gave byte-equal layouts at both levels (``make same-layout``)
+     - lane +0.1145, top +0.1619
+     - 0
+     - lane +0.0276, top +0.0441
+     - 0
+     - clean at both levels
+     - lane 319,955, top 391,460
 
 Cell areas count every placed standard cell, buffers and scan flip-flops included,
 without the SRAMs
@@ -439,3 +449,4 @@ Records
    lane-base
    lane-area-7
    release-4
+   release-5

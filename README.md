@@ -8,7 +8,7 @@ pattern memory, the mapper, the symbol timing, the register port and the MBIST
 engine. Four hardened filter lanes (`filter_lane`) each compute one sample per
 cycle with a root-raised-cosine polyphase filter.
 
-![Top level of run release-4 (release 1.2 candidate, spares in) after routing, grid hidden, the four lanes as blocks along the north edge](runs/delphinus_mod_routed.png)
+![Top level of run release-5 (release 1.2 candidate, spares in) after routing, grid hidden, the four lanes as blocks along the north edge](runs/delphinus_mod_routed.png)
 
 Release 1.1 (commit 207e1b2) is the delivered block, and it replaces release
 1.0 (commit cbec29e). No release tag is in the repository: name a release by
@@ -34,7 +34,10 @@ at 6 to 12 threads, the lane takes about 83 minutes to GDS and its final
 stage's hold repair about 14 more (run `lane-area-6`), the top 2 hours
 33 minutes at 12 threads from synthesis to its views (run `top-area-2`), and
 the release runs and checks 52 minutes at 8 threads, and the top's DRC with
-the kit's extra rules 57 minutes at 4 (run `release-3`).
+the kit's extra rules 57 minutes at 4 (run `release-3`). Main's flow, from a
+clean clone with `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, took 2 hours
+16 minutes to the end of its sign-off runs and checks, with a second build
+beside it (run `release-5`).
 
 The SRAM share of the top's power is read low by the sign-off command's power
 analysis, which weights an SRAM's read state by the separate probabilities of
@@ -54,41 +57,45 @@ the worst SRAM input `u_sram0` `A_DIN[51]` at 0.5789 ns. The top's sign-off
 record check then failed in all three variants. The counts of the rebuild
 equal those of `top-closure-7`, so the netlist or views of `top-area-2`
 differ from what the committed flow gives, not only its placement and
-routing. The cause is not found. The lane's layout was found independent of
+routing. Release 1.1's flow removed buffers at the top's through-bus and DAC
+ports in an order that followed memory addresses, which made every build of
+its top place and route differently (record `release-5`); that explains the
+layout, not the counts, whose cause is not found. The lane's layout was found independent of
 the thread count: its final DEF, without the header, and its netlist were
 byte-equal from builds at 6 and 8 threads (record `lane-base`).
 
-Main after release 1.1 carries the flow of release 1.2, built at both levels
-and signed off with `--record` in run `release-4`, but not released, since
-the lane misses two of the release's targets (below). It adds spare cells at
-both levels (`flow/lib/spares.tcl`; Implementation, section Spare cells), a
-flow thread count fixed in each level's configuration (`NUM_CORES`, lane 6,
-top 12), a route-stage repair that judges the SRAM inputs again after every
-antenna round at both levels, a spare trial (`make spare-trial`, `make
-spare-trial-signoff`), the scan-shift and floorplan checks' rule for spare
-flops, an allowance for rounding in `make sram-share`, and
-`scripts/area_breakdown.py`, which counts the cell area of a level by stage
-and origin. A clone of main with an empty `build/` at `THREADS=4` gave the
-lane's final DEF (without its header), netlist and views byte for byte equal
-to those of `release-4`, built at `THREADS=8`. The top did not repeat: a
-second build equalled `release-4` through global placement, but its
-placement repair connected one net's pins in another order, and its routes
-differ from global route on, with the flow at 12 threads in both builds. The
-cause is not found, and it may be what kept release 1.1's top from
-rebuilding.
+Main after release 1.1 carries the flow of release 1.2. Run `release-5` ran
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` as one command on a clean
+clone of commit 14ea59b with an empty `build/` (2 hours 16 minutes), then the
+release runs on the same build; a second clean clone at `THREADS=4` gave both
+levels byte for byte the same layout. Release 1.2 is still not released,
+since the lane misses its cell-area limit and so the specification's
+utilization band, and its margins are smaller than release 1.1's (below).
+Main adds spare cells at both levels (`flow/lib/spares.tcl`; Implementation,
+section Spare cells), a flow thread count fixed in each level's
+configuration (`NUM_CORES`, lane 6, top 12), a top placement that removes
+buffers in the order of their names (the order of their handles, which
+follows memory addresses, had made the top differ from build to build), a
+route-stage repair that judges the SRAM inputs again after every antenna
+round at both levels, a spare trial (`make spare-trial`, `make
+spare-trial-signoff`), `make same-layout`, the scan-shift and floorplan
+checks' rule for spare flops, an allowance for rounding in `make
+sram-share`, and `scripts/area_breakdown.py`, which counts the cell area of a
+level by stage and origin.
 
-Release 1.2's targets, as far as `release-4` measured them:
+Release 1.2's targets, as run `release-5` measured them:
 
-| Target | Required | `release-4` | Run |
+| Target | Required | `release-5` | Run |
 |---|---|---|---|
-| Lane cells, spares and ties included | at most 305,700 um2 (53.5% of the core) | 319,955 um2 (54.62% with the SRAMs): missed, listed in `signoff/pending`; five flow changes tried, none reached it | `release-4`, `lane-area-7` |
-| Lane margins no smaller than release 1.1's | setup +0.181, hold +0.058 ns | setup +0.1145, hold +0.0276 ns: missed, listed in `signoff/pending` | `release-4`, sign-off |
-| Worst SRAM input, slow corner, both levels | at most 0.565 ns | lane 0.5299 ns; top 0.5306 ns | `release-4`, sign-off |
-| Top margins (not a target of this release) | release 1.1: setup +0.294, hold +0.056 ns | setup +0.1968, hold +0.0511 ns | `release-4`, sign-off |
-| Spares | 1% to 1.5% of each level's cells | lane 40 gate and 3 full clusters, 3,877 um2 (1.2%); top 52 gate and 4 full clusters, 5,066 um2 (1.3%) | `release-4`, flow log |
-| Same layout at another `THREADS` | identical | lane: final DEF, netlist and views equal at 8 and 4; top: **not repeated**: a second build (`THREADS=8`, flow at its fixed 12) equalled `release-4` through global placement, then placement repair connected one net's pins in another order, and its routes differ from global route on; open in `signoff/pending` | `release-4` |
-| Spare trial in metal only | frozen, placement, routing, antenna, drc, lvs, equiv, slack, electrical pass | all nine pass; 0 cells added or moved, 11 nets rerouted | `release-4` |
-| Sign-off with `--record` | SIGNOFF PASS | lane PASS in all three variants; top PASS in all three variants; both levels PASS again with `--release` on the same build | `release-4` |
+| Lane cells, spares and ties included | at most 305,700 um2 (53.5% of the core) | 319,955 um2 (54.62% with the SRAMs, over the specification's 53% +/- 1): missed, listed in `signoff/pending`; five flow changes tried, none reached it | `release-5`, `lane-area-7` |
+| Lane margins no smaller than release 1.1's | setup +0.181, hold +0.058 ns | setup +0.1145, hold +0.0276 ns: missed, listed in `signoff/pending` | `release-5`, sign-off |
+| Worst SRAM input, slow corner, both levels | at most 0.565 ns | lane 0.5299 ns; top 0.533 ns | `release-5`, sign-off |
+| Top margins (not a target of this release) | release 1.1: setup +0.294, hold +0.056 ns | setup +0.1619, hold +0.0441 ns | `release-5`, sign-off |
+| Spares | 1% to 1.5% of each level's cells | lane 40 gate and 3 full clusters, 3,877 um2 (1.2%); top 52 gate and 4 full clusters, 5,066 um2 (1.3%) | `release-4`, flow log; the same in `release-5` |
+| Same layout at another `THREADS` | identical | both levels: final DEF, netlist, SPEF, GDS, LEF and Liberty equal from clean clones at `THREADS=8` and `THREADS=4` (`make same-layout`), and the final databases byte-equal | `release-5` |
+| Spare trial in metal only | frozen, placement, routing, antenna, drc, lvs, equiv, slack, electrical pass | all nine pass; 0 cells added or moved, 11 nets rerouted, on `release-4`'s lane, whose final database `release-5`'s equals byte for byte | `release-4` |
+| Sign-off with `--record`, then `--release` | SIGNOFF PASS | both levels PASS in all three variants, with `--record` and again with `--release` on the same build | `release-5` |
+| Own checks but `make sram-share` | pass | scan shift at both levels, unknown outputs, MBIST, flat timing and the summed IR drop pass; `make floorplan-check` fails the lane's utilization (54.6%) | `release-5` |
 
 ## Targets and results
 
@@ -158,6 +165,7 @@ Verilator, Icarus Verilog, KLayout and Python 3, and the IHP SG13G2 kit in
 | `make handoff RUN_filter_lane=RUN RUN_delphinus_mod=RUN` | gathers both levels' views into `build/handoff/` with a manifest of sizes, hashes, runs and commit |
 | `make checks` | the project's own checks on the final layouts: scan shift, unknown outputs, MBIST on the netlists, flat timing, the summed IR drop and the SRAM share of power |
 | `make spare-trial`, `make spare-trial-signoff` | a spare buffer put into a long net of a copy of the routed lane in metal only, then sign-off of frozen, placement, routing, antenna, drc, lvs, equiv, slack and electrical on it with `signoff/filter_lane_spare_trial.toml`; not released |
+| `make same-layout SAME_LAYOUT_OTHER=DIR` | both levels' final DEF, netlist, SPEF, GDS, LEF and Liberty views in `build/` against another build folder, equal but for the writers' dates |
 | `make floorplan-check` | utilization, keep-outs, pin sides, macro orientation, channels, chain lengths and routing layers of both final layouts |
 | `python3 tests/generate_cases.py` | the bench cases from the reference model |
 
@@ -165,7 +173,9 @@ A stage is rebuilt only when the content of its inputs changes. Results go to
 `build/`, which you can make a link to a scratch disk. Each level's
 configuration fixes the flow's thread count (`NUM_CORES`: lane 6, top 12), so
 that a build gives the same layout at any `THREADS`; `THREADS` (4 by default)
-sets the thread count of sign-off, the checks and the pictures.
+sets the thread count of sign-off, the checks and the pictures. The flow's
+scripts order what they change by name or by position, never by an object's
+handle, whose text follows its memory address and so changes from run to run.
 
 ## Layout of the repository
 
