@@ -1,11 +1,12 @@
-lane-area-7: the lane with spares, and five attempts to recover its cell area
+lane-area-7: the lane with spares, and six attempts to recover its cell area
 ============================================================================
 
 Release 1.2 asks that the lane's cells, spares and their ties included, take
 at most 305,700 um2 (53.5% of its core), with no timing margin smaller than
 in release 1.1. This record gives the lane's first build with spares and
-five changes tried on it, each judged at the stage that it changes. None
-reached the limit, and none was kept.
+five changes tried on it, each judged at the stage that it changes, and a
+sixth (F) tried later on the lane of record ``release-5``. None reached the
+limit, and none was kept.
 
 The base
 --------
@@ -118,6 +119,21 @@ stages before the one that it changes, at 6 threads.
      - 307,198 placed (the kept iteration inserted 1,454 buffers in 472
        nets), 319,746 after the tree
      - worse; stopped
+   * - F: a delay cell (``sg13g2_dlygate4sd3_1``) in front of each scan input
+       (``SCD``) under the 0.1 ns hold margin with 1.5 ns of setup to spare,
+       ahead of the stock repair after global routing, which was then
+       skipped and run after it instead (``SKIP_INCREMENTAL_REPAIR``); tried
+       in the session of record ``release-5`` on that run's lane, from its
+       ``4_cts.odb``, in a probe folder; the change is not committed
+     - the stock hold repair after global routing stalled on one scan input
+       (``interpolated[13]`` ``SCD``) and put about 200 buffers on it
+     - 318,607 after global route, 552 cells named ``hold*``
+     - 319,099 after global route: 82 delay cells, then the hold repair
+       stalled on ``interpolated[14]`` and ``interpolated[10]`` ``D`` (at
+       -0.161 and -0.076 ns for about 100 iterations each) in the same way
+     - worse by 492 um2; stopped. The stall follows the ``interpolated``
+       registers' hold, whatever the pin, which points at the clock skew of
+       attempts C and D rather than at the scan inputs
 
 What limits it
 --------------
