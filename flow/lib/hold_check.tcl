@@ -28,15 +28,22 @@ report_routed_timing "final, budgets from the routed mean arrival"
 set hold_margin 0.02
 set setup_needed 1.5
 
+# Endpoints and their hold slacks first: a setup query starts a new search,
+# which frees the path objects, and the session stopped with signal 11 on the
+# second path once two endpoints were under the margin
 set paths [find_timing_paths -path_delay min -group_path_count 1000 \
   -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack]
-set listed [dict create]
+set found [dict create]
 foreach path $paths {
   set pin [get_full_name [$path pin]]
-  if { [dict exists $listed $pin] } {
-    continue
+  if { ![dict exists $found $pin] } {
+    dict set found $pin [expr { [$path slack] * 1e9 }]
   }
-  set hold [expr { [$path slack] * 1e9 }]
+}
+unset paths
+set listed [dict create]
+foreach pin [dict keys $found] {
+  set hold [dict get $found $pin]
   set setup [get_property [get_pins $pin] slack_max]
   if { $setup < $setup_needed } {
     puts [format "Hold check: %s hold %.4f ns, setup %.3f ns: too little setup slack, left" \
