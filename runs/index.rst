@@ -385,7 +385,7 @@ DRC are given once the run reaches a stage that measures them.
    * - ``lane-area-7``
      - 05a6b06 to d9f6e58, attempts at 6 threads
      - ``filter_lane``
-     - the lane with spares to GDS; five area attempts stopped at placement, the tree, global route or routing (a sixth, on the lane of ``release-5``, at global route)
+     - the lane with spares to GDS; five area attempts stopped at placement, the tree, global route or routing (two more on the lane of ``release-5``: at global route, and through the final stage)
      - +0.113 (flow)
      - 0
      - +0.017 fast (flow, before hold repair)

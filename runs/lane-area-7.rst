@@ -1,11 +1,11 @@
-lane-area-7: the lane with spares, and six attempts to recover its cell area
-============================================================================
+lane-area-7: the lane with spares, and seven attempts to recover its cell area
+==============================================================================
 
 Release 1.2 asks that the lane's cells, spares and their ties included, take
 at most 305,700 um2 (53.5% of its core), with no timing margin smaller than
 in release 1.1. This record gives the lane's first build with spares and
-five changes tried on it, each judged at the stage that it changes, and a
-sixth (F) tried later on the lane of record ``release-5``. None reached the
+five changes tried on it, each judged at the stage that it changes, and two
+more (F and G) tried later on the lane of record ``release-5``. None reached the
 limit, and none was kept.
 
 The base
@@ -134,6 +134,34 @@ stages before the one that it changes, at 6 threads.
      - worse by 492 um2; stopped. The stall follows the ``interpolated``
        registers' hold, whatever the pin, which points at the clock skew of
        attempts C and D rather than at the scan inputs
+   * - G: no hold repair at global route, setup only there
+       (``SKIP_INCREMENTAL_REPAIR``, and ``repair_timing_helper -setup`` in
+       both repairs after global routing); hold left to the final stage's
+       check and delay-cell ECO on the routed wires. Tried in the session of
+       record ``release-5`` from that run's lane (its ``4_cts.odb``, equal
+       byte for byte), in a build folder of its own through the final
+       stage; the change is ``runs/lane-area-7-attempt-g.patch``, not part
+       of the flow
+     - attempt D found that global route reads the read clock's gated
+       branch 0.41 ns later than the routed layout has it, so the hold
+       repair there answers skew that the routes do not have
+     - 318,607 after global route and 319,955 final; final setup +0.113 ns,
+       hold at the fast corner +0.017 ns before the final stage's ECO
+       (sign-off +0.1145 and +0.0276)
+     - 313,906 after global route (hold at the fast corner -0.297 ns there);
+       as routed, hold -0.155 ns at the fast corner, on 12 endpoints under
+       0.02 ns, all in ``u_band_a.g_tap[1]`` and ``u_band_b.g_tap[1]``'s
+       ``u_tap_i`` but one; the final stage's ECO put 9 delay cells in
+       front of 9 of them and left 3 ``interpolated`` ``D`` inputs with 1.19
+       to 1.34 ns of setup slack, under its 1.5 ns; final 315,370 um2
+       (54.3%), setup +0.143 ns, hold at the fast corner -0.048 ns in the
+       flow's final report
+     - 4,585 um2 saved and 0.03 ns of setup gained, but hold missed on the
+       three endpoints left, and 315,370 um2 is still over the limit and over
+       the specification's 54%; not kept. The real misses are few and lie
+       on the registers behind the gated read clock, so hold there wants
+       either a smaller delay on those paths, which have 1.2 ns of setup to
+       spare, or the skew of those branches removed
 
 What limits it
 --------------

@@ -85,6 +85,20 @@ route stage's (``5_1_grt.odb``), whose cells, placement, connections and
 route guides a dump found equal; the route stage's and every later database
 are byte-equal. That difference was not traced further.
 
+A fault of the final stage's hold check
+---------------------------------------
+
+Attempt G of record ``lane-area-7``, a lane with no hold repair at global
+route, had 12 endpoints under the final stage's hold margin, and its hold
+check stopped with signal 11 on the second of them: it asked for each
+endpoint's setup slack while it still walked the hold paths, and that query
+starts a new search, which frees them. The release builds listed at most
+one endpoint, so they passed. Commit 212b751 reads the endpoints first and
+then their setup slacks. In the first clone at that commit, ``make
+filter_lane-views delphinus_mod-views THREADS=8`` ran the final stage and the
+views of both levels again, and ``make same-layout`` then found both levels
+equal to the second clone's, the final databases byte-equal as before.
+
 Sign-off
 --------
 
