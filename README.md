@@ -58,8 +58,8 @@ record check then failed in all three variants. The counts of the rebuild
 equal those of `top-closure-7`, so the netlist or views of `top-area-2`
 differ from what the committed flow gives, not only its placement and
 routing. Release 1.1's flow removed buffers at the top's through-bus and DAC
-ports in an order that followed memory addresses, which made every build of
-its top place and route differently (record `release-5`); that explains the
+ports in an order that followed memory addresses, so that each build of
+its top could place and route differently (record `release-5`); that explains the
 layout, not the counts, whose cause is not found. The lane's layout was found independent of
 the thread count: its final DEF, without the header, and its netlist were
 byte-equal from builds at 6 and 8 threads (record `lane-base`).
