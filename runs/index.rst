@@ -412,6 +412,16 @@ DRC are given once the run reaches a stage that measures them.
      - 0
      - clean at both levels
      - lane 319,955, top 391,460
+   * - ``lane-area-8``
+     - 5d2b031 with the record's patches, at 6 threads
+     - ``filter_lane``
+     - H1 through the final stage (from attempt G's routed lane); H2 from the clock tree into the route stage's repair rounds
+     - H1 +0.141 (flow); H2 -0.220 as routed, before repair
+     - 0
+     - H1 +0.060 fast (flow, after its ECO)
+     - 0 (H2 at global route)
+     - not run
+     - H1 315,756; H2 308,484 after global route
 
 Cell areas count every placed standard cell, buffers and scan flip-flops included,
 without the SRAMs
@@ -450,3 +460,4 @@ Records
    lane-area-7
    release-4
    release-5
+   lane-area-8

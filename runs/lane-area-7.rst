@@ -174,3 +174,8 @@ the limit of 305,700. The limit cannot be met by the flow's settings with this
 netlist; it would take fewer registers or less logic, which this release does
 not change. The best figure is the base's, recorded in ``release-4``, and the
 item stays in ``signoff/pending``.
+
+This sum is corrected in record ``lane-area-8``: it leaves out the 9,099 um2
+that the floorplan stage removes, and the stages give 302,979 um2 after
+the clock tree step without its hold cells, so the statement that the limit
+cannot be met by the flow's settings is withdrawn there.
