@@ -24,7 +24,7 @@ and release 1.1 (below) stays the delivered block.
        clusters, 5,066 um2 (Implementation, section Spare cells)
    * - lane cells, at most 305,700 um2
      - missed: 319,955 um2, 54.6% of the core with the SRAMs, over the
-       specification's 53% +/- 1; nine flow changes tried (records
+       specification's 53% +/- 1; ten flow changes tried (records
        ``lane-area-7`` and ``lane-area-8``), none in the flow
    * - lane margins no smaller than release 1.1's
      - missed: setup +0.1145 ns (+0.181), hold +0.0276 ns (+0.058)

@@ -415,13 +415,13 @@ DRC are given once the run reaches a stage that measures them.
    * - ``lane-area-8``
      - 5d2b031 with the record's patches, at 6 threads
      - ``filter_lane``
-     - H1 through the final stage (from attempt G's routed lane); H2 from the clock tree into the route stage's repair rounds
-     - H1 +0.141 (flow); H2 -0.220 as routed, before repair
+     - H1 through the final stage (from attempt G's routed lane); H2 from the clock tree through the route stage into the final stage's hold ECO; H3 from the clock tree into the route stage's repair rounds
+     - H1 +0.141 (flow); H2 +0.364 after the route stage
      - 0
-     - H1 +0.060 fast (flow, after its ECO)
-     - 0 (H2 at global route)
-     - not run
-     - H1 315,756; H2 308,484 after global route
+     - H1 +0.060 fast (flow, after its ECO); H2 -0.090 fast before its ECO
+     - 0 (H2 and H3 at global route)
+     - H2: 10 router violations after the route stage
+     - H1 315,756; H2 310,141 after the route stage; H3 306,857 after global route
 
 Cell areas count every placed standard cell, buffers and scan flip-flops included,
 without the SRAMs

@@ -1,5 +1,5 @@
 lane-area-8: hold repaired on the routed wires of the lane
-=========================================================
+==========================================================
 
 Record ``lane-area-7`` ended with attempt G: no hold repair at global route
 saved 4,585 um2, but the final stage's hold ECO left three ``interpolated``
@@ -15,7 +15,7 @@ reports (``Timing`` and ``Area`` lines of the final stage, and the hold check's
 and ECO's logs). No sign-off run was made on either.
 
 H1: a delay cell sized to the shortfall, in two rounds
--------------------------------------------------------
+------------------------------------------------------
 
 Change (``runs/lane-area-8-attempt-h1.patch``, on top of G's change):
 
@@ -78,7 +78,7 @@ um2 and over the specification's 54%, and setup is 0.04 ns under release
 1.1's +0.181 ns. Not kept.
 
 H2: no hold repair before routing at all
------------------------------------------
+----------------------------------------
 
 Change (``runs/lane-area-8-attempt-h2.patch``, H1's change and):
 
@@ -125,10 +125,86 @@ showed the worst path: ``symbol_aligned[6]`` drives ``place7174``
 in one gate. Two weak cells drive long routed wires, the case that the route
 stage's repair buffers at their drivers.
 
-H2_ROUTE_PENDING
+The route stage ended after about four and a half hours, against about 40
+minutes for a whole lane build in ``release-5``: its repair rounds (the
+first reroute, three antenna rounds, the SRAM-input round and its antenna
+rounds) each ran the router to its 64th iteration with a few violations
+left at one place, over the SRAMs ``u_bank_q0`` and ``u_bank_i1`` (x 371 to
+385 um, y 840 to 1,009 um, on Metal5 and TopMetal1, which carry the wires
+that cross the banks). It wrote ``5_route.odb`` with 10 violations left (8
+shorts, 2 spacing). At that point:
+
+.. list-table:: Attempt H2 after the route stage (final stage's hold check)
+   :header-rows: 1
+
+   * - Figure
+     - H2
+   * - cell area after the route stage
+     - 310,141 um2
+   * - setup, slow corner, routed
+     - +0.364 ns, after the route stage's repair to 0.25 ns (3 loaded
+       nets buffered at their drivers, 2 cells sized up), from -0.220 ns as
+       routed
+   * - hold, routed, budgets from the routed mean arrival
+     - -0.090 ns fast, -0.202 ns slow
+   * - endpoints under the 0.06 ns margin
+     - 261, all with setup to spare: 82 ``sd1``, 133 ``sd2``, 46 ``sd3``,
+       about 3,870 um2
+
+So H2 comes to about 314,000 um2 (54.2%) once its hold is repaired on the
+routed wires: one delay cell for each endpoint costs nearly what the tree
+step's hold repair did (4,409 um2), which shares a cell among the endpoints
+behind it. It is over the limit and over the specification's 54%, and its
+route is not clean. Not kept.
+
+The final stage ran one round of the check and the ECO, not two: the
+probe's ``make`` had read the ``Makefile`` before the second round was
+added to the patch. It put the 261 delay cells in (``Hold ECO: sg13g2_...``
+lines, 261) and stopped with the ECO's own error, ``Hold ECO: the router
+left 2 violations (reports/hold_eco_drc.rpt)``: two shorts on TopMetal1 at
+the same place over the SRAMs (x 371 to 376 um, y 939 to 1,009 um). So H2
+has no final figures, and no final database.
+
+H3: setup at global route repaired only beyond its offset
+---------------------------------------------------------
+
+Change (``runs/lane-area-8-attempt-h3.patch``, H2's change and): the lane
+sets ``SETUP_SLACK_MARGIN`` to -0.3 ns, which only the setup repair at global
+route reads (the repair after the tree gives its own 0.3 ns, and the route
+stage its own 0.25 ns). Global route reads setup about 0.5 ns worse than the
+routes in ``lane-area-6``; attempt B tried the same margin with the flow's
+hold repair still in. Run: a copy of H2's stages up to placement, from the
+clock tree step on (that step repeated H2's: 302,979 um2, setup +0.300 ns).
+
+.. list-table:: Attempt H3 against H2 (flow's reports)
+   :header-rows: 1
+
+   * - Figure
+     - H2
+     - H3
+   * - global route step: setup WNS / TNS
+     - -0.097 / -0.480 ns
+     - -0.352 / -10.860 ns
+   * - cell area after global route
+     - 308,484 um2
+     - 306,857 um2
+   * - as routed, before the route stage's repair: setup WNS / TNS
+     - -0.220 / -0.349 ns
+     - -0.232 / -0.291 ns
+   * - route stage's repair
+     - 3 loaded nets buffered, 2 cells sized up, 105 nets routed again
+     - 19 loaded nets buffered, 35 cells sized up, 207 nets routed again
+
+The routed wires bear out the offset: 1,627 um2 less repair at global route
+left setup on the routed wires about where H2 had it (WNS -0.232 against
+-0.220 ns, TNS -0.291 against -0.349 ns). H3's first reroute after its repair then ran into the router's
+64th iteration with violations left, as H2's had; its first antenna round's
+reroute had reached the 39th iteration with 8 violations when it was
+stopped, after about 70 minutes in the route stage, so that the records
+could land. H3 has no final figures.
 
 Correction to ``lane-area-7``
-------------------------------
+-----------------------------
 
 Record ``lane-area-7`` (section What limits it) put the lane at about
 311,500 um2 before any hold cell or repair after placement, by adding scan,
@@ -146,17 +222,27 @@ does not follow from these figures; it is withdrawn.
 What follows
 ------------
 
-- Hold: the routed lane needs few delay cells (H1: 36 for a margin of 0.06
-  ns; G: 12 endpoints under 0.02 ns). The 9,000 um2 of hold cells that the
-  flow puts in before routing in ``release-5`` answer its 0.1 ns margin and
-  the global route's clock estimate, not the routed layout.
-- Setup at global route: the global route step reads setup about 0.5 ns
-  worse than the routes (``lane-area-6``, and attempt B). In H2 its repair
-  of setup and of the design rules added 5,505 um2 (not broken down by
-  origin). The next attempt to try is H2 with
-  setup at global route repaired only beyond that offset, and the misses on
-  the routed wires left to the route stage's repair, which buffers a weak
-  driver of a long routed wire (the kind of H2's three misses).
-- Routing: H2's repair rounds on the routed wires converged slowly, with
-  the router's last violations at one place (x 371 to 385 um, y 840 to
-  1,009 um, on Metal5 and TopMetal1). The cause was not traced.
+- Hold: the routed lane needs few delay cells when the tree step's hold
+  repair is kept and only global route's is left out (G and H1: 12 endpoints under 0.02 ns,
+  36 cells for a margin of 0.06 ns), and 261 when nothing is repaired before
+  routing (H2). One cell for each endpoint then costs about as much as the
+  tree step's repair, which shares a cell among the endpoints behind it. The
+  hold cells that global route adds in ``release-5`` (4,605 um2) answer its
+  clock estimate, not the routed layout (attempts D, G and H1).
+- Setup at global route: repairing only beyond the global route's offset
+  saved 1,627 um2 with about the same setup on the routed wires (H3: WNS
+  -0.232 against -0.220 ns, TNS -0.291 against -0.349 ns).
+- Next to try, from these: the tree step's hold repair at a margin between
+  0 and ``release-5``'s 0.1 ns, no hold repair at global route, setup there
+  only beyond -0.3 ns, and hold on the routed wires by H1's sized cells.
+  From the figures above (H3's 306,857 um2 after global route with no hold
+  cell, 0 to 4,409 um2 for the tree step's hold repair, H2's 1,657 um2 for
+  the route stage, and 530 to 3,870 um2 of delay cells as in H1 and H2)
+  that lands between about 309,000 and 313,300 um2: around the
+  specification's 54% (312,040 um2), and over 305,700. This is an estimate
+  from separate runs, not a run.
+- Routing: the repair rounds of H2 and H3 on the routed wires converged
+  slowly, with the router's last violations at one place over two SRAMs,
+  and H2's route stage ended with 10 of them. ``release-5``'s route stage
+  did not. The cause was not traced, and any next attempt must route clean
+  before its area counts.
