@@ -205,9 +205,9 @@ fix in this repository, and says where that is still to be run.
      - ``place_spares`` prints count, pitch and area from the budget (record
        ``release-4``: lane 40 gate and 3 full clusters, 122 um, 3,877 um2;
        top 52 gate and 4 full clusters, 143 um, 5,066 um2); the lane's cells
-       miss 305,700 um2 at 319,955 (records ``lane-area-7`` and
-       ``lane-area-8``; records ``release-4`` and ``release-5``, open in
-       ``signoff/pending``)
+       miss 305,700 um2 at 319,955 (records ``lane-area-7``,
+       ``lane-area-8`` and ``lane-area-9``; records ``release-4`` and
+       ``release-5``, open in ``signoff/pending``)
    * - 12
      - The scan-shift check failed any flop on no chain, and the floorplan
        check any scan cell on no chain, so a spare flop failed both.

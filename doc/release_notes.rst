@@ -24,8 +24,10 @@ and release 1.1 (below) stays the delivered block.
        clusters, 5,066 um2 (Implementation, section Spare cells)
    * - lane cells, at most 305,700 um2
      - missed: 319,955 um2, 54.6% of the core with the SRAMs, over the
-       specification's 53% +/- 1; ten flow changes tried (records
-       ``lane-area-7`` and ``lane-area-8``), none in the flow
+       specification's 53% +/- 1; ten flow changes and 13 attempts tried
+       (records ``lane-area-7``, ``lane-area-8`` and ``lane-area-9``), none
+       in the flow; the smallest, 312,146 um2 (``lane-area-9``, K7), fails
+       sign-off's port skew and antenna checks
    * - lane margins no smaller than release 1.1's
      - missed: setup +0.1145 ns (+0.181), hold +0.0276 ns (+0.058)
    * - SRAM inputs, at most 0.565 ns at the slow corner

@@ -422,6 +422,16 @@ DRC are given once the run reaches a stage that measures them.
      - 0 (H2 and H3 at global route)
      - H2: 10 router violations after the route stage
      - H1 315,756; H2 310,141 after the route stage; H3 306,857 after global route
+   * - ``lane-area-9``
+     - acea213 with the record's patches, at 6 threads
+     - ``filter_lane``
+     - J1 to K11 from the clock tree step; K1, K7, K8 and K11 through the final stage; K1 and K7 through a sign-off run (workload, not recorded; both fail ``clocks`` on port skew, K7 also ``antenna``)
+     - K7 +0.30227, K1 +0.308269 (sign-off); K11 +0.035 (flow)
+     - 0
+     - K7 +0.040034, K1 +0.060473 (sign-off); K11 -0.090 (flow)
+     - 0 at global route but K10 (``GRT-0116``)
+     - 0 after the route stage (K1, K7, K8, K11)
+     - K7 312,146; K1 314,020; K8 314,659; K11 315,052
 
 Cell areas count every placed standard cell, buffers and scan flip-flops included,
 without the SRAMs
@@ -461,3 +471,4 @@ Records
    release-4
    release-5
    lane-area-8
+   lane-area-9

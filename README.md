@@ -87,7 +87,7 @@ Release 1.2's targets, as run `release-5` measured them:
 
 | Target | Required | `release-5` | Run |
 |---|---|---|---|
-| Lane cells, spares and ties included | at most 305,700 um2 (53.5% of the core) | 319,955 um2 (54.62% with the SRAMs, over the specification's 53% +/- 1): missed, listed in `signoff/pending`; ten flow changes tried, none reached it and none is in the flow; the best through the final stage, 315,756 um2 (`lane-area-8`, H1); without hold repair before routing, 310,141 um2 after the route stage before about 3,870 um2 of hold cells, with the route not clean (H2) | `release-5`, `lane-area-7`, `lane-area-8` |
+| Lane cells, spares and ties included | at most 305,700 um2 (53.5% of the core) | 319,955 um2 (54.62% with the SRAMs, over the specification's 53% +/- 1): missed, listed in `signoff/pending`; ten flow changes tried in `lane-area-7` and `lane-area-8` and 13 attempts in `lane-area-9`, none reached it and none is in the flow; 315,756 um2 through the final stage with hold met in the flow (`lane-area-8`, H1); without hold repair before routing, 310,141 um2 after the route stage before about 3,870 um2 of hold cells, with the route not clean (H2); with the window's port registers clocked early (`lane-area-9`, K7, not in the flow), 312,146 um2 (54.0%, 106 um2 over the band) but its sign-off run fails port skew and one antenna | `release-5`, `lane-area-7`, `lane-area-8`, `lane-area-9` |
 | Lane margins no smaller than release 1.1's | setup +0.181, hold +0.058 ns | setup +0.1145, hold +0.0276 ns: missed, listed in `signoff/pending` | `release-5`, sign-off |
 | Worst SRAM input, slow corner, both levels | at most 0.565 ns | lane 0.5299 ns; top 0.533 ns | `release-5`, sign-off |
 | Top margins (not a target of this release) | release 1.1: setup +0.294, hold +0.056 ns | setup +0.1619, hold +0.0441 ns | `release-5`, sign-off |
