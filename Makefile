@@ -119,10 +119,15 @@ PLACE_INPUTS_delphinus_mod := $(foreach corner,$(VIEW_CORNERS),build/filter_lane
 FINAL_INPUTS_delphinus_mod := build/filter_lane/6_final.gds
 
 # Scripts that the final stage runs on a routed level before its final report,
-# with both corners loaded: the port nets' names, then hold at the budgets
-# that sign-off reads and a delay cell in front of each endpoint under margin
-FINAL_SCRIPTS_delphinus_mod := flow/lib/port_nets.tcl flow/lib/hold_check.tcl flow/lib/hold_eco.tcl
-FINAL_SCRIPTS_filter_lane := flow/lib/port_nets.tcl flow/lib/hold_check.tcl flow/lib/hold_eco.tcl
+# with both corners loaded, each log numbered by its place in the list: the
+# port nets' names, then hold at the budgets that sign-off reads and a delay
+# cell in front of each endpoint under margin, in two rounds, so that the
+# second finds an endpoint that the first round's cell did not cover
+HOLD_ROUNDS := flow/lib/hold_check.tcl flow/lib/hold_eco.tcl flow/lib/hold_check.tcl flow/lib/hold_eco.tcl
+FINAL_SCRIPTS_delphinus_mod := flow/lib/port_nets.tcl $(HOLD_ROUNDS)
+FINAL_SCRIPTS_filter_lane := flow/lib/port_nets.tcl $(HOLD_ROUNDS)
+# 1 2 ... N for a list of N words
+indices = $(if $(1),$(call indices,$(wordlist 2,$(words $(1)),$(1))) $(words $(1)))
 GRT_INPUTS_delphinus_mod := flow/delphinus_mod/global_route.tcl flow/delphinus_mod/post_global_route.tcl \
   flow/lib/grt_allow.tcl
 ROUTE_INPUTS_delphinus_mod := flow/delphinus_mod/detail_route.tcl flow/lib/grt_allow.tcl
@@ -189,7 +194,8 @@ $(1)-route: $(1)-grt
 $(1)-final: $(1)-route
 	@$(call fresh,$(1),final,$(call final_outputs,$(1))) || { \
 	  $(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc && \
-	  $(foreach script,$(FINAL_SCRIPTS_$(1)),$(call orfs_script,$(1),$(script),slow fast) &&) \
+	  $(foreach i,$(call indices,$(FINAL_SCRIPTS_$(1))),\
+	    $(call orfs_script,$(1),$(word $(i),$(FINAL_SCRIPTS_$(1))),slow fast,_$(i)) &&) \
 	  $(call orfs,$(1)) do-6_final.sdc do-6_report do-gds && \
 	  $(call stage_timing,$(1),6_final) && \
 	  $(call record,$(1),final,$(call final_outputs,$(1))); }

@@ -11,7 +11,8 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/$(DESIGN_NAME)/clock.tcl
 
 # Port budgets follow the tree, so the flow constraints are read again after it
 # and repair waits until then. Hold is repaired to 0.1 ns at both steps: the first
-# closure run lost 0.06 ns of hold from global to detailed routing
+# closure run lost 0.06 ns of hold from global to detailed routing. The lane
+# sets its own (flow/filter_lane/backend.mk).
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC = $(PROJECT_DIR)/constraints/$(DESIGN_NAME)/flow.sdc
 export HOLD_SLACK_MARGIN = 0.1

@@ -106,7 +106,7 @@ proc buffered_clock_root { net } {
       }
     }
     if { $driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]
-         || [regexp {^clk(macro|lane)_} [$driver getName]] } {
+         || [regexp {^clk(macro|lane|port|band)_} [$driver getName]] } {
       return ""
     }
     set net [[$driver findITerm A] getNet]
@@ -270,5 +270,363 @@ proc hang_macro_clocks { port master lead buffer } {
       [dbu_to_um $x] [dbu_to_um $y]
   }
   global_connect
+  puts [format "Clock: registers' mean arrival %.3f ns" [register_mean_arrival $port]]
+}
+
+# Clock pins of the registers that an input port reaches through plain
+# buffers only, from the ports whose names match a pattern, where the
+# register hangs right on the clock port's net, not behind a clock gate.
+# Returns {instance pin} pairs. The clock gates on the clock port's net that
+# clock such registers are kept in ::port_clock_gates.
+proc port_register_clock_pins { clock patterns } {
+  set block [ord::get_db_block]
+  set ::port_clock_gates [dict create]
+  set clock_net [[$block findBTerm $clock] getNet]
+  set front {}
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL" } {
+      continue
+    }
+    foreach pattern $patterns {
+      if { [string match $pattern [$bterm getName]] } {
+        lappend front [$bterm getNet]
+        break
+      }
+    }
+  }
+  set found [dict create]
+  while { $front ne "" } {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set clock_pin [$inst findITerm CLK]
+        if { $clock_pin ne "NULL" } {
+          # A register: its data pin, not its scan input, on the clock's own net
+          if { [[$iterm getMTerm] getName] eq "D" && [$clock_pin getNet] eq $clock_net } {
+            dict set found [$inst getName] CLK
+          } elseif { [[$iterm getMTerm] getName] eq "D" && [$clock_pin getNet] ne "NULL" } {
+            # Behind a clock gate on the clock's own net: keep the gate
+            foreach driver [[$clock_pin getNet] getITerms] {
+              set gate [$driver getInst]
+              if { [$driver isOutputSignal] && [[$driver getMTerm] getName] eq "GCLK"
+                   && [[$gate findITerm CLK] getNet] eq $clock_net } {
+                dict set ::port_clock_gates [$gate getName] CLK
+              }
+            }
+          }
+          continue
+        }
+        if { [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+          lappend next [[$inst findITerm X] getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  set pairs {}
+  dict for {name pin} $found {
+    lappend pairs [list $name $pin]
+  }
+  return $pairs
+}
+
+# Take the clock pins of the registers that the ports matching the patterns
+# reach off the clock net, and keep them in ::detached_port_pins, so that the
+# tree builder leaves them to hang_port_registers
+proc detach_port_registers { clock patterns } {
+  set block [ord::get_db_block]
+  set ::detached_port_pins [port_register_clock_pins $clock $patterns]
+  foreach item $::detached_port_pins {
+    lassign $item inst_name pin
+    [[$block findInst $inst_name] findITerm $pin] disconnect
+  }
+  puts "Clock: [llength $::detached_port_pins] clock pins of port registers taken off the tree"
+}
+
+# Take the clock pins of the registers south of the lowest SRAM row off the
+# clock net, where the tree builder reached them from the north through long
+# branches round or over the row: placement's estimate of those branches was
+# 0.4 to 0.5 ns short of the routed wires (record lane-area-10). Kept in
+# ::detached_band_pins for hang_port_registers; port registers already
+# detached are left out.
+proc detach_band_registers { clock } {
+  set block [ord::get_db_block]
+  set clock_net [[$block findBTerm $clock] getNet]
+  set edge ""
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set y [[$inst getBBox] yMin]
+      if { $edge eq "" || $y < $edge } {
+        set edge $y
+      }
+    }
+  }
+  set ::detached_band_pins {}
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if { [[$iterm getMTerm] getName] ne "CLK" || [$inst findITerm D] eq "NULL"
+         || [[$inst getBBox] yMax] > $edge } {
+      continue
+    }
+    lappend ::detached_band_pins [list [$inst getName] CLK]
+    $iterm disconnect
+  }
+  puts "Clock: [llength $::detached_band_pins] clock pins of registers south of the lowest SRAM row taken off the tree"
+}
+
+# Split {iterm x y} items into groups of at most size, halving each group
+# across its longer side
+proc split_by_place { items size } {
+  if { [llength $items] <= $size } {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set sorted [lsort -real -index [expr { $width >= $height ? 1 : 2 }] $items]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [split_by_place [lrange $sorted 0 [expr { $half - 1 }]] $size] \
+    [split_by_place [lrange $sorted $half end] $size]]
+}
+
+# Mean of the latest clock arrivals at a list of pins (iterms)
+proc mean_pin_arrival { iterms } {
+  set total 0.0
+  foreach iterm $iterms {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set total [expr { $total + [clock_arrival $pin] }]
+  }
+  return [expr { $total / [llength $iterms] }]
+}
+
+# Remove the clock buffers that drive nothing once sinks have left them, and
+# the buffers before them that then drive nothing
+proc remove_idle_clock_buffers { } {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while { $found } {
+    set found 0
+    foreach inst [$block getInsts] {
+      set output [$inst findITerm X]
+      if { $output eq "NULL" || ![regexp {^(clkbuf|delaybuf)} [$inst getName]] } {
+        continue
+      }
+      set net [$output getNet]
+      if { $net ne "NULL" && [llength [$net getITerms]] > 1 } {
+        continue
+      }
+      if { $net ne "NULL" } {
+        odb::dbNet_destroy $net
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+      set found 1
+    }
+  }
+  puts "Clock: $removed clock buffers left without sinks removed"
+}
+
+# A chain of count buffers from a root buffer's net to x y (um), the first
+# beside the root buffer, so that the root net's wire to it is short: with the
+# first buffer a step along the way, sign-off found its input at an antenna
+# ratio of 313 on Metal3 of the root net (record lane-area-9, attempt K7)
+proc port_chain { root x y length count buffer name } {
+  lassign [$root getLocation] root_x root_y
+  set first_x [expr { [dbu_to_um $root_x] + [dbu_to_um [[$root getMaster] getWidth]] + 2.0 }]
+  set first_y [expr { [dbu_to_um $root_y] + 1.89 }]
+  set first [clock_buffer $buffer ${name}_0 $first_x $first_y]
+  [$first findITerm A] connect [[$root findITerm X] getNet]
+  set chain [list $first]
+  if { $count > 1 } {
+    lappend chain {*}[clock_branch [[$first findITerm X] getNet] $x $y \
+      [expr { max(0.5, 1.001 * $length / ($count - 1)) }] $buffer $name]
+  }
+  return $chain
+}
+
+# Root buffer of a clock port
+proc clock_root_buffer { port } {
+  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    if { [regexp "^clkroot_$port" [[$iterm getInst] getName]] } {
+      return [$iterm getInst]
+    }
+  }
+  utl::error FLW 963 "Clock: no root buffer on the $port port."
+}
+
+# Hang pins (iterms) on a chain of buffers of their own from the root buffer
+# of a port to x y (um), with as many buffers as bring the mean arrival at the
+# measured pins nearest target (ns). after (ns) estimates the delay from the
+# chain's end to the measured pins. The chain is built again with the count
+# corrected by what it missed, at most four more times, and the nearest kept.
+# Returns the chain.
+proc hang_on_port_chain { port iterms measured target after x y buffer name } {
+  set root [clock_root_buffer $port]
+  set root_arrival [clock_arrival [get_pins [$root getName]/X]]
+  lassign [[$root findITerm X] getAvgXY] found root_x root_y
+  set length [expr { abs($x - [dbu_to_um $root_x]) + abs($y - [dbu_to_um $root_y]) }]
+  set step_delay 0.15
+  set count [expr { max(1, round(($target - $after - $root_arrival) / $step_delay)) }]
+  set best ""
+  for { set try 1 } { $try <= 5 } { incr try } {
+    set chain [port_chain $root $x $y $length $count $buffer $name]
+    foreach iterm $iterms {
+      $iterm connect [[[lindex $chain end] findITerm X] getNet]
+    }
+    estimate_parasitics -placement
+    set error [expr { [mean_pin_arrival $measured] - $target }]
+    puts [format "Clock: %s: %d buffers from the root, %+.3f ns off the target" \
+      $name [llength $chain] $error]
+    if { $best eq "" || abs($error) < abs([lindex $best 0]) } {
+      set best [list $error [llength $chain]]
+    }
+    if { abs($error) < 0.03 || $try == 5 } {
+      break
+    }
+    set step_delay [expr { max(0.05, ([mean_pin_arrival $iterms] - $root_arrival) / [llength $chain]) }]
+    set next [expr { max(1, [llength $chain] - round($error / $step_delay)) }]
+    if { $next == [llength $chain] } {
+      break
+    }
+    remove_clock_branch $chain
+    set count $next
+  }
+  if { [llength $chain] != [lindex $best 1] } {
+    remove_clock_branch $chain
+    set count [lindex $best 1]
+    set chain [port_chain $root $x $y $length $count $buffer $name]
+    foreach iterm $iterms {
+      $iterm connect [[[lindex $chain end] findITerm X] getNet]
+    }
+    estimate_parasitics -placement
+  }
+  return $chain
+}
+
+# Register clock pins (iterms) that a net drives through clock buffers
+proc clock_sinks_below { net } {
+  set sinks {}
+  set front [list $net]
+  while { $front ne "" } {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set output [$inst findITerm X]
+        if { $output ne "NULL" && [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+          lappend next [$output getNet]
+        } elseif { [[$iterm getMTerm] getName] eq "CLK" } {
+          lappend sinks $iterm
+        }
+      }
+    }
+    set front $next
+  }
+  return $sinks
+}
+
+# Hang detached register clock pins ({instance pin} pairs) on a small tree
+# of their own: a buffer for each group of at most eight registers near one
+# another, at the group's centre, and a buffer for each group of at most
+# eight of those, until one group is left, which hangs on the root buffer's
+# net through a chain of buffers of its own (hang_on_port_chain), so that no
+# net of the tree takes a load and their mean arrival comes near target (ns)
+proc hang_detached_registers { port pins target buffer prefix } {
+  set block [ord::get_db_block]
+  set registers {}
+  set items {}
+  foreach item $pins {
+    lassign $item inst_name pin
+    set iterm [[$block findInst $inst_name] findITerm $pin]
+    lassign [$iterm getAvgXY] found x y
+    lappend registers $iterm
+    lappend items [list $iterm [dbu_to_um $x] [dbu_to_um $y]]
+  }
+  set level 0
+  set groups [split_by_place $items 8]
+  while { [llength $groups] > 1 } {
+    incr level
+    set index 0
+    set next {}
+    foreach group $groups {
+      set x 0.0
+      set y 0.0
+      foreach item $group {
+        set x [expr { $x + [lindex $item 1] / [llength $group] }]
+        set y [expr { $y + [lindex $item 2] / [llength $group] }]
+      }
+      set inst [clock_buffer $buffer ${prefix}_${level}_[incr index] $x $y]
+      foreach item $group {
+        [lindex $item 0] connect [[$inst findITerm X] getNet]
+      }
+      lappend next [list [$inst findITerm A] $x $y]
+    }
+    puts "Clock: $index $prefix buffers at level $level"
+    set groups [split_by_place $next 8]
+  }
+  set group [lindex $groups 0]
+  set iterms [lmap item $group { lindex $item 0 }]
+  set x 0.0
+  set y 0.0
+  foreach item $group {
+    set x [expr { $x + [lindex $item 1] / [llength $group] }]
+    set y [expr { $y + [lindex $item 2] / [llength $group] }]
+  }
+  set chain [hang_on_port_chain $port $iterms $registers $target [expr { 0.13 * $level }] \
+    $x $y $buffer ${prefix}_trunk]
+  set arrivals [lmap iterm $registers { mean_pin_arrival [list $iterm] }]
+  puts [format "Clock: %d registers of %s through %d buffers at %.3f to %.3f ns, mean %.3f, against a target of %.3f ns" \
+    [llength $registers] $prefix [llength $chain] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    [mean_pin_arrival $registers] $target]
+}
+
+# Hang the detached port registers on small trees of their own from the
+# root, lead ns ahead of the other registers' mean arrival at the slow
+# corner (hang_detached_registers), and the registers south of the lowest
+# SRAM row (::detached_band_pins) at that mean. Then the clock gates in
+# ::port_clock_gates move off the tree to chains of their own, so that their
+# registers, which the tree reached through long branches and came up to
+# 0.59 ns after the mean at sign-off (record lane-area-9, attempt K7), arrive
+# at the port registers' target.
+proc hang_port_registers { port lead buffer } {
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set mean [register_mean_arrival $port]
+  set target [expr { $mean - $lead }]
+  hang_detached_registers $port $::detached_port_pins $target $buffer clkport
+  if { [info exists ::detached_band_pins] && $::detached_band_pins ne "" } {
+    hang_detached_registers $port $::detached_band_pins $mean $buffer clkband
+  }
+
+  # Clock gates of port registers: each on a chain of its own, from the
+  # root, to the same target at its registers
+  set index 0
+  dict for {gate_name pin} $::port_clock_gates {
+    set gate [$block findInst $gate_name]
+    set clock_pin [$gate findITerm $pin]
+    set sinks [clock_sinks_below [[$gate findITerm GCLK] getNet]]
+    set after [expr { [mean_pin_arrival $sinks] - [mean_pin_arrival [list $clock_pin]] }]
+    $clock_pin disconnect
+    lassign [$clock_pin getAvgXY] found x y
+    set chain [hang_on_port_chain $port [list $clock_pin] $sinks $target $after \
+      [dbu_to_um $x] [dbu_to_um $y] $buffer clkport_gate[incr index]]
+    set arrivals [lmap iterm $sinks { mean_pin_arrival [list $iterm] }]
+    puts [format "Clock: gate %s through %d buffers: %d registers at %.3f to %.3f ns against a target of %.3f ns" \
+      $gate_name [llength $chain] [llength $sinks] [tcl::mathfunc::min {*}$arrivals] \
+      [tcl::mathfunc::max {*}$arrivals] $target]
+  }
+  remove_idle_clock_buffers
+  global_connect
+  estimate_parasitics -placement
   puts [format "Clock: registers' mean arrival %.3f ns" [register_mean_arrival $port]]
 }

@@ -79,8 +79,22 @@ proc buffer_far_clock_pins { groups buffer } {
       set y [expr { $y + [dbu_to_um $pin_y] / [llength $pins] }]
     }
     incr count
+    # A spare flop is kept from sizing and removal, but as a sink of the
+    # tree its clock pin may move to the new buffer like any other: the
+    # buffer cannot be inserted before a pin of a kept cell (RSZ-3006)
+    set kept {}
+    foreach pin $pins {
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if { [$inst isDoNotTouch] } {
+        $inst setDoNotTouch 0
+        lappend kept $inst
+      }
+    }
     insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] \
       -buffer_name far_clock_buffer_$count -net_name far_clock_net_$count
+    foreach inst $kept {
+      $inst setDoNotTouch 1
+    }
     lappend touched $name far_clock_net_$count
     puts [format "Repair: %d clock pins of %s moved to a buffer at (%.2f, %.2f)" \
       [llength $pins] $name $x $y]

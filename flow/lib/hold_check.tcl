@@ -23,10 +23,23 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 report_routed_timing "final, budgets from the routed mean arrival"
 
-# Margin for the endpoints to repair, and the setup slack that a delay cell
-# needs left (it adds about 0.5 ns at the slow corner)
-set hold_margin 0.02
-set setup_needed 1.5
+# Margin for the endpoints to repair: the lane keeps release 1.1's hold
+# margin (+0.058 ns at sign-off), the top the margin of its earlier releases.
+# Each endpoint gets the smallest delay cell that covers its shortfall, if
+# its setup slack leaves room for that cell's delay at the slow corner with
+# as much again to spare. What each cell covers is what it gave on the
+# routed lane at the fast corner (about 0.09 ns for sg13g2_dlygate4sd1_1,
+# whose Liberty reads 0.15 ns at 0.1 ns of input transition and a light
+# load), and the setup that it needs is twice its slow delay (0.33, 0.41
+# and 0.71 ns in the Liberty) with 0.1 ns more; the rule for the largest is
+# the earlier 1.5 ns. An endpoint still under the margin after the ECO is
+# found by the second round of the check.
+set hold_margin [expr { $::env(DESIGN_NAME) eq "filter_lane" ? 0.06 : 0.02 }]
+set delay_cells {
+  sg13g2_dlygate4sd1_1 0.07 0.8
+  sg13g2_dlygate4sd2_1 0.11 1.0
+  sg13g2_dlygate4sd3_1 0.25 1.5
+}
 
 # Endpoints and their hold slacks first: a setup query starts a new search,
 # which frees the path objects, and the session stopped with signal 11 on the
@@ -45,17 +58,27 @@ set listed [dict create]
 foreach pin [dict keys $found] {
   set hold [dict get $found $pin]
   set setup [get_property [get_pins $pin] slack_max]
-  if { $setup < $setup_needed } {
+  set need [expr { $hold_margin - $hold }]
+  set chosen ""
+  foreach {cell covers setup_needed} $delay_cells {
+    if { $need <= $covers || $cell eq [lindex $delay_cells end-2] } {
+      if { $setup >= $setup_needed } {
+        set chosen $cell
+      }
+      break
+    }
+  }
+  if { $chosen eq "" } {
     puts [format "Hold check: %s hold %.4f ns, setup %.3f ns: too little setup slack, left" \
       $pin $hold $setup]
     continue
   }
-  dict set listed $pin [list $hold $setup]
-  puts [format "Hold check: %s hold %.4f ns, setup %.3f ns: listed" $pin $hold $setup]
+  dict set listed $pin $chosen
+  puts [format "Hold check: %s hold %.4f ns, setup %.3f ns: listed for %s" $pin $hold $setup $chosen]
 }
 set file [open $::env(OBJECTS_DIR)/hold_eco_pins.txt w]
 foreach pin [dict keys $listed] {
-  puts $file $pin
+  puts $file "$pin [dict get $listed $pin]"
 }
 close $file
 puts "Hold check: [dict size $listed] endpoints under $hold_margin ns listed"

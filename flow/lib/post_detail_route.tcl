@@ -29,8 +29,11 @@ puts "Repair: [dict size $clock_groups] clock nets with register pins over 0.14 
 # lost 0.7 ns so from global route to detailed route (run closure-6). Buffer
 # at its driver every net over 0.03 pF on the paths within 0.1 ns of a miss,
 # then size up the cells on the paths that still miss.
-set setup_nets [dict remove [loaded_nets_on_failing_paths 0.1 0.03] {*}[dict keys $nets]]
-puts "Repair: [dict size $setup_nets] loaded nets on paths within 0.1 ns of a setup miss"
+# The lane repairs to 0.25 ns, so that sign-off keeps release 1.1's setup
+# margin of +0.181 ns; the top to 0.1 ns
+set setup_margin [expr { $::env(DESIGN_NAME) eq "filter_lane" ? 0.25 : 0.1 }]
+set setup_nets [dict remove [loaded_nets_on_failing_paths $setup_margin 0.03] {*}[dict keys $nets]]
+puts "Repair: [dict size $setup_nets] loaded nets on paths within $setup_margin ns of a setup miss"
 
 global_route -start_incremental
 set masters [dict create]
@@ -43,7 +46,7 @@ lappend touched {*}[buffer_far_clock_pins $clock_groups sg13g2_buf_8]
 # wire at a register's output has a buffer of its own by now
 set registers [all_registers -cells]
 set_dont_touch $registers
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
   -skip_buffering -skip_buffer_removal -verbose
 unset_dont_touch $registers
 set resized 0

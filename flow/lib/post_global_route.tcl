@@ -1,10 +1,33 @@
 # Repair and antennas after global routing
 
+# With GRT_SETUP_ONLY (the lane), hold is not repaired at global route,
+# whose clock estimate reads skew that the routes do not have; the final
+# stage's hold check and ECO repair hold on the routed wires. The stock
+# incremental repair is then skipped, and its two rounds run here for
+# slew, capacitance and setup only.
+set hold_here [expr { ![info exists ::env(GRT_SETUP_ONLY)] || !$::env(GRT_SETUP_ONLY) }]
+if { !$hold_here } {
+  estimate_parasitics -global_routing
+  repair_design_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  repair_timing_helper -setup
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+}
+
 # Repair once more on the routes as they now stand: the incremental reroute
 # after the stock repair lengthens some nets across the banks and the strip
 estimate_parasitics -global_routing
 repair_design_helper
-repair_timing_helper
+if { $hold_here } {
+  repair_timing_helper
+} else {
+  repair_timing_helper -setup
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
