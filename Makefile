@@ -121,11 +121,15 @@ FINAL_INPUTS_delphinus_mod := build/filter_lane/6_final.gds
 # Scripts that the final stage runs on a routed level before its final report,
 # with both corners loaded, each log numbered by its place in the list: the
 # port nets' names, then hold at the budgets that sign-off reads and a delay
-# cell in front of each endpoint under margin, in two rounds, so that the
-# second finds an endpoint that the first round's cell did not cover
-HOLD_ROUNDS := flow/lib/hold_check.tcl flow/lib/hold_eco.tcl flow/lib/hold_check.tcl flow/lib/hold_eco.tcl
-FINAL_SCRIPTS_delphinus_mod := flow/lib/port_nets.tcl $(HOLD_ROUNDS)
-FINAL_SCRIPTS_filter_lane := flow/lib/port_nets.tcl $(HOLD_ROUNDS)
+# cell in front of each endpoint under margin, in rounds, so that a later
+# round finds an endpoint that an earlier round's cell did not cover. The
+# lane takes three: in attempt K13 of record lane-area-10, the second round's
+# smallest delay cell gave an SRAM data input 0.053 ns where it gives a
+# register about 0.09, and sign-off read hold +0.0549 ns, under release 1.1's
+# +0.0585.
+HOLD_ROUND := flow/lib/hold_check.tcl flow/lib/hold_eco.tcl
+FINAL_SCRIPTS_delphinus_mod := flow/lib/port_nets.tcl $(HOLD_ROUND) $(HOLD_ROUND)
+FINAL_SCRIPTS_filter_lane := flow/lib/port_nets.tcl $(HOLD_ROUND) $(HOLD_ROUND) $(HOLD_ROUND)
 # 1 2 ... N for a list of N words
 indices = $(if $(1),$(call indices,$(wordlist 2,$(words $(1)),$(1))) $(words $(1)))
 GRT_INPUTS_delphinus_mod := flow/delphinus_mod/global_route.tcl flow/delphinus_mod/post_global_route.tcl \

@@ -33,7 +33,7 @@ report_routed_timing "final, budgets from the routed mean arrival"
 # load), and the setup that it needs is twice its slow delay (0.33, 0.41
 # and 0.71 ns in the Liberty) with 0.1 ns more; the rule for the largest is
 # the earlier 1.5 ns. An endpoint still under the margin after the ECO is
-# found by the second round of the check.
+# found by a later round of the check.
 set hold_margin [expr { $::env(DESIGN_NAME) eq "filter_lane" ? 0.06 : 0.02 }]
 set delay_cells {
   sg13g2_dlygate4sd1_1 0.07 0.8
