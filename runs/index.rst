@@ -432,6 +432,16 @@ DRC are given once the run reaches a stage that measures them.
      - 0 at global route but K10 (``GRT-0116``)
      - 0 after the route stage (K1, K7, K8, K11)
      - K7 312,146; K1 314,020; K8 314,659; K11 315,052
+   * - ``lane-area-10``
+     - 62fddff with the record's changes (K12 as a patch), then main at 745c392 but for comments (K13c), at 6 threads
+     - ``filter_lane``
+     - K12, K13, K13b and K13c from the clock tree step (K13b and K13c from the final stage) through a sign-off run each (workload, not recorded)
+     - K13c +0.19632, K12 +0.17605 (sign-off)
+     - 0
+     - K13c +0.060805, K12 +0.054539 (sign-off)
+     - 0
+     - 0 after the route stage
+     - K13c 311,627; K12 311,438
 
 Cell areas count every placed standard cell, buffers and scan flip-flops included,
 without the SRAMs
@@ -472,3 +482,4 @@ Records
    release-5
    lane-area-8
    lane-area-9
+   lane-area-10
