@@ -292,6 +292,36 @@ crossings of TopMetal2 and TopMetal1 straps, where the grid is strongest.
 Under the power virus these buffers draw their current from the same straps as
 the lane's multipliers and SRAMs.
 
+Port registers of the lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's input budgets count from its registers' mean clock arrival, with a
+minimum input delay of 0, so a port register clocked after the mean needs a
+delay cell for each bit. The lane's four SRAMs lie in two rows across nearly
+its whole width, and the band south of the lowest row holds the clock pin and
+every input port register. The tree builder reached that band from its
+tree's centre through long branches, which placement's estimate read 0.4 to
+0.5 ns faster than the routed wires (record ``lane-area-10``). The lane's
+flow therefore keeps the band off the tree builder's tree
+(``flow/lib/pre_cts.tcl``, ``flow/lib/clock.tcl``, ``hang_port_registers``):
+
+- The registers that the ``win_*``, ``tbl_*`` and ``bist_*`` inputs reach
+  through buffers (171) hang on a small tree of their own, a buffer for each
+  eight registers and a buffer for each eight of those, fed by a chain of
+  ``sg13g2_buf_4`` from the root buffer with as many buffers as bring them
+  0.2 ns ahead of the other registers' mean at the slow corner. The paths
+  that they start have that setup to spare.
+- The table's clock gate stays on the tree while it is built, so that its 45
+  registers get a subtree of their own, and then moves to a chain of its own
+  that brings them to the same target.
+- The band's other registers (248) hang on a small tree of their own at the
+  mean.
+
+Each chain's first buffer stands beside the root buffer, so that the root
+net's wire to it stays short under the antenna rule. The tree is built
+without dummy loads, which only balanced its leaves (1,188 um2 in record
+``lane-area-9``).
+
 Timing budgets
 --------------
 
@@ -558,9 +588,13 @@ estimates before routing (``parasitics.tcl``) and for the extracted wires after
 it (``scale_spef.py``), so the flow's last figures match sign-off's (the lane's
 setup within 0.001 ns in run ``closure-6``). The flow's constraints also hold
 transitions to 1.2 ns, well inside the kit's 2.5 ns, so that repair before
-routing buffers long wires that would otherwise stay legal but slow. Hold is
-repaired to 0.1 ns after the clock tree and after global routing, since
-detailed routing took 0.06 ns of hold in run ``closure-1``.
+routing buffers long wires that would otherwise stay legal but slow. At the
+top, hold is repaired to 0.1 ns after the clock tree and after global
+routing, since detailed routing took 0.06 ns of hold in run ``closure-1``.
+The lane repairs hold to 0.03 ns after the clock tree and not at global
+route, whose clock estimate reads skew that the routed wires do not have,
+and leaves the rest to the final stage's hold repair on the routed wires:
+hold repair at global route took 4,585 um2 in record ``lane-area-7``.
 
 The top's global route leaves the router more of the horizontal layers than
 the lane's does. The strip's traffic runs east and west, its cells stand at
@@ -591,12 +625,13 @@ detailed route. This is the flow's ECO step on the routed database:
    ``sg13g2_buf_8`` at their centre. Sign-off holds clock pins to 150 ps at the
    typical corner, and these wire-bound slews read about the same at the slow
    corner.
-#. Repair setup on the routed wires. On every path within 0.1 ns of a setup
-   miss (up to ten paths an endpoint), buffer at its driver, with
+#. Repair setup on the routed wires. On every path within the margin of a
+   setup miss (up to ten paths an endpoint), buffer at its driver, with
    ``sg13g2_buf_8``, each net that loads its driver with more than 0.03 pF;
-   then size up the cells of the paths that still miss, to a margin of
-   0.1 ns, with registers held at their size so that no clock net is routed
-   again. In run ``closure-6`` the router took nets of one tap's multiplier
+   then size up the cells of the paths that still miss, to the margin, with
+   registers held at their size so that no clock net is routed again. The
+   margin is 0.1 ns at the top and 0.25 ns at the lane, so that the lane
+   keeps release 1.1's setup margin at sign-off. In run ``closure-6`` the router took nets of one tap's multiplier
    across bank I0, where one-fold cells that had driven the short global
    routes then drove 0.15 pF and more, and the lane lost 0.7 ns between global
    and detailed route. In run ``closure-7`` this step buffered 12 nets and
@@ -617,7 +652,10 @@ carry the port, so that the netlist writer does not join them to the port in
 a loop.
 
 The final stage then checks hold as sign-off reads it and repairs what
-misses, in two sessions (``hold_check.tcl``, ``hold_eco.tcl``):
+misses, in rounds of two sessions each (``hold_check.tcl``,
+``hold_eco.tcl``): two at the top, three at the lane, so that a later round
+finds an endpoint that an earlier round's cell did not cover. As first
+written, one round with one kind of delay cell and a margin of 0.02 ns:
 
 #. The port budgets count from the registers' mean clock arrival, which the
    clock tree step fixes as a reference pin. Routing moves the mean: in run
@@ -636,6 +674,19 @@ misses, in two sessions (``hold_check.tcl``, ``hold_eco.tcl``):
    at -0.0081 ns; the router's first pass in the new session found 34
    violations around the existing routes and ended with none, without
    ``DRT-1010``.
+
+The check now gives each listed endpoint the
+smallest delay cell that covers its shortfall (``sg13g2_dlygate4sd1_1`` up
+to 0.07 ns, ``sd2`` up to 0.11 ns, ``sd3`` above), if its setup slack leaves
+0.8, 1.0 or 1.5 ns for that cell, and the lane's margin is 0.06 ns, for
+release 1.1's hold margin of +0.058 ns at sign-off (attempt H1 of record
+``lane-area-8``, in the flow since record ``lane-area-10``). The ECO session
+also repairs antennas after it routes the
+split nets, adding diodes and routing again while a round adds diodes, at
+most three rounds: without it, sign-off found delay cells' inputs and SRAM
+data inputs on rerouted nets over the ratio. What a delay cell covers is
+counted at registers' ``D`` inputs; at an SRAM data input the smallest gave
+0.053 ns, which the lane's third round covers.
 
 The final report after it still times the ports against the clock tree
 step's reference pin, so its hold figure at the fast corner reads higher than
