@@ -205,9 +205,10 @@ fix in this repository, and says where that is still to be run.
      - ``place_spares`` prints count, pitch and area from the budget (record
        ``release-4``: lane 40 gate and 3 full clusters, 122 um, 3,877 um2;
        top 52 gate and 4 full clusters, 143 um, 5,066 um2); the lane's cells
-       miss 305,700 um2 at 319,955 (records ``lane-area-7``,
-       ``lane-area-8`` and ``lane-area-9``; records ``release-4`` and
-       ``release-5``, open in ``signoff/pending``)
+       miss 305,700 um2 at 311,627, inside the specification's band at
+       53.97% (run ``release-6``; records ``lane-area-7`` to
+       ``lane-area-10``; 319,955 in ``release-5``), open in
+       ``signoff/pending``
    * - 12
      - The scan-shift check failed any flop on no chain, and the floorplan
        check any scan cell on no chain, so a spare flop failed both.
@@ -244,7 +245,9 @@ fix in this repository, and says where that is still to be run.
        slack and electrical.
      - record ``release-4``: ``make spare-trial`` put ``spare_g35_buf`` into
        a 773.5 um net; all nine checks passed, with 0 cells added or moved
-       and no diode needed
+       and no diode needed; record ``release-6``, on the lane of the new
+       flow: ``spare_g35_buf`` into a 743.1 um net, all nine passed, 0 cells
+       added or moved
    * - 15
      - The lane's tie sharing moves loads by reconnecting them, which a kept
        cell refuses, so spares added after it would keep one tie cell a pin.

@@ -652,7 +652,7 @@ every output is open. The spare flip-flops are clocked by the level's clock
 and lie on no scan chain, so a scan pattern does not see them. Gates and
 ties are marked dont_touch in the delivered databases.
 
-.. list-table:: Spares (record ``release-4``)
+.. list-table:: Spares (record ``release-6``; the lane's as in ``release-4``)
    :header-rows: 1
 
    * - Level
@@ -669,18 +669,19 @@ ties are marked dont_touch in the delivered databases.
      - 3,877 um2
    * - ``delphinus_mod``
      - 52, on a 143 um grid, of the same kinds
-     - ``f0`` beside ``u_reg_port`` at (1,800.9, 121.5); ``f1`` beside
-       ``u_symbol_path.u_timing`` at (1,214.7, 465.8); ``f2`` beside
-       ``u_symbol_path.u_mapper`` at (1,493.5, 379.8); ``f3`` beside
-       ``u_symbol_path.u_reader`` at (2,100.4, 187.8)
+     - ``f0`` beside ``u_reg_port`` at (1,794.8, 125.4); ``f1`` beside
+       ``u_symbol_path.u_timing`` at (1,214.7, 474.5); ``f2`` beside
+       ``u_symbol_path.u_mapper`` at (1,513.9, 392.2); ``f3`` beside
+       ``u_symbol_path.u_reader`` at (2,099.0, 198.5)
      - 5,066 um2 (52 x 78.0 + 4 x 252.2)
 
 A change that uses a spare is drawn on the level's database as ``make``
 rebuilds it, which a build at any thread count repeats (record ``release-5``
 gives the comparison that was run: both levels byte-equal from clean clones
-at ``THREADS=8`` and ``THREADS=4``). Record ``release-4`` also gives the spare
-trial on the lane: a spare buffer put into a long net in metal only, and what
-sign-off found on it.
+at ``THREADS=8`` and ``THREADS=4``; the flow has changed since, and record
+``release-6`` compared only the lane again). Records ``release-4`` and
+``release-6`` also give the spare trial on the lane: a spare buffer put into
+a long net in metal only, and what sign-off found on it.
 
 Known limits
 ------------

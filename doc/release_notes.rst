@@ -7,53 +7,51 @@ Release 1.2 (not released)
 Release 1.2 is to add spare cells at both levels, recover the lane's cell
 area and make each build repeat its layout at any ``THREADS``, with the
 function, ports, outlines, power grid and limits of release 1.1. Main holds
-its flow. Run ``release-5`` ran ``make signoff THREADS=8
-SIGNOFF_FLAGS=--record`` as one command on a clean clone of commit 14ea59b,
-then the release runs on the same build, and built both levels again from a
-second clean clone at ``THREADS=4``. It is not released, since the lane
-misses its cell-area limit and with it the specification's utilization band,
-and release 1.1 (below) stays the delivered block.
+its flow. Run ``release-6`` ran ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` as one command on a clean clone of commit 745c392,
+then the release runs on the same build. It is not released yet: the top's
+layout has not been compared with a second clean build at another
+``THREADS`` (the second build of ``release-6`` was stopped in the top's
+route stage; its lane was byte-equal). Release 1.1 (below) stays the
+delivered block.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - State in ``release-5`` (commit 14ea59b)
+     - State in ``release-6`` (commit 745c392)
    * - spares
      - lane: 40 gate and 3 full clusters, 3,877 um2; top: 52 gate and 4 full
        clusters, 5,066 um2 (Implementation, section Spare cells)
    * - lane cells, at most 305,700 um2
-     - missed: 319,955 um2, 54.6% of the core with the SRAMs, over the
-       specification's 53% +/- 1; ten flow changes and 13 attempts tried
-       (records ``lane-area-7``, ``lane-area-8`` and ``lane-area-9``), none
-       in the flow; the smallest, 312,146 um2 (``lane-area-9``, K7), fails
-       sign-off's port skew and antenna checks
+     - missed: 311,627 um2, 53.97% of the core with the SRAMs, inside the
+       specification's 53% +/- 1 (319,955 um2 in ``release-5``; records
+       ``lane-area-7`` to ``lane-area-10``)
    * - lane margins no smaller than release 1.1's
-     - missed: setup +0.1145 ns (+0.181), hold +0.0276 ns (+0.058)
+     - met: setup +0.19632 ns (+0.18096), hold +0.060805 ns (+0.058455)
    * - SRAM inputs, at most 0.565 ns at the slow corner
-     - lane 0.5299 ns; top 0.533 ns
+     - lane 0.530175 ns; top 0.517941 ns
    * - same layout at another ``THREADS``
-     - both levels: final DEF, netlist, SPEF, GDS, LEF and Liberty of each
-       corner equal from clean clones at ``THREADS=8`` and ``THREADS=4``
-       (``make same-layout``), the final databases byte-equal
+     - ``release-5``: both levels equal from clean clones at ``THREADS=8``
+       and ``THREADS=4``; ``release-6``: the lane's final database
+       byte-equal in a second clone at ``THREADS=4``, the top not compared
    * - spare trial in metal only
-     - the nine checks pass (``make spare-trial-signoff``, record
-       ``release-4``, on a lane whose final database equals this one's)
+     - the nine checks pass on ``release-6``'s lane (``make
+       spare-trial-signoff``)
    * - sign-off
      - both levels: SIGNOFF PASS in all three variants with ``--record``,
        and again with ``--release`` on the same build
    * - own checks
-     - scan shift at both levels, unknown outputs, MBIST, flat timing and
-       the summed IR drop pass; the floorplan check fails the lane's
-       utilization (54.6%); ``make sram-share`` fails on its ``tool:`` row
+     - scan shift at both levels, unknown outputs, MBIST, flat timing, the
+       summed IR drop and the floorplan check pass (the lane's utilization
+       54.0%); ``make sram-share`` fails on its ``tool:`` row
 
-Known limits of this state: the lane misses the two targets above, listed in
-``signoff/pending``; the top's margins are also smaller than release
-1.1's (setup +0.1619 against +0.294 ns, hold +0.0441 against +0.056 ns),
-though no target of this release binds them. Record ``release-5`` gives the
-cause that made the top's layout differ from build to build in release 1.1's
-flow and in ``release-4``: buffers removed in an order that followed memory
-addresses.
+Known limits of this state: the lane misses its cell-area limit of 305,700
+um2, listed in ``signoff/pending`` with what limits it. The top's margins
+are above release 1.1's: setup +0.326648 ns (+0.294), hold +0.060793 ns
+(+0.056). Record ``release-5`` gives the cause that made the top's
+layout differ from build to build in release 1.1's flow and in
+``release-4``: buffers removed in an order that followed memory addresses.
 
 Release 1.1
 -----------

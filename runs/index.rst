@@ -442,6 +442,16 @@ DRC are given once the run reaches a stage that measures them.
      - 0
      - 0 after the route stage
      - K13c 311,627; K12 311,438
+   * - ``release-6``
+     - 745c392
+     - both
+     - ``make signoff`` from a clean clone with ``--record``, then ``--release`` on the same build; the spare trial on the new lane; a second clean clone at another ``THREADS`` gave the lane byte-equal, its top stopped before the final stage
+     - lane +0.19632, top +0.326648
+     - 0
+     - lane +0.060805, top +0.060793
+     - 0
+     - clean at both levels
+     - lane 311,627, top 390,773
 
 Cell areas count every placed standard cell, buffers and scan flip-flops included,
 without the SRAMs
@@ -483,3 +493,4 @@ Records
    lane-area-8
    lane-area-9
    lane-area-10
+   release-6

@@ -8,7 +8,7 @@ pattern memory, the mapper, the symbol timing, the register port and the MBIST
 engine. Four hardened filter lanes (`filter_lane`) each compute one sample per
 cycle with a root-raised-cosine polyphase filter.
 
-![Top level of run release-5 (release 1.2 candidate, spares in) after routing, grid hidden, the four lanes as blocks along the north edge](runs/delphinus_mod_routed.png)
+![Top level of run release-6 (release 1.2 candidate, spares in) after routing, grid hidden, the four lanes as blocks along the north edge](runs/delphinus_mod_routed.png)
 
 Release 1.1 (commit 207e1b2) is the delivered block, and it replaces release
 1.0 (commit cbec29e). No release tag is in the repository: name a release by
@@ -64,13 +64,21 @@ layout, not the counts, whose cause is not found. The lane's layout was found in
 the thread count: its final DEF, without the header, and its netlist were
 byte-equal from builds at 6 and 8 threads (record `lane-base`).
 
-Main after release 1.1 carries the flow of release 1.2. Run `release-5` ran
+Main after release 1.1 carries the flow of release 1.2. Run `release-6` ran
 `make signoff THREADS=8 SIGNOFF_FLAGS=--record` as one command on a clean
-clone of commit 14ea59b with an empty `build/` (2 hours 16 minutes), then the
-release runs on the same build; a second clean clone at `THREADS=4` gave both
-levels byte for byte the same layout. Release 1.2 is still not released,
-since the lane misses its cell-area limit and so the specification's
-utilization band, and its margins are smaller than release 1.1's (below).
+clone of commit 745c392 with an empty `build/`, then the release runs on the
+same build. Release 1.2 is still not released: both levels pass sign-off (below), but the
+top's layout has not been compared with a second clean build at another
+`THREADS` (the second build of `release-6` was stopped in the top's route
+stage; its lane was byte-equal), and release 1.1 stays the delivered block.
+Since run `release-5` the lane's flow clocks every port register and the
+band south of its lowest SRAM row from small trees of their own, builds its
+clock tree without dummy loads, repairs hold after the tree to 0.03 ns and
+not at global route, and gives the final stage's delay cells the size that
+each endpoint needs, in three rounds with antenna rounds after each
+(records `lane-area-7` to `lane-area-10`): its cells went from 319,955 to
+311,627 um2, inside the specification's band, and its margins are now above
+release 1.1's. The lane's cell-area limit of 305,700 um2 is still missed.
 Main adds spare cells at both levels (`flow/lib/spares.tcl`; Implementation,
 section Spare cells), a flow thread count fixed in each level's
 configuration (`NUM_CORES`, lane 6, top 12), a top placement that removes
@@ -83,19 +91,19 @@ checks' rule for spare flops, an allowance for rounding in `make
 sram-share`, and `scripts/area_breakdown.py`, which counts the cell area of a
 level by stage and origin.
 
-Release 1.2's targets, as run `release-5` measured them:
+Release 1.2's targets, as runs `release-5` and `release-6` measured them:
 
-| Target | Required | `release-5` | Run |
+| Target | Required | `release-6` (commit 745c392) | Run |
 |---|---|---|---|
-| Lane cells, spares and ties included | at most 305,700 um2 (53.5% of the core) | 319,955 um2 (54.62% with the SRAMs, over the specification's 53% +/- 1): missed, listed in `signoff/pending`; ten flow changes tried in `lane-area-7` and `lane-area-8` and 13 attempts in `lane-area-9`, none reached it and none is in the flow; 315,756 um2 through the final stage with hold met in the flow (`lane-area-8`, H1); without hold repair before routing, 310,141 um2 after the route stage before about 3,870 um2 of hold cells, with the route not clean (H2); with the window's port registers clocked early (`lane-area-9`, K7, not in the flow), 312,146 um2 (54.0%, 106 um2 over the band) but its sign-off run fails port skew and one antenna | `release-5`, `lane-area-7`, `lane-area-8`, `lane-area-9` |
-| Lane margins no smaller than release 1.1's | setup +0.181, hold +0.058 ns | setup +0.1145, hold +0.0276 ns: missed, listed in `signoff/pending` | `release-5`, sign-off |
-| Worst SRAM input, slow corner, both levels | at most 0.565 ns | lane 0.5299 ns; top 0.533 ns | `release-5`, sign-off |
-| Top margins (not a target of this release) | release 1.1: setup +0.294, hold +0.056 ns | setup +0.1619, hold +0.0441 ns | `release-5`, sign-off |
-| Spares | 1% to 1.5% of each level's cells | lane 40 gate and 3 full clusters, 3,877 um2 (1.2%); top 52 gate and 4 full clusters, 5,066 um2 (1.3%) | `release-4`, flow log; the same in `release-5` |
-| Same layout at another `THREADS` | identical | both levels: final DEF, netlist, SPEF, GDS, LEF and Liberty equal from clean clones at `THREADS=8` and `THREADS=4` (`make same-layout`), and the final databases byte-equal | `release-5` |
-| Spare trial in metal only | frozen, placement, routing, antenna, drc, lvs, equiv, slack, electrical pass | all nine pass; 0 cells added or moved, 11 nets rerouted, on `release-4`'s lane, whose final database `release-5`'s equals byte for byte | `release-4` |
-| Sign-off with `--record`, then `--release` | SIGNOFF PASS | both levels PASS in all three variants, with `--record` and again with `--release` on the same build | `release-5` |
-| Own checks but `make sram-share` | pass | scan shift at both levels, unknown outputs, MBIST, flat timing and the summed IR drop pass; `make floorplan-check` fails the lane's utilization (54.6%) | `release-5` |
+| Lane cells, spares and ties included | at most 305,700 um2 (53.5% of the core) | 311,627 um2 (53.97% with the SRAMs, inside the specification's 53% +/- 1): missed by 5,927 um2, listed in `signoff/pending` with what limits it; 319,955 um2 in `release-5`; four records of attempts, `lane-area-7` to `lane-area-10` | `release-6`, sign-off; `lane-area-10` |
+| Lane margins no smaller than release 1.1's | setup +0.181, hold +0.058 ns | setup +0.19632, hold +0.060805 ns | `release-6`, sign-off |
+| Worst SRAM input, slow corner, both levels | at most 0.565 ns | lane 0.530175 ns (`u_bank_q1` `A_BIST_REN`); top 0.517941 ns (`u_sram3` `A_DIN[13]`) | `release-6`, sign-off |
+| Top margins (not a target of this release) | release 1.1: setup +0.294, hold +0.056 ns | setup +0.326648, hold +0.060793 ns, above release 1.1's | `release-6`, sign-off |
+| Spares | 1% to 1.5% of each level's cells | lane 40 gate and 3 full clusters, 3,877 um2 (1.2%); top 52 gate and 4 full clusters, 5,066 um2 (1.3%) | `release-4`, flow log; the same in `release-6` |
+| Same layout at another `THREADS` | identical | `release-5`: both levels equal from clean clones at `THREADS=8` and `THREADS=4` (`make same-layout`); `release-6`: the lane's final database byte-equal in a second clone at `THREADS=4`, whose top was stopped before its final stage, so the top was not compared | `release-5`, `release-6` |
+| Spare trial in metal only | frozen, placement, routing, antenna, drc, lvs, equiv, slack, electrical pass | all nine pass on `release-6`'s lane; 0 cells added or moved, 7 nets rerouted | `release-6` |
+| Sign-off with `--record`, then `--release` | SIGNOFF PASS | both levels PASS in all three variants, with `--record` and again with `--release` on the same build | `release-6` |
+| Own checks but `make sram-share` | pass | scan shift at both levels, unknown outputs, MBIST, flat timing (setup +0.197, hold +0.061 ns), the summed IR drop (0.821% VDD, 0.723% VSS) and the floorplan check (the lane at 54.0%) pass; `make sram-share` fails on its `tool:` row only | `release-6` |
 
 ## Targets and results
 
