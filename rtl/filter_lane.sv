@@ -50,7 +50,8 @@ module filter_lane
   logic [1:0]                  offset;
   logic [15:0]                 fraction;
   logic [3:1]                  mode_stage;
-  logic [8:1]                  valid_stage;
+  logic                        read_stage;
+  logic [8:2]                  valid_stage;
   logic [7:0]                  low_fraction_read;
   logic [7:0]                  low_fraction;
 
@@ -108,12 +109,18 @@ module filter_lane
   end
 
   // track valid samples down the pipeline
+  // The first stage enables the SRAM reads, so the reset leaves it alone and it follows
+  // win_valid on clock edges only. The second stage on drops a read cut by the reset.
+  always_ff @(posedge clk) begin
+    read_stage <= win_valid;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_stage <= '0;
       smp_valid <= 1'b0;
     end else begin
-      valid_stage <= {valid_stage[7:1], win_valid};
+      valid_stage <= {valid_stage[7:2], read_stage};
       smp_valid <= valid_stage[8];
     end
   end
@@ -133,12 +140,10 @@ module filter_lane
     .gated_clk (table_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      table_write <= 1'b0;
-    end else begin
-      table_write <= tbl_we;
-    end
+  // Drive the SRAM pins from registers without reset, so that a write already taken
+  // completes and the pins change only on clock edges when rst_n falls
+  always_ff @(posedge clk) begin
+    table_write <= tbl_we;
   end
 
   always_ff @(posedge table_clk) begin
@@ -151,21 +156,18 @@ module filter_lane
   // register the MBIST command
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_enable <= 1'b0;
-      bist_memory_enable <= 1'b0;
-      bist_write <= 1'b0;
       bist_compare_stage <= '0;
       bist_clear_stage <= '0;
     end else begin
-      bist_enable <= bist_en;
-      bist_memory_enable <= bist_men;
-      bist_write <= bist_we;
       bist_compare_stage <= {bist_compare_stage[2:1], bist_cmp};
       bist_clear_stage <= {bist_clear_stage[2:1], bist_clear};
     end
   end
 
   always_ff @(posedge clk) begin
+    bist_enable <= bist_en;
+    bist_memory_enable <= bist_men;
+    bist_write <= bist_we;
     bist_address <= bist_addr;
     bist_value_stage <= {bist_value_stage[2:1], bist_data};
   end
@@ -178,8 +180,8 @@ module filter_lane
   assign address_q = table_write ? table_address : {~fraction[15], fraction[14:8]};
 
   // read the Q pair only in offset mode
-  assign read_i = valid_stage[1];
-  assign read_q = valid_stage[1] & mode_stage[1];
+  assign read_i = read_stage;
+  assign read_q = read_stage & mode_stage[1];
   assign bank_enable = table_write ? table_bank : {read_q, read_q, read_i, read_i};
 
   // write one half of the word

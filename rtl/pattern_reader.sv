@@ -195,29 +195,21 @@ module pattern_reader (
   assign word = position[15:6];
   assign row_next = word[9:2] + 8'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int s = 0; s < 4; s++) begin
-        sram_address[s] <= '0;
+  // Drive the SRAM pins from registers without reset, so that a write already taken
+  // completes and the pins change only on clock edges when rst_n falls
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (pat_we) begin
+        sram_address[s] <= pat_word[9:2];
+        sram_enable[s] <= (pat_word[1:0] == 2'(s));
+      end else begin
+        sram_address[s] <= (2'(s) < word[1:0]) ? row_next : word[9:2];
+        sram_enable[s] <= fetch & ((word[1:0] == 2'(s)) | ((word[1:0] + 2'd1) == 2'(s)));
       end
-      sram_enable <= '0;
-      sram_write <= 1'b0;
-      write_high <= 1'b0;
-      write_data <= '0;
-    end else begin
-      for (int s = 0; s < 4; s++) begin
-        if (pat_we) begin
-          sram_address[s] <= pat_word[9:2];
-          sram_enable[s] <= (pat_word[1:0] == 2'(s));
-        end else begin
-          sram_address[s] <= (2'(s) < word[1:0]) ? row_next : word[9:2];
-          sram_enable[s] <= fetch & ((word[1:0] == 2'(s)) | ((word[1:0] + 2'd1) == 2'(s)));
-        end
-      end
-      sram_write <= pat_we;
-      write_high <= pat_half;
-      write_data <= pat_wdata;
     end
+    sram_write <= pat_we;
+    write_high <= pat_half;
+    write_data <= pat_wdata;
   end
 
   assign sram_write_data = {write_data, write_data};
@@ -374,22 +366,20 @@ module pattern_reader (
     end
   end
 
-  // Register the MBIST command at the input
+  // Register the MBIST command at the input, the SRAM pins without reset
+  always_ff @(posedge clk) begin
+    bist_enable_port <= bist_en;
+    bist_memory_enable_port <= bist_men;
+    bist_write_port <= bist_we;
+    bist_address_port <= bist_addr;
+    bist_data_port <= bist_data;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_enable_port <= 1'b0;
-      bist_memory_enable_port <= 1'b0;
-      bist_write_port <= 1'b0;
-      bist_address_port <= '0;
-      bist_data_port <= 1'b0;
       bist_compare_port <= 1'b0;
       bist_clear_port <= 1'b0;
     end else begin
-      bist_enable_port <= bist_en;
-      bist_memory_enable_port <= bist_men;
-      bist_write_port <= bist_we;
-      bist_address_port <= bist_addr;
-      bist_data_port <= bist_data;
       bist_compare_port <= bist_cmp;
       bist_clear_port <= bist_clear;
     end

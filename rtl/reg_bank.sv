@@ -269,22 +269,25 @@ module reg_bank
   assign const_index = access_addr[4:0];
   assign const_wdata = access_wdata[15:0];
 
-  assign pat_we = write_stopped && select_pattern;
-  assign pat_word = access_addr[10:1];
-  assign pat_half = access_addr[0];
-  assign pat_wdata = access_wdata;
+  // Register pattern and coefficient writes before the SRAMs
+  // These registers have no reset, so a write that the bank has taken reaches the SRAM whole
+  // when rst_n falls. Only the one-bit write enable sees the state that the reset clears;
+  // address and data load on any write to their range, from registers that change on edges.
+  always_ff @(posedge clk) begin
+    pat_we <= write_stopped && select_pattern;
+    tbl_we <= write_stopped && select_coef;
+  end
 
-  // Register coefficient writes once before the lanes
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tbl_we <= 1'b0;
-    end else begin
-      tbl_we <= write_stopped && select_coef;
+  always_ff @(posedge clk) begin
+    if (write_valid && select_pattern) begin
+      pat_word <= access_addr[10:1];
+      pat_half <= access_addr[0];
+      pat_wdata <= access_wdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_stopped && select_coef) begin
+    if (write_valid && select_coef) begin
       tbl_bank <= access_addr[9] ? 4'b1010 : 4'b0101;
       tbl_addr <= access_addr[8:1];
       tbl_half <= access_addr[0];

@@ -112,13 +112,18 @@ module reg_port (
 
   assign request_new = (request_sync != ack_toggle) && !access_valid && !read_valid;
 
+  // Carry out an access for one cycle
+  // The registers behind access_valid are not cleared by reg_rst_n, so it has no reset and
+  // changes only on clock edges. A reset clears the toggles, which ends the next access.
+  always_ff @(posedge clk) begin
+    access_valid <= request_new;
+  end
+
   always_ff @(posedge clk or negedge end_rst_n) begin
     if (!end_rst_n) begin
-      access_valid <= 1'b0;
       read_valid <= 1'b0;
       ack_toggle <= 1'b0;
     end else begin
-      access_valid <= request_new;
       read_valid <= access_valid;
       if (read_valid) begin
         ack_toggle <= !ack_toggle;
