@@ -433,8 +433,8 @@ Clocks, resets and modes
    * - Port
      - What to provide
    * - ``clk``
-     - 133.3 MHz (7.5 ns) in operation and MBIST, at most 25 MHz (40 ns) in
-       scan shift
+     - at most 133.3 MHz (7.5 ns) in operation and MBIST, at most 25 MHz
+       (40 ns) in scan shift
    * - ``reg_clk``
      - 25 MHz (40 ns) at most, asynchronous to ``clk``
    * - ``rst_n``
@@ -569,8 +569,9 @@ With the trigger, write 3 to ``CTRL`` (``PLAY`` and ``TRIG_EN``). Wait until
 appears on ``dac_data`` 12 rising edges of ``clk`` after the edge that samples
 ``trig_in`` high. A trigger that comes before ``READY`` is ignored and sets
 ``STATUS.TRIG_EARLY``. While ``TRIG_EN`` is set, a rate change or a slip that
-you write waits for the next trigger event, so the output stays a fixed
-function of the trigger's cycle.
+you write waits for the next trigger event, so the output is a fixed function
+of the trigger cycles while no slip is dropped. A slip that is already pending
+when you set ``TRIG_EN`` still applies to the next fetch.
 
 To stop, write 0 to ``CTRL``. ``dac_valid`` falls, and ``dac_data`` is zero
 while ``dac_valid`` is low.
@@ -619,12 +620,17 @@ MBIST
 
 MBIST tests all 20 SRAMs in parallel with March C- at speed on ``clk``. Start
 it with a rising ``mbist_mode``, which is synchronized inside, or by writing 1
-to ``MBIST`` bit 0. It takes 2,560 operation cycles and a few at each end, so
-2,578 ``clk`` cycles or 19.3 us in the simulation of the final netlists
-(run ``release-3``, ``make mbist-sim``, PASS).
-``mbist_done`` then rises, and ``mbist_fail`` is high with it if any SRAM
-failed. ``MBIST_FAIL`` tells which. MBIST is refused while playback is armed
-or running, so stop playback first. A core reset clears the result.
+to ``MBIST`` bit 0. A run takes 2,560 operation cycles, eight before them and
+six after. ``mbist_done`` rises on the 2,576th rising edge of ``clk`` after the
+edge that first samples ``mbist_mode`` high, 19.3 us at 133.3 MHz, and
+``mbist_fail`` is high with it if any SRAM failed. ``MBIST_FAIL`` tells which.
+The simulation of the final netlists (run ``release-3``, ``make mbist-sim``,
+PASS) counts 2,578 edges from the edge that first samples ``mbist_mode`` high
+to the first edge at which its testbench sees ``mbist_done`` high, both
+included. MBIST is refused while ``CTRL.PLAY`` is 1 or playback is armed or
+running, which includes the cycle in which a stop lands, and the refusal sets
+``STATUS.MBIST_REFUSED``. Stop playback first. A core reset clears the
+result.
 
 What the neighbours see
 -----------------------
@@ -689,7 +695,7 @@ Known limits
 - A pattern has at least 24 bits. ``PATLEN`` written below 23 is stored as 23.
 - Coefficient, pattern, ``FORMAT``, ``PATLEN`` and ``CONST`` writes are taken
   only while playback is stopped and MBIST is not running. Any other such write
-  is ignored and sets ``STATUS.WRITE_REJECTED``.
+  is refused and sets ``STATUS.WRITE_REJECTED``.
 - The rate is at most 0.5 symbols per sample. ``RATE`` written above
   0x80000000 is stored as 0x80000000.
 - One slip can be pending at a time. A second one is dropped and sets

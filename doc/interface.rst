@@ -29,7 +29,7 @@ registers.
      -
      - south
      -
-     - core clock, 133.3 MHz (7.5 ns)
+     - core clock, at most 133.3 MHz (7.5 ns) in operation and MBIST
    * - ``rst_n``
      - in
      - 1
@@ -192,6 +192,10 @@ hold in that cycle, and the playback control acts on a command written to
 ``CTRL``, ``RATE`` or ``SLIP`` in that cycle. So a read always sees every write
 that was acknowledged before it.
 
+An access lands in the cycle that starts at the fourth ``clk`` edge after the
+``reg_clk`` edge that takes it. Whether a write is taken, refused or ignored
+depends on the state of the cycle that carries it out.
+
 Resets of the register port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -224,7 +228,9 @@ domain's synchronizer. So:
 Register map
 ~~~~~~~~~~~~
 
-Unlisted addresses read as zero and ignore writes.
+Unlisted addresses read as zero. A write to a read-only or unlisted address
+is ignored and sets no status bit. Bits that the register map does not name
+read as zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -303,7 +309,7 @@ Unlisted addresses read as zero and ignore writes.
      - pattern memory, see below; reads as zero
 
 "Stopped" means that a write is taken only while ``CTRL.PLAY`` is 0 and MBIST
-is not running. Any other write to such a register is ignored, is still
+is not running. Any other write to such a register is refused, is still
 acknowledged, and sets ``STATUS.WRITE_REJECTED``. Reads are served in every
 state.
 
@@ -326,10 +332,11 @@ state.
      - sticky: the timing popped more symbols than the FIFO held
    * - 3
      - ``WRITE_REJECTED``
-     - sticky: a write was ignored
+     - sticky: a write was refused
    * - 4
      - ``TRIG_EARLY``
-     - sticky: a trigger event came while armed and not yet ready
+     - sticky: a trigger event came while armed and not yet ready. Its event
+       is the cycle after the trigger event.
    * - 5
      - ``SLIP_DROPPED``
      - sticky: a slip was dropped, as Requests that meet states, or written
@@ -343,7 +350,8 @@ state.
      - a slip waits for a trigger event or for its fetch
    * - 8
      - ``MBIST_REFUSED``
-     - sticky: MBIST was started while ``CTRL.PLAY`` was 1, and did not run
+     - sticky: MBIST was started while ``CTRL.PLAY`` was 1 or playback was
+       armed or running, and did not run
 
 Write 1 to a sticky bit to clear it. If the bit's event comes in the cycle in
 which the core carries out the clear, the bit stays set. Bits 0, 1, 6 and 7
@@ -422,17 +430,20 @@ Playback has three states: stopped, armed and running.
      - refused, ``MBIST_REFUSED``
 
 ``CTRL.PLAY`` written 1 while MBIST runs, or while the synchronized
-``mbist_mode`` is 1, is ignored and sets ``WRITE_REJECTED``. The ``TRIG_EN``
-bit of that write is still taken. When the timing starts to run, it takes
+``mbist_mode`` is 1, is refused and sets ``WRITE_REJECTED``. The ``TRIG_EN``
+bit of that write is still taken. ``CTRL.PLAY`` written 1 while it is 1 has no
+effect and sets no status bit. When the timing starts to run, it takes
 ``RATE`` as its rate, and any pending rate is cleared. If ``TRIG_EN`` is
 cleared while a rate or a slip waits for a trigger event, the written
 ``RATE`` is used from the cycle in which that write lands, and the slip
 applies to the first fetch after that cycle.
 
-With ``TRIG_EN`` set, every change that moves the output is tied to a trigger
-event, so the output is a fixed function of the trigger's cycle. The first
-valid sample appears on ``dac_data`` 12 rising edges of ``clk`` after the edge
-that samples ``trig_in`` high for the starting event. Without ``TRIG_EN``, it
+With ``TRIG_EN`` set, a rate or slip written while it is set takes effect at a
+trigger event, so the output is a fixed function of the trigger cycles while
+no slip is dropped. A slip that is already pending when ``TRIG_EN`` is set
+still applies to the next fetch. The first valid sample appears on
+``dac_data`` 12 rising edges of ``clk`` after the edge that samples
+``trig_in`` high for the starting event. Without ``TRIG_EN``, it
 appears 12 edges after the first edge at which ``STATUS.READY`` is 1. After a
 stop, ``dac_valid`` falls on the 12th rising edge after the edge at which
 ``CTRL.PLAY`` becomes 0, and the last valid sample is that of the timing's
@@ -468,8 +479,9 @@ them.
   lands, while the next access lands at least five cycles later at any clock
   ratio. A ``COEF`` write reaches every lane in the same cycle.
 - MBIST and playback never meet, because each refuses to start while the other
-  is active. If ``CTRL.PLAY`` is written 1 in the cycle in which the
-  synchronized ``mbist_mode`` rises, MBIST runs and the write is refused.
+  is active. A write of 1 to ``CTRL.PLAY`` that lands in the first cycle in
+  which the synchronized ``mbist_mode`` is 1 is taken, and MBIST is refused.
+  One that lands later is refused, and MBIST runs.
 - While MBIST runs, the register port serves reads, refuses writes that need
   playback stopped and ``CTRL.PLAY`` written 1 (``WRITE_REJECTED``), drops a
   slip (``SLIP_DROPPED``), takes ``TRIG_EN``, ``RATE`` and ``STATUS`` writes,
@@ -518,14 +530,19 @@ MBIST runs March C- on all 20 SRAMs in parallel, at speed on ``clk``:
 ascending write 0; ascending read 0 and write 1; ascending read 1 and write 0;
 descending read 0 and write 1; descending read 1 and write 0; descending read
 0. It starts on a write of 1 to ``MBIST`` bit 0, or when ``mbist_mode`` rises.
-``mbist_mode`` is synchronized to ``clk`` through two stages. A start while
-``CTRL.PLAY`` is 1 is refused and sets ``STATUS.MBIST_REFUSED``. A start while
-MBIST runs is ignored, and lowering ``mbist_mode`` does not stop a run. Only
-``rst_n`` ends a run early.
+``mbist_mode`` is synchronized to ``clk`` through two stages. The synchronized
+``mbist_mode`` is 1 from the cycle after the edge that first samples the pin
+high. Its rise starts MBIST as a start written to ``MBIST`` that lands in the
+next cycle. A start is refused while ``CTRL.PLAY`` is 1 or playback is armed
+or running, which includes the cycle in which a stop lands, and sets
+``STATUS.MBIST_REFUSED``. A start while MBIST runs is ignored, and lowering
+``mbist_mode`` does not stop a run. Only ``rst_n`` ends a run early.
 
 A run takes 2,560 operation cycles, eight cycles before them and six after.
-``mbist_done`` rises when the test ends and stays high until the next start or
-a core reset. It rises on the 2,576th rising edge of ``clk`` after the edge
+``mbist_done`` is high in exactly the cycles in which ``MBIST`` reads done. It
+rises when the test ends and stays high until the next start or a core reset.
+A refused or ignored start leaves ``mbist_done`` and the result as they were.
+``mbist_done`` rises on the 2,576th rising edge of ``clk`` after the edge
 that first samples ``mbist_mode`` high, and ``MBIST`` reads done from the
 2,574th cycle after the cycle in which a start written to ``MBIST`` lands. Run
 ``test=resets`` of the top's bench measures 2,580 edges from the release of

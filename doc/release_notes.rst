@@ -171,7 +171,7 @@ ran on the same GDS in runs of their own: the lane's in its ``--record`` runs
    * - unknown outputs after reset (``make xcheck``)
      - PASS
    * - MBIST on the netlists (``make mbist-sim``)
-     - PASS, March C- over all 20 SRAMs in 2,578 cycles
+     - PASS, March C- over all 20 SRAMs, ``mbist_done`` seen 2,578 edges after the first edge that samples ``mbist_mode`` high, both counted
    * - flat timing across both levels (``make flat-timing``)
      - PASS at both corners: setup +0.181 ns at the slow corner, hold
        +0.056 ns at the fast one, with the ports constrained as the top's
@@ -338,7 +338,7 @@ rules, which the runs of ``make signoff`` cover on the same GDS.
    * - unknown outputs after reset (``make xcheck``)
      - PASS
    * - MBIST on the netlists (``make mbist-sim``)
-     - PASS, March C- over all 20 SRAMs in 2,578 cycles
+     - PASS, March C- over all 20 SRAMs, ``mbist_done`` seen 2,578 edges after the first edge that samples ``mbist_mode`` high, both counted
    * - flat timing across both levels (``make flat-timing``)
      - PASS at both corners: setup +0.058 ns at the slow corner, hold
        +0.002 ns at the fast one

@@ -456,7 +456,7 @@ The project's own checks ran on the final netlists of runs ``route-3`` and
    * - scan shift (``make scan-sim``)
      - pass at both levels, the top's 21 chains with 8,222 flops
    * - MBIST on the netlists of all levels (``make mbist-sim``)
-     - pass, March C- over 20 SRAMs in 2,578 cycles
+     - pass, March C- over 20 SRAMs, ``mbist_done`` seen 2,578 edges after the first edge that samples ``mbist_mode`` high, both counted
    * - flat timing (``make flat-timing``)
      - fail, setup -0.949 ns at the slow corner and hold -0.008 ns at the fast
        one, and 337 drivers without parasitics

@@ -134,7 +134,7 @@ setup, 0.88 times for hold).
 | Power, workload / virus / virus at 0.5 | | lane 36.0 / 64.8 / 55.5 mW; whole block 204.8 / 343.0 / 309.2 mW | `release-3`, sign-off's power check, each lane at its own run's figure |
 | Static IR drop, share at the virus | lane 0.4%, top 1.2% | lane 0.29% VDD, 0.31% VSS; top 0.36% VDD, 0.27% VSS | `release-3`, sign-off's ir check |
 | Static IR drop, sum at 1.25 times the virus | 2% of 1.2 V | 1.25 x (4.39 + 3.43) mV = 0.815% on VDD, 1.25 x (3.31 + 3.71) mV = 0.731% on VSS, with the SRAM reads that the top's report leaves out | `release-3`, `make ir-sum` |
-| Scan shift, MBIST on the final netlists | pass | scan 21 chains, 10,228 flip-flops, longest 582; MBIST March C- over 20 SRAMs in 2,578 cycles | `release-3`, `make scan-sim-delphinus_mod`, `make mbist-sim` |
+| Scan shift, MBIST on the final netlists | pass | scan 21 chains, 10,228 flip-flops, longest 582; MBIST March C- over 20 SRAMs, `mbist_done` seen 2,578 edges after the first edge that samples `mbist_mode` high, both counted | `release-3`, `make scan-sim-delphinus_mod`, `make mbist-sim` |
 | DRC, LVS | clean | both levels clean under the kit's main and extra rules; its density rules were not run | `release-3`, sign-off; the lane's extra rules in `lane-area-6` |
 | Electrical | no pin over its limit | lane clean; top clean, the worst pin the SRAM input `A_DIN[51]` at 0.5915 ns against 0.5952 | `release-3`, sign-off |
 
