@@ -38,7 +38,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "plusargs": ["+test=workload", "+test=virus", "+test=virus_half", "+test=formats", "+test=offset_rates", "+test=slips",
-                 "+test=loops", "+test=registers", "+test=resets", "+test=trigger", "+test=mbist"]
+                 "+test=loops", "+test=registers", "+test=resets", "+test=reset_write", "+test=trigger",
+                 "+test=mbist"]
   },
   "spec": "doc/specification.rst",
   "model": "model/delphinus_mod.py",

@@ -271,6 +271,45 @@ asserted asynchronously and released through its own domain's synchronizer, so
 a reset pulse of any length clears both ends. The two through-bus registers
 have no reset.
 
+Both resets are asserted between clock edges, so a register that a reset
+clears must not feed a register that it leaves, or that register's input
+changes between edges. The design keeps two rules:
+
+- Every register in the fan-in of an SRAM input pin has no reset. The pins
+  then change only on ``clk`` edges, and a write already taken reaches the SRAM
+  whole. These are the pattern reader's SRAM address, enable, write and data
+  registers and its MBIST port registers, and in each lane ``table_write``,
+  ``read_stage``, the table registers and the MBIST port registers.
+- No register that ``rst_n`` alone clears takes its input from one that
+  ``reg_rst_n`` clears. ``access_valid``, the strobe that carries out an
+  access, has no reset and changes only on ``clk`` edges. A reset clears the
+  handshake toggles, so it ends the next access, while an access already
+  under way is carried out whole. The access's address, data and direction
+  load from the held request in every cycle without an access, not on the
+  synchronized toggle, so a reset near the edge that would take a request
+  can drop the access but cannot split it.
+
+The write decisions ``pat_we`` and ``tbl_we`` are registers without reset in
+the register bank. Each is one bit that reads ``CTRL.PLAY`` and the MBIST
+state, which ``rst_n`` clears, so at most this one bit can see its input
+change near an edge when ``rst_n`` falls, and it settles within the cycle that
+follows. The address, data and half that go with a write load on any write to
+their range, from the port's registers, which change only on edges, so the
+SRAM registers behind them take one consistent write or none. While MBIST runs,
+the engine's command registers are cleared by ``rst_n`` and the SRAMs' MBIST
+port registers follow them on the next edge. A reset during a run can then
+change any word, which holds only test data at that time.
+
+``make reset-check`` reads the RTL of both levels with Yosys and checks both
+rules on every register. Its test puts an asynchronous reset back on the
+lane's ``table_write`` and on ``access_valid`` and requires both rules to
+fail. The check does not judge registers without reset that load together
+on a signal that a reset changes, such as the access's address beside
+``access_valid``, or the pattern reader's read address and enables, which
+follow the fetch state that ``rst_n`` clears and can only start a read. Those
+rest on the reasoning given here, and a simulation without delays cannot show
+a race at the edge.
+
 SRAM clocks
 ~~~~~~~~~~~
 

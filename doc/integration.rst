@@ -544,7 +544,8 @@ power-up. Bring the block up in this order:
 5. Start playback as described below.
 
 ``rst_n`` alone stops playback and MBIST and clears every core register, and
-keeps the tables. ``reg_rst_n`` alone clears only the register port. The
+keeps the tables. A ``COEF`` or ``PATTERN`` write that the core carried out
+before ``rst_n`` fell still reaches the SRAMs. ``reg_rst_n`` alone clears only the register port. The
 through bus passes its data through either reset.
 
 Register port
@@ -701,9 +702,8 @@ Known limits
 - One slip can be pending at a time. A second one is dropped and sets
   ``STATUS.SLIP_DROPPED``.
 - Neither reset clears the SRAMs. Load the tables after power-up.
-- ``reg_rst_n`` asserted in the very ``clk`` cycle in which a register access
-  lands can leave that register loaded or not. Hold register accesses while
-  you reset the register port.
+- MBIST overwrites every SRAM, and a core reset during a run leaves test data
+  in them. Load the tables after MBIST.
 - The LEF gives no antenna gate area on its input pins. Check antennas on the
   chip's nets into the block with your own margin, or place a diode beside
   each input pin.

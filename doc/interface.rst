@@ -207,14 +207,16 @@ domain's synchronizer. So:
 - While ``rst_n`` is low, and until the core domain has left reset,
   ``reg_ack`` stays low and no request is taken. A write that the core had
   carried out before ``rst_n`` fell is undone by the reset, except a write to
-  ``COEF`` or ``PATTERN``, which stays in the SRAM.
+  ``COEF`` or ``PATTERN``, which stays in the SRAM. Such a write reaches the
+  SRAMs on the second ``clk`` edge after the edge that starts its landing
+  cycle, also while ``rst_n`` is low, and no other word of any SRAM changes.
 - While ``reg_rst_n`` is low, ``reg_ack`` and ``reg_rdata`` are low and the
   core registers keep their values. A request that was pending when
   ``reg_rst_n`` fell is dropped if the core had not yet carried it out, and
-  stays done without an acknowledge if it had. If ``reg_rst_n`` falls in the
-  very ``clk`` cycle in which the core carries out a write, the register can
-  load the new value or keep the old one, so hold your accesses while you
-  reset the register port.
+  stays done without an acknowledge if it had. A write that the core carries
+  out in the cycle in which ``reg_rst_n`` falls is done whole. One whose
+  carrying out would start at the edge at which the reset arrives is done
+  whole or not at all.
 - The handshake keeps nothing across a reset. After either reset, a
   ``reg_req`` that is still high when the ``reg_clk`` end leaves reset is taken
   as a new request, carried out once and acknowledged, whether or not the same
@@ -504,7 +506,9 @@ Resets
        and ``dac_data`` go to zero before the next edge, MBIST stops with
        ``mbist_done`` and ``mbist_fail`` low, ``CONST`` and ``STATUS`` clear;
        both ends of the register handshake
-     - the through bus, the SRAM contents
+     - the through bus, the SRAM contents, and a ``COEF`` or ``PATTERN``
+       write that the core carried out before ``rst_n`` fell, which still
+       reaches the SRAMs
    * - ``reg_rst_n``
      - both ends of the register handshake, ``reg_ack`` and ``reg_rdata``
      - every core register, playback, MBIST, the through bus
@@ -630,9 +634,13 @@ were at the lane's ports: inputs present in cycle *c* give the output in cycle
 
 ``rst_n`` is asserted asynchronously and must be released synchronously to
 ``clk``. It clears ``smp_i``, ``smp_q``, ``smp_valid`` and ``bist_fail`` before
-the next edge, drops every sample, table write and MBIST command in flight,
-and keeps the SRAM contents. The first inputs taken after it are those present
-at the first edge after its release.
+the next edge, drops every sample and MBIST compare in flight, and keeps the
+SRAM contents. The registers that drive the SRAM pins have no reset, so the
+pins change only on ``clk`` edges, and a table write or MBIST command taken at
+the ports before ``rst_n`` fell still reaches the SRAMs. The first inputs taken
+after the reset are those present at the first edge after its release, provided
+that ``win_valid`` is low at the last edge before it, as the top's symbol path
+holds it.
 
 The table write port writes ``tbl_wdata`` into half ``tbl_half`` of word
 ``tbl_addr`` of every bank whose ``tbl_bank`` bit is set. A write present at

@@ -60,7 +60,7 @@ low.
 Runs of the top
 ---------------
 
-All eleven runs together simulate about 2.8 ms and take about 3 s.
+All twelve runs together simulate about 2.9 ms and take about 3 s (run ``release-7``, sign-off's bench check).
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +112,12 @@ All eleven runs together simulate about 2.8 ms and take about 3 s.
        rise exactly 3 edges earlier with ``test_mode`` high than without it,
        and a read raised during a short pulse of each reset must return the
        right data.
+   * - ``test=reset_write``
+     - a ``COEF`` and a ``PATTERN`` write with ``rst_n`` falling 1.5 to 4.5 ns
+       into the cycle in which each lands and into the cycle after, each
+       played back from a fresh table and pattern, and ``RATE`` and
+       ``CTRL.PLAY`` writes with ``reg_rst_n`` falling in the cycle that
+       carries them out, which must be done whole
    * - ``test=trigger``
      - an early trigger that is flagged and does not start, a start exactly 12
        edges after its trigger, ``rst_n`` in mid-stream, a rate change and a
@@ -399,8 +405,8 @@ makes any output differ in any cycle.
        ``rst_n`` falls, one step later than the other groups, and leaves it
        with them. Its extra step reaches only the register bank, the lanes
        and the sample registers, which are in reset already, and the reset
-       then clears the symbol path itself. No pattern SRAM is written in that
-       step, because writes come from the register bank, which is in reset.
+       then clears the symbol path itself. The pattern SRAMs' registers have
+       no reset, so that step does not reach them.
        With ``test_mode`` high the copy is bypassed.
 
 Known weaknesses
@@ -415,15 +421,17 @@ bench run.
    * - Weakness
      - Effect
      - Status
-   * - ``reg_rst_n`` asserted in the very ``clk`` cycle in which a register
-       access lands
-     - The asynchronous clear of the access strobe races the ``clk`` edge at
-       which the target register loads, so that register can load or keep its
-       value, and a register whose several bits load on the strobe could in
-       principle settle on a mix. Sign-off does not judge reset-domain
-       crossings, and a simulation without delays cannot show the race.
-     - open; a requester that holds its accesses while it resets the port
-       never meets it
+   * - A reset that arrives at the ``clk`` edge that ends the cycle in which a
+       write decision is made
+     - ``access_valid`` (either reset, on a request about to be taken), and
+       ``pat_we`` or ``tbl_we`` (``rst_n``, on a ``PATTERN`` or ``COEF`` write
+       refused while playing or in MBIST) can take a changing input at that
+       edge. Each is one bit that settles within the next cycle, and every
+       register behind it reads the settled value, so the write is done whole
+       or not at all. Sign-off does not judge reset-domain crossings,
+       ``make reset-check`` checks the structure but not this timing, and a
+       simulation without delays cannot show it.
+     - open, by reasoning only
    * - ``RATE`` mux in the symbol timing's one-cycle loop
      - ``RATE`` and ``CTRL.TRIG_EN`` feed the phase adder through a mux, which
        lengthens the loop by one gate and by the fan-out of ``TRIG_EN``.

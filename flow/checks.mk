@@ -19,8 +19,9 @@ signoff_out = build/signoff/$(1)-$(2)
 .PHONY: checks-test-floorplan
 .PHONY: sram-share checks-test-sram
 .PHONY: same-layout checks-test-same
+.PHONY: reset-check checks-test-reset
 
-checks: scan-sim-filter_lane scan-sim-delphinus_mod xcheck mbist-sim flat-timing sram-share ir-sum
+checks: scan-sim-filter_lane scan-sim-delphinus_mod xcheck reset-check mbist-sim flat-timing sram-share ir-sum
 
 # Netlists without fill and decap, from each level's database
 define netlist_rule
@@ -58,6 +59,10 @@ floorplan-check:
 # Unknown outputs after reset, RTL of both levels in Icarus
 xcheck:
 	$(PYTHON) scripts/xcheck.py --out $(CHECKS_DIR)/xcheck
+
+# Reset crossings of both levels' RTL: SRAM pins and reset domains
+reset-check:
+	$(PYTHON) scripts/reset_check.py --out $(CHECKS_DIR)/reset_check
 
 # MBIST from mbist_mode on the top's and the lanes' netlists
 mbist-sim: $(call check_netlist,delphinus_mod) $(call check_netlist,filter_lane)
@@ -106,8 +111,8 @@ sram-share:
 	done; exit $$status
 
 # Each check seen to fail on a bad input
-checks-test: checks-test-scan checks-test-xcheck checks-test-mbist checks-test-flat checks-test-ir checks-test-sram \
-  checks-test-handoff checks-test-floorplan checks-test-same
+checks-test: checks-test-scan checks-test-xcheck checks-test-reset checks-test-mbist checks-test-flat checks-test-ir \
+  checks-test-sram checks-test-handoff checks-test-floorplan checks-test-same
 
 checks-test-scan: $(call check_netlist,filter_lane)
 	tests/scan_shift_broken_chain.sh $(call check_netlist,filter_lane) $(CHECKS_DIR)/tests/scan
@@ -115,6 +120,9 @@ checks-test-scan: $(call check_netlist,filter_lane)
 
 checks-test-xcheck:
 	tests/xcheck_unreset_sample.sh $(CHECKS_DIR)/tests/xcheck
+
+checks-test-reset:
+	tests/reset_check_async_pin.sh $(CHECKS_DIR)/tests/reset_check
 
 checks-test-mbist: $(call check_netlist,delphinus_mod) $(call check_netlist,filter_lane)
 	tests/mbist_sim_stuck_bit.sh $(call check_netlist,delphinus_mod) $(call check_netlist,filter_lane) \

@@ -131,8 +131,12 @@ module reg_port (
     end
   end
 
+  // Take the held request whenever no access is under way
+  // Loading on request_new would let a reset that clears the toggles near an edge
+  // take access_valid without the whole address and data. The held request is
+  // stable for two clk edges before its toggle can start an access.
   always_ff @(posedge clk) begin
-    if (request_new) begin
+    if (!access_valid) begin
       access_we <= hold_we;
       access_addr <= hold_addr;
       access_wdata <= hold_wdata;

@@ -38,6 +38,7 @@ module delphinus_mod_tb;
   localparam logic [7:0] OP_PATTERN_FILL = 8'h17;
   localparam logic [7:0] OP_START_SAMPLED = 8'h18;
   localparam logic [7:0] OP_TEST_MODE = 8'h19;
+  localparam logic [7:0] OP_RESET_WRITE = 8'h1A;
 
   // Registers used by the scenarios
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -562,6 +563,47 @@ module delphinus_mod_tb;
     reg_expect(ADDR_CONST + 12'd3, 32'(counter), 32'hFFFF);
   endtask
 
+  // A reset in cycle X-1, X or X+1 of a write that lands in cycle X
+  task automatic write_with_reset(input bit register_domain, input logic [11:0] address,
+                                  input logic [31:0] data, input int late, input real delay_ns,
+                                  input real width_ns);
+    string reset_name;
+    string sign;
+    reset_name = "rst_n";
+    if (register_domain)
+      reset_name = "reg_rst_n";
+    sign = "+";
+    if (late < 0)
+      sign = "-";
+    $display("bench: write of 0x%03h with %s %0.3f ns into cycle X%s%0d, low for %0.3f ns", address,
+             reset_name, delay_ns, sign, late < 0 ? -late : late, width_ns);
+    @(negedge reg_clk);
+    reg_we = 1'b1;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+
+    // Count from the reg_clk edge that takes the request, so that X starts on the fourth clk edge
+    @(posedge reg_clk);
+    repeat (4 + late) @(posedge clk);
+    #(delay_ns);
+    if (register_domain)
+      reg_rst_n = 1'b0;
+    else
+      rst_n = 1'b0;
+
+    // Lower the request during the reset, so that the write is not done again after it
+    #(width_ns / 2.0);
+    reg_req = 1'b0;
+    put_decoy(ADDR_CONST + 12'd7);
+    #(width_ns / 2.0);
+    if (register_domain)
+      reg_rst_n = 1'b1;
+    else
+      rst_n = 1'b1;
+    reg_expect(ADDR_CONST + 12'd7, 32'h0, 32'hFFFF);
+  endtask
+
   // reg_rst_n during accesses: a pending write is dropped or done, never invented
   task automatic scenario_reg_reset_access();
     real delays [10] = '{3.0, 23.0, 43.0, 63.0, 83.0, 103.0, 123.0, 163.0, 203.0, 22.0};
@@ -797,6 +839,8 @@ module delphinus_mod_tb;
           $display("bench: %s pulse of %0.1f ns", a[0] ? "reg_rst_n" : "rst_n", real'(b) / 1000.0);
           reset_pulse(a[0], real'(b) / 1000.0);
         end
+        OP_RESET_WRITE: write_with_reset(a[23], a[11:0], b, int'($signed(a[22:12])), real'(c) / 1000.0,
+                                         real'(d) / 1000.0);
         OP_TEST_MODE: begin
           @(negedge clk);
           test_mode = a[0];

@@ -17,8 +17,8 @@ from delphinus_mod import (  # noqa: E402
     SLIP, STATUS, STATUS_MBIST_REFUSED, STATUS_RATE_PENDING, STATUS_READY, STATUS_RUNNING,
     STATUS_SLIP_DROPPED, STATUS_SLIP_PENDING, STATUS_STICKY, STATUS_TRIG_EARLY, STATUS_UNDERFLOW,
     STATUS_WRITE_REJECTED, Setup, Trigger, codes_to_pattern,
-    coefficient_register_words, map_code, play, qam_code, setup_register_writes, store_format,
-    store_patlen, store_rate,
+    coefficient_register_words, map_code, pattern_register_words, play, qam_code,
+    setup_register_writes, store_format, store_patlen, store_rate,
 )
 
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -55,6 +55,8 @@ TRIGGER_BACKGROUND = 0x16
 PATTERN_FILL = 0x17
 START_SAMPLED = 0x18
 TEST_MODE = 0x19
+RESET_WRITE = 0x1A
+REGISTER_DOMAIN = 1 << 23
 
 # Coefficient tables in coef.hex
 TABLE_RRC = 0
@@ -788,6 +790,111 @@ def case_resets(banks):
     return case
 
 
+def coefficient_target(address):
+    """Lane bank mask, row and half that a COEF write reaches."""
+    offset = address - COEF_BASE
+    return (0b1010 if offset >> 9 else 0b0101), (offset >> 1) & 0xFF, offset & 1
+
+
+def table_banks(words, noise=None):
+    """Lane banks after COEF writes, over zeros or over random words."""
+    banks = lane.CoefficientBanks()
+    if noise is not None:
+        for bank in lane.BANKS:
+            banks.words[bank] = [noise.getrandbits(64) for _ in range(lane.PHASES)]
+    for address, data in words.items():
+        banks.write(*coefficient_target(address), data)
+    return banks
+
+
+def written_pattern(pattern, address, data):
+    """Pattern bits after one PATTERN write."""
+    first = 32 * (address - PATTERN_BASE)
+    return pattern[:first] + [(data >> bit) & 1 for bit in range(32)] + pattern[first + 32:]
+
+
+# At rate 0.5 in plain mode, lanes 0 and 2 read row 0 of the I pair and lanes 1 and 3 row 128
+RESET_WRITE_ROWS = [COEF_BASE + 512 * bank + 2 * row + half
+                    for bank in (0, 1) for row in (0, 128) for half in (0, 1)]
+
+
+def reset_write_cycle(late):
+    """Field of a RESET_WRITE command: the reset's cycle from the landing cycle, 11 bits signed"""
+    return (late & 0x7FF) << 12
+
+
+def case_reset_write():
+    case = Case("reset_write", 40000, 16)
+    noise = random.Random(17)
+    cycles = 64
+
+    # Word written as rst_n falls, cycles from its landing cycle to the fall, and the other half
+    # of a coefficient word, written just before it
+    variants = [(COEF_BASE + 0x101, 0, COEF_BASE + 0x100), (PATTERN_BASE + 3, 0, None),
+                (COEF_BASE + 0x200, 1, COEF_BASE + 0x201), (PATTERN_BASE + 4, 1, None)]
+    for address, late, partner in variants:
+        table = {row: 0 for row in RESET_WRITE_ROWS}
+        if partner is not None:
+            table[partner] = case.random.getrandbits(32)
+        else:
+            for row in (COEF_BASE + 0x100, COEF_BASE + 0x101, COEF_BASE + 0x200):
+                table[row] = case.random.getrandbits(32)
+        pattern = random_pattern(case.random, 256)
+        data = case.random.getrandbits(32)
+        delay_ps = case.random.randint(1500, 4500)
+        width_ps = case.random.randint(20000, 40000)
+
+        # Playback of the word as written, and as it was before
+        if partner is not None:
+            setup = Setup(pattern=pattern, banks=table_banks({**table, address: data}), bits=8,
+                          rate=0x80000000)
+            lost = Setup(pattern=pattern, banks=table_banks(table), bits=8, rate=0x80000000)
+            noisy = table_banks({**table, address: data}, noise)
+        else:
+            setup = Setup(pattern=written_pattern(pattern, address, data), banks=table_banks(table),
+                          bits=8, rate=0x80000000)
+            lost = Setup(pattern=pattern, banks=setup.banks, bits=8, rate=0x80000000)
+            noisy = table_banks(table, noise)
+        words = play(setup, cycles).dac_words()
+        changed = sum(word != before for word, before in zip(words, play(lost, cycles).dac_words()))
+        assert changed > 0
+        cycle = "X" if late == 0 else f"X+{late}"
+        print(f"  reset_write: 0x{address:03x} with rst_n in cycle {cycle}, "
+              f"{changed} of {cycles} cycles show a lost word")
+
+        # Check that no other row reaches the lanes, since netlist runs start with random SRAMs
+        noisy_setup = Setup(pattern=setup.pattern, banks=noisy, bits=8, rate=0x80000000)
+        assert play(noisy_setup, cycles).dac_words() == words
+
+        # Load the table rows, the pattern and the format, then the word as rst_n falls
+        configure = [(FORMAT, setup.format_value), (PATLEN, len(pattern) - 1), (RATE, setup.rate)]
+        case.writes((row, value) for row, value in table.items() if row != partner)
+        case.writes(pattern_register_words(pattern))
+        case.writes(configure)
+        if partner is not None:
+            case.write(partner, table[partner])
+        case.command(RESET_WRITE, address | reset_write_cycle(late), data, delay_ps, width_ps)
+        case.read(RATE, RESET_VALUES[RATE])
+
+        # Play the written word
+        case.writes(configure)
+        case.segment(setup, cycles, configure=False, trigger_enable=False)
+        case.stop()
+
+    # reg_rst_n in the cycle that carries out a write, X-1, leaves it done whole
+    rate = case.random.getrandbits(31)
+    case.command(RESET_WRITE, RATE | reset_write_cycle(-1) | REGISTER_DOMAIN, rate,
+                 case.random.randint(1500, 4500), case.random.randint(20000, 40000))
+    case.read(RATE, rate)
+    case.writes(configure)
+    case.command(RESET_WRITE, CTRL | reset_write_cycle(-1) | REGISTER_DOMAIN, CTRL_PLAY,
+                 case.random.randint(1500, 4500), case.random.randint(20000, 40000))
+    case.read(CTRL, CTRL_PLAY, 0x3)
+    case.poll(STATUS, STATUS_RUNNING, STATUS_RUNNING)
+    case.stop()
+    return case
+
+
 def case_trigger(banks):
     case = Case("trigger", 10000, 10)
     case.command(COEF, TABLE_RRC)
@@ -1177,7 +1284,8 @@ def main():
     cases = [case_workload(banks), case_virus(virus_banks), case_virus_half(virus_banks),
              case_formats(banks, rounding_banks, virus_banks), case_offset_rates(banks),
              case_slips(banks), case_loops(banks),
-             case_registers(banks), case_resets(banks), case_trigger(banks), case_mbist(banks)]
+             case_registers(banks), case_resets(banks), case_reset_write(), case_trigger(banks),
+             case_mbist(banks)]
     for case in cases:
         case.save()
     print("done")
