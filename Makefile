@@ -127,9 +127,13 @@ FINAL_INPUTS_delphinus_mod := build/filter_lane/6_final.gds
 # smallest delay cell gave an SRAM data input 0.053 ns where it gives a
 # register about 0.09, and sign-off read hold +0.0549 ns, under release 1.1's
 # +0.0585.
+# Ahead of the hold rounds, a setup round sizes the cells on paths under the
+# route stage's margin on the extracted routes: in run release-7 the lane left
+# the route stage at -0.039 ns, and sign-off read -0.067 ns.
+SETUP_ROUND := flow/lib/setup_check.tcl flow/lib/setup_eco.tcl
 HOLD_ROUND := flow/lib/hold_check.tcl flow/lib/hold_eco.tcl
-FINAL_SCRIPTS_delphinus_mod := flow/lib/port_nets.tcl $(HOLD_ROUND) $(HOLD_ROUND)
-FINAL_SCRIPTS_filter_lane := flow/lib/port_nets.tcl $(HOLD_ROUND) $(HOLD_ROUND) $(HOLD_ROUND)
+FINAL_SCRIPTS_delphinus_mod := flow/lib/port_nets.tcl $(SETUP_ROUND) $(HOLD_ROUND) $(HOLD_ROUND)
+FINAL_SCRIPTS_filter_lane := flow/lib/port_nets.tcl $(SETUP_ROUND) $(HOLD_ROUND) $(HOLD_ROUND) $(HOLD_ROUND)
 # 1 2 ... N for a list of N words
 indices = $(if $(1),$(call indices,$(wordlist 2,$(words $(1)),$(1))) $(words $(1)))
 GRT_INPUTS_delphinus_mod := flow/delphinus_mod/global_route.tcl flow/delphinus_mod/post_global_route.tcl \

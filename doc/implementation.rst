@@ -690,6 +690,19 @@ times the level, and renames the nets that keep a port's name but no longer
 carry the port, so that the netlist writer does not join them to the port in
 a loop.
 
+The route stage does not time the nets that its repair and antenna rounds
+routed again. Before its hold rounds the final stage therefore checks setup as
+sign-off reads it, in two sessions (``setup_check.tcl``, ``setup_eco.tcl``).
+The first extracts the wires, counts the port budgets from the routed mean,
+sizes up the cells on the paths under the margin (0.2 ns at the lane, 0.1 ns
+at the top) with registers held at their size, and lists each new size. It
+writes no database. The second gives the listed cells their new sizes in the
+saved database, legalizes them, and routes their nets again with antenna
+rounds, as the hold rounds below do. In run ``release-7`` the lane left the
+route stage at -0.039 ns, from ``low_fraction[3]`` to a tap of band A through a
+fan-out net of 0.53 pF across the bank. The setup round resized eight cells
+on that net and read +0.236 ns after routing them again.
+
 The final stage then checks hold as sign-off reads it and repairs what
 misses, in rounds of two sessions each (``hold_check.tcl``,
 ``hold_eco.tcl``): two at the top, three at the lane, so that a later round
