@@ -701,7 +701,8 @@ saved database, legalizes them, and routes their nets again with antenna
 rounds, as the hold rounds below do. In run ``release-7`` the lane left the
 route stage at -0.039 ns, from ``low_fraction[3]`` to a tap of band A through a
 fan-out net of 0.53 pF across the bank. The setup round resized eight cells
-on that net and read +0.236 ns after routing them again.
+on that net and read +0.247 ns after routing them again, and sign-off read
++0.242672 ns after the hold rounds.
 
 The final stage then checks hold as sign-off reads it and repairs what
 misses, in rounds of two sessions each (``hold_check.tcl``,
@@ -789,9 +790,10 @@ clusters (lane: (3,800 - 3 x 252.2) / 78.0 = 39.0; top: (4,800 - 4 x 252.2) /
 square grid whose points in the logic area number at least that many. A grid
 point within 20 um of a macro, in a placement blockage or in a 20 um square
 with no cell is skipped. The widest such grid can hold a few more points than
-the count, and every point gets a cluster: the lane's 122 um grid holds 40
-(3,877 um2, 2% over its budget) and the top's 143 um grid 52 (5,066 um2, 5.5%
-over), both within the plan's 1% to 1.5% of the level's cell area.
+the count, and every point gets a cluster: the lane's 128 um grid holds 39
+(3,799 um2, within its budget) and the top's 143 um grid 52 (5,066 um2, 5.5%
+over), both within the plan's 1% to 1.5% of the level's cell area (run
+``release-7``).
 
 Each cluster has its own tie-high and tie-low cells, with at most eight pins
 on one tie cell (the kit's fanout limit). Names are
@@ -804,7 +806,7 @@ the tree builder stops on a kept sink. The scan-shift and floorplan checks
 accept a ``spare_*`` flop off the chains and print the reason, and their tests
 show a loose flop of another name failing.
 
-.. list-table:: Spares of each level (record ``release-4``)
+.. list-table:: Spares of each level (run ``release-7``)
    :header-rows: 1
 
    * - Level
@@ -812,17 +814,17 @@ show a loose flop of another name failing.
      - Full clusters (lower-left corner of the cluster, um)
      - Area with ties
    * - ``filter_lane``
-     - 40 on a 122 um grid
-     - ``f0`` beside ``u_select`` at (476.6, 310.1); ``f1`` beside
-       ``u_output_i`` at (547.2, 361.7); ``f2`` beside ``u_output_q`` at
-       (813.6, 571.0)
-     - 3,877 um2 (40 x 78.0 + 3 x 252.2)
+     - 39 on a 128 um grid
+     - ``f0`` beside ``u_select`` at (478.4, 309.1); ``f1`` beside
+       ``u_output_i`` at (553.3, 375.9); ``f2`` beside ``u_output_q`` at
+       (713.3, 612.2)
+     - 3,799 um2 (39 x 78.0 + 3 x 252.2)
    * - ``delphinus_mod``
      - 52 on a 143 um grid
-     - ``f0`` beside ``u_reg_port`` at (1,800.9, 121.5); ``f1`` beside
-       ``u_symbol_path.u_timing`` at (1,214.7, 465.8); ``f2`` beside
-       ``u_symbol_path.u_mapper`` at (1,493.5, 379.8); ``f3`` beside
-       ``u_symbol_path.u_reader`` at (2,100.4, 187.8)
+     - ``f0`` beside ``u_reg_port`` at (1,797.8, 108.9); ``f1`` beside
+       ``u_symbol_path.u_timing`` at (1,311.3, 495.5); ``f2`` beside
+       ``u_symbol_path.u_mapper`` at (1,529.0, 351.8); ``f3`` beside
+       ``u_symbol_path.u_reader`` at (2,107.6, 229.2)
      - 5,066 um2 (52 x 78.0 + 4 x 252.2)
 
 ``runs/filter_lane_spares.png`` and ``runs/delphinus_mod_spares.png`` show

@@ -46,6 +46,33 @@ delivered block.
        summed IR drop and the floorplan check pass (the lane's utilization
        54.0%); ``make sram-share`` fails on its ``tool:`` row
 
+Main then changed what a reset does to a write in flight, so ``release-6``
+no longer shows main's RTL:
+
+- A ``COEF`` or ``PATTERN`` write that the core carried out before ``rst_n``
+  fell reaches the SRAMs. Every SRAM pin changes only on ``clk`` edges,
+  since the registers that drive the pins have no reset.
+- A write that the core carries out in the cycle in which ``reg_rst_n``
+  falls is done whole, since ``access_valid`` has no reset.
+- A ``PATTERN`` write reaches its SRAM one ``clk`` edge later than before,
+  on the second edge after the edge that starts its landing cycle, as a
+  ``COEF`` write does.
+- The top's bench has a twelfth run, ``test=reset_write``, and ``make
+  reset-check`` checks the structure (Implementation, section Resets).
+- The final stage of both levels has a setup round ahead of its hold rounds.
+
+Run ``release-7`` laid out both levels of it again (commit 703578f's flow)
+and signed them off with ``--record``: SIGNOFF PASS at both levels in all
+three variants. The lane's cells grew to 315,495 um2, 54.27% of its core
+with the SRAMs, above the specification's band of 53% +/- 1, and ``make
+floorplan-check`` fails on it. Lane setup +0.242672 ns and hold +0.063275
+ns, both above release 1.1's. Top setup +0.178335 ns and hold +0.027663 ns,
+under release 1.1's +0.294 and +0.056 ns: the hold path ends on a pattern
+SRAM's mask pin (``A_BM``), driven without a buffer by ``write_high``. Own
+checks pass but ``make sram-share`` (its ``tool:`` row) and ``make
+floorplan-check`` (the lane's utilization). That layout was not built a second time
+at another ``THREADS``, and the release runs were not made.
+
 Known limits of this state: the lane misses its cell-area limit of 305,700
 um2, listed in ``signoff/pending`` with what limits it. The top's margins
 are above release 1.1's: setup +0.326648 ns (+0.294), hold +0.060793 ns
@@ -204,6 +231,13 @@ inside its band. In addition:
 - The lane's layout leaves about 120 um2 of cells before its utilization
   leaves the band, so a later repair that adds cells to it needs room found
   elsewhere first.
+- A reset that falls while a write is carried out can lose or split it. A
+  ``COEF`` or ``PATTERN`` write that the core carried out just before
+  ``rst_n`` fell is lost, since ``rst_n`` clears the registers that carry
+  it to the SRAMs. The same clear reaches the SRAM pins between clock edges
+  and can write a row that nobody addressed. ``reg_rst_n`` in the cycle that
+  carries out a write can load part of it. Release 1.0 has the same fault.
+  Main fixes it (run ``release-7``).
 - Release 1.1's top does not rebuild from commit 207e1b2. A clean checkout
   built with ``make signoff THREADS=8`` gave the lane of ``lane-area-6``
   again, but a top with 384,910 um2 of cells and 26,280 timed and 4,410

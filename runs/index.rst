@@ -452,6 +452,16 @@ DRC are given once the run reaches a stage that measures them.
      - 0
      - clean at both levels
      - lane 311,627, top 390,773
+   * - ``release-7``
+     - 3adad69 (lane's first layout), then 703578f
+     - both
+     - both levels laid out again for the reset fix in main's build folder, the lane twice (the first missed setup at sign-off, -0.067178 ns), with ``--record``; attempt A on the lane (not signed off)
+     - lane +0.242672, top +0.178335 (sign-off)
+     - 0
+     - lane +0.063275, top +0.027663 (sign-off)
+     - 0
+     - clean at both levels
+     - lane 315,495, top 399,097; attempt A 314,348
 
 Cell areas count every placed standard cell, buffers and scan flip-flops included,
 without the SRAMs
@@ -494,3 +504,4 @@ Records
    lane-area-9
    lane-area-10
    release-6
+   release-7

@@ -8,7 +8,7 @@ pattern memory, the mapper, the symbol timing, the register port and the MBIST
 engine. Four hardened filter lanes (`filter_lane`) each compute one sample per
 cycle with a root-raised-cosine polyphase filter.
 
-![Top level of run release-6 (release 1.2 candidate, spares in) after routing, grid hidden, the four lanes as blocks along the north edge](runs/delphinus_mod_routed.png)
+![Top level of run release-7 (main with the reset fix, spares in) after routing, grid hidden, the four lanes as blocks along the north edge](runs/delphinus_mod_routed.png)
 
 Release 1.1 (commit 207e1b2) is the delivered block, and it replaces release
 1.0 (commit cbec29e). No release tag is in the repository: name a release by
@@ -91,6 +91,33 @@ checks' rule for spare flops, an allowance for rounding in `make
 sram-share`, and `scripts/area_breakdown.py`, which counts the cell area of a
 level by stage and origin.
 
+Main then changed what a reset does to a write in flight (commits 95d8244
+and 3adad69). A `COEF` or `PATTERN` write that the core carried out before
+`rst_n` fell now reaches the SRAMs, every SRAM pin changes only on `clk`
+edges, and a write carried out in the cycle in which `reg_rst_n` falls is
+done whole (Interface, section Resets of the register port; Implementation,
+section Resets). Release 1.1 and release 1.0 have the fault: a reset at the
+wrong moment can lose such a write, or write an SRAM row that nobody
+addressed. The top's bench has a twelfth run, `test=reset_write`, which fails
+on the earlier RTL, and `make reset-check` checks the registers behind the
+SRAM pins and the crossings between the two resets. The final stage of both
+levels gained a setup round ahead of its hold rounds (commit 703578f), after
+the lane's first layout of the new RTL missed setup at sign-off by 0.067 ns.
+Run `release-7` laid out both levels of commit 703578f again in main's build
+folder and signed them off with `--record`: SIGNOFF PASS at both levels in all
+three variants. Lane setup +0.242672 ns and hold +0.063275 ns, top setup
++0.178335 ns and hold +0.027663 ns (release 1.1's top: +0.294 and +0.056;
+the top's hold now ends on a pattern SRAM's mask pin), worst SRAM inputs
+0.5172 ns (lane) and 0.5344 ns (top). The own checks pass but `make
+sram-share` on its `tool:` row and `make floorplan-check` on the lane's
+utilization (record `release-7`). The lane's cells grew to
+315,495 um2, 54.27% of its core with the SRAMs, above the specification's
+53% +/- 1, so `make floorplan-check` fails on it, listed in
+`signoff/pending`. That layout was not built a second time at another
+`THREADS`, had no release runs and no spare trial, so release 1.2 is not
+released. The spare trial (`make spare-trial`, a metal-only change on the
+lane's final database) last ran on commit 745c392's lane (run `release-6`).
+
 Release 1.2's targets, as runs `release-5` and `release-6` measured them:
 
 | Target | Required | `release-6` (commit 745c392) | Run |
@@ -165,13 +192,13 @@ Verilator, Icarus Verilog, KLayout and Python 3, and the IHP SG13G2 kit in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of design, bench, coverage and mutants at both levels, the lane's flow through global placement with its checks, the early sign-off runs and the floorplan check |
+| `make ci` | the test command: sign-off of design, bench, coverage and mutants at both levels, the lane's flow through global placement with its checks, the early sign-off runs, the floorplan check and the reset-crossing check |
 | `make` | both levels to GDS, lane first, and the hand-off views of each (GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC of each mode) in `build/views/` |
 | `make signoff` | everything from a clean checkout: both levels to GDS and views, `signoff run` at both levels for the workload, the virus and the virus at rate 0.5 (the lane's while the top is built), then `make checks floorplan-check`; `SIGNOFF_FLAGS=--record` records the figures, and a release then runs `make signoff-runs SIGNOFF_FLAGS=--release` on the same build |
 | `make place` | both levels through detailed placement, with timing reports and pictures |
 | `make LEVEL-STAGE` | one stage of one level, for example `make filter_lane-globalplace`; the stages are `synth`, `floorplan`, `globalplace`, `place`, `cts`, `grt`, `route`, `final`, `abstract` and `views`, and the pictures `picture`, `routed-picture`, `grid-picture` and `spares-picture` |
 | `make handoff RUN_filter_lane=RUN RUN_delphinus_mod=RUN` | gathers both levels' views into `build/handoff/` with a manifest of sizes, hashes, runs and commit |
-| `make checks` | the project's own checks on the final layouts: scan shift, unknown outputs, MBIST on the netlists, flat timing, the summed IR drop and the SRAM share of power |
+| `make checks` | the project's own checks on the final layouts: scan shift, unknown outputs, reset crossings of the RTL (`make reset-check`), MBIST on the netlists, flat timing, the summed IR drop and the SRAM share of power |
 | `make spare-trial`, `make spare-trial-signoff` | a spare buffer put into a long net of a copy of the routed lane in metal only, then sign-off of frozen, placement, routing, antenna, drc, lvs, equiv, slack and electrical on it with `signoff/filter_lane_spare_trial.toml`; not released |
 | `make same-layout SAME_LAYOUT_OTHER=DIR` | both levels' final DEF, netlist, SPEF, GDS, LEF and Liberty views in `build/` against another build folder, equal but for the writers' dates |
 | `make floorplan-check` | utilization, keep-outs, pin sides, macro orientation, channels, chain lengths and routing layers of both final layouts |
