@@ -731,9 +731,12 @@ written, one round with one kind of delay cell and a margin of 0.02 ns:
 The check now gives each listed endpoint the
 smallest delay cell that covers its shortfall (``sg13g2_dlygate4sd1_1`` up
 to 0.07 ns, ``sd2`` up to 0.11 ns, ``sd3`` above), if its setup slack leaves
-0.8, 1.0 or 1.5 ns for that cell, and the lane's margin is 0.06 ns, for
-release 1.1's hold margin of +0.058 ns at sign-off (attempt H1 of record
-``lane-area-8``, in the flow since record ``lane-area-10``). The ECO session
+0.8, 1.0 or 1.5 ns for that cell, and the margin is 0.06 ns at both
+levels, for release 1.1's hold margins of +0.058 ns (lane) and +0.056 ns
+(top) at sign-off (the lane's since attempt H1 of record ``lane-area-8``).
+With the earlier 0.02 ns at the top, run ``release-7`` signed off at +0.028
+ns on a pattern SRAM's ``A_BM``, since the top's SRAMs are clocked ahead of
+the registers that drive them. The ECO session
 also repairs antennas after it routes the
 split nets, adding diodes and routing again while a round adds diodes, at
 most three rounds: without it, sign-off found delay cells' inputs and SRAM

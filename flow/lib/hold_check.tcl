@@ -23,8 +23,11 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 report_routed_timing "final, budgets from the routed mean arrival"
 
-# Margin for the endpoints to repair: the lane keeps release 1.1's hold
-# margin (+0.058 ns at sign-off), the top the margin of its earlier releases.
+# Margin for the endpoints to repair: both levels keep release 1.1's hold
+# margins (+0.058 ns at the lane, +0.056 ns at the top at sign-off). With
+# 0.02 ns at the top, run release-7 signed off at +0.028 ns on a pattern
+# SRAM's A_BM, which the top's SRAMs, clocked ahead of their registers, make
+# the closest pins.
 # Each endpoint gets the smallest delay cell that covers its shortfall, if
 # its setup slack leaves room for that cell's delay at the slow corner with
 # as much again to spare. What each cell covers is what it gave on the
@@ -34,7 +37,7 @@ report_routed_timing "final, budgets from the routed mean arrival"
 # and 0.71 ns in the Liberty) with 0.1 ns more; the rule for the largest is
 # the earlier 1.5 ns. An endpoint still under the margin after the ECO is
 # found by a later round of the check.
-set hold_margin [expr { $::env(DESIGN_NAME) eq "filter_lane" ? 0.06 : 0.02 }]
+set hold_margin 0.06
 set delay_cells {
   sg13g2_dlygate4sd1_1 0.07 0.8
   sg13g2_dlygate4sd2_1 0.11 1.0
