@@ -59,18 +59,19 @@ no longer shows main's RTL:
   ``COEF`` write does.
 - The top's bench has a twelfth run, ``test=reset_write``, and ``make
   reset-check`` checks the structure (Implementation, section Resets).
-- The final stage of both levels has a setup round ahead of its hold rounds.
+- The final stage of both levels has a setup round ahead of its hold rounds,
+  and the top's hold rounds repair to 0.06 ns, as the lane's do.
 
-Run ``release-7`` laid out both levels of it again (commit 703578f's flow)
+Run ``release-7`` laid out both levels of it again (commit facdc65's flow)
 and signed them off with ``--record``: SIGNOFF PASS at both levels in all
 three variants. The lane's cells grew to 315,495 um2, 54.27% of its core
 with the SRAMs, above the specification's band of 53% +/- 1, and ``make
 floorplan-check`` fails on it. Lane setup +0.242672 ns and hold +0.063275
-ns, both above release 1.1's. Top setup +0.178335 ns and hold +0.027663 ns,
-under release 1.1's +0.294 and +0.056 ns: the hold path ends on a pattern
-SRAM's mask pin (``A_BM``), driven without a buffer by ``write_high``. Own
-checks pass but ``make sram-share`` (its ``tool:`` row) and ``make
-floorplan-check`` (the lane's utilization). That layout was not built a second time
+ns, both above release 1.1's. Top setup +0.178069 ns and hold +0.067628 ns
+(release 1.1: +0.294 and +0.056 ns). Own checks pass but ``make
+sram-share`` (its ``tool:`` row) and ``make floorplan-check`` (the lane's
+utilization). The spare trial passes its nine checks on the new lane. That
+layout was not built a second time
 at another ``THREADS``, and the release runs were not made.
 
 Known limits of this state: the lane misses its cell-area limit of 305,700

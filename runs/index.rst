@@ -453,15 +453,15 @@ DRC are given once the run reaches a stage that measures them.
      - clean at both levels
      - lane 311,627, top 390,773
    * - ``release-7``
-     - 3adad69 (lane's first layout), then 703578f
+     - 3adad69 (lane's first layout), 703578f, then facdc65 (top's final stage)
      - both
-     - both levels laid out again for the reset fix in main's build folder, the lane twice (the first missed setup at sign-off, -0.067178 ns), with ``--record``; attempt A on the lane (not signed off)
-     - lane +0.242672, top +0.178335 (sign-off)
+     - both levels laid out again for the reset fix in main's build folder, the lane twice (the first missed setup at sign-off, -0.067178 ns) and the top's final stage twice (the first signed off at hold +0.027663 ns), with ``--record``; the spare trial on the new lane; attempt A on the lane (not signed off)
+     - lane +0.242672, top +0.178069 (sign-off)
      - 0
-     - lane +0.063275, top +0.027663 (sign-off)
+     - lane +0.063275, top +0.067628 (sign-off)
      - 0
      - clean at both levels
-     - lane 315,495, top 399,097; attempt A 314,348
+     - lane 315,495, top 399,242; attempt A 314,348
 
 Cell areas count every placed standard cell, buffers and scan flip-flops included,
 without the SRAMs

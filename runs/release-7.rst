@@ -5,8 +5,10 @@ Run ``release-7`` laid out both levels again after the RTL change that keeps
 a write already taken when a reset falls (commits 95d8244 and 3adad69), and
 signed them off with ``--record``. The lane's first layout missed setup at
 sign-off (-0.067178 ns), so the final stage gained a setup round (commit
-703578f), and the lane and then the top were built with it. Both levels pass
-sign-off in all three variants. The lane's cells grew to 315,495 um2, 54.27%
+703578f), and the lane and then the top were built with it. The top's first
+sign-off read hold +0.027663 ns, so the top's hold margin in the final stage
+rose to the lane's 0.06 ns (commit facdc65) and its final stage ran again.
+Both levels pass sign-off in all three variants. The lane's cells grew to 315,495 um2, 54.27%
 of its core with the SRAMs, above the specification's band of 53% +/- 1, and
 ``make floorplan-check`` fails on it.
 
@@ -148,12 +150,35 @@ The top
 The top was built on that lane's views with ``make delphinus_mod-final ...
 delphinus_mod-views THREADS=8``, from its synthesis of commit 3adad69's RTL
 (its stages from global placement on read the new lane views). Its setup
-round found no path under 0.1 ns and its two hold rounds no endpoint under
-0.02 ns, so the final stage changed nothing::
+round found no path under 0.1 ns and its two hold rounds, at the top's margin
+of 0.02 ns then, no endpoint, so the final stage changed nothing::
 
     Routed timing, before the setup ECO: setup WNS 0.109 ns, TNS 0.000 ns, hold slow 0.041 ns, hold fast 0.028 ns
     Setup ECO: no cell listed, the database is left as it is
     Hold check: 0 endpoints under 0.02 ns listed
+
+Sign-off with ``--record`` passed in all three variants (31 passed each),
+with hold +0.027663 ns on ``u_symbol_path.u_reader.write_high`` to
+``u_sram1`` ``A_BM[63]``: the register now drives the four SRAMs' mask pins
+without a buffer, and those SRAMs are clocked 0.15 ns ahead of it. That is
+under release 1.1's +0.056 ns, so the top's hold margin in the final stage
+rose to the lane's 0.06 ns (commit facdc65). A check session at that margin
+listed 8 endpoints (``A_BM[63]``, four ``A_ADDR`` pins of ``u_sram1`` and
+three scan inputs of the mapper's table). The final stage ran again; the
+lane's, whose inputs include the same script, ran again as well and gave
+the same netlist and the same SPEF but its date. The top's two rounds
+listed 8 and 2 endpoints and added as many ``sg13g2_dlygate4sd1_1``::
+
+    Routed timing, final, budgets from the routed mean arrival: setup WNS 0.112 ns, TNS 0.000 ns, hold slow 0.121 ns, hold fast 0.057 ns
+    Hold check: 2 endpoints under 0.06 ns listed
+    Timing 6_final: setup WNS 0.109 ns, TNS 0.000 ns, hold slow 0.148 ns, hold fast 0.068 ns
+
+The top's next sign-off stopped in ``lvs`` in every variant with ``error
+inside/filter_lane: nothing shows that this macro is clean``: the lane's
+final stage had written its GDS again, the same layout with a new date,
+after the lane's sign-off. The lane's sign-off with ``--record`` was run
+again on it (SIGNOFF PASS in all three variants, every recorded figure
+unchanged), then the top's:
 
 .. list-table:: ``delphinus_mod`` in ``release-7``
    :header-rows: 1
@@ -161,50 +186,58 @@ round found no path under 0.1 ns and its two hold rounds no endpoint under
    * - Figure
      - Release 1.1 (``top-area-2``)
      - ``release-6``
-     - ``release-7``
+     - ``release-7``, margin 0.02 ns
+     - ``release-7``, margin 0.06 ns
    * - cells (um2), spares included
      - 385,164
      - 390,773
      - 399,097
+     - 399,242
    * - setup, slow corner (sign-off)
      - +0.294 ns
      - +0.326648 ns
      - +0.178335 ns
+     - +0.178069
    * - hold, fast corner (sign-off)
      - +0.056 ns
      - +0.060793 ns
      - +0.027663 ns
+     - +0.067628
    * - power of the block, workload / virus / virus at 0.5 (mW)
      - 204.8 / 343.0 / 309.2
      - 203.76 / 340.94 / 308.23
      - 204.709 / 342.743 / 310.129
+     - 204.709 / 342.743 / 310.128
    * - static drop at the virus (sign-off)
      -
      - 0.382%
+     - 0.341%
      - 0.341%
    * - worst SRAM input, slow corner (sign-off)
      - 0.5915 ns, ``u_sram1`` ``A_DIN[51]``
      - 0.517941 ns
      - 0.5344 ns, ``u_sram1`` ``A_DIN[46]``
+     - 0.5399 ns, ``u_sram1`` ``A_DIN[46]``
    * - timed and excepted endpoints
      - 26,285 and 4,420
      - 26,280 and 4,410
      - 26,292 and 4,240
+     - 26,292 and 4,240
 
-The stages' cell area: 389,809 um2 after the clock tree step, 398,301 after
-global route and 399,097 after the route stage; the final stage added
-none. The top's hold margin fell to +0.027663 ns, on
-``u_symbol_path.u_reader.write_high`` to ``u_sram1`` ``A_BM[63]``: the
-register now drives the four SRAMs' mask pins without a buffer, and those
-SRAMs are clocked 0.15 ns ahead of it. The flow's hold margin at the top is
-0.02 ns, so it added no cell; the margin is above zero and was left.
-Sign-off with ``--record`` ended ``SIGNOFF PASS delphinus_mod-workload: 31
-passed``, and the same in ``virus`` and ``virus_half``.
+The stages' cell area of the first build: 389,809 um2 after the clock tree
+step, 398,301 after global route and 399,097 after the route stage; the
+second final stage's ten delay cells took it to 399,242. Sign-off with
+``--record`` ended ``SIGNOFF PASS delphinus_mod-workload: 31 passed``, and
+the same in ``virus`` and ``virus_half``. The excepted endpoints fell from
+4,410 to 4,240 with the asynchronous resets that the registers behind the
+SRAM pins and ``access_valid`` no longer have.
 
 Own checks
 ----------
 
-Run after both levels' sign-off, on the same build:
+Run on the final build, after both levels' last sign-off but for the RTL
+checks and the lane's scan simulation, whose inputs the top's second final
+stage did not change:
 
 .. list-table::
    :header-rows: 1
@@ -225,7 +258,8 @@ Run after both levels' sign-off, on the same build:
      - PASS: ``mbist_done`` seen 2,578 edges after the first edge that
        samples ``mbist_mode`` high, both counted, no fail
    * - ``make flat-timing``
-     - PASS: slow setup +0.170 ns, hold +0.041 ns; fast hold +0.028 ns
+     - PASS: slow setup +0.170 ns, hold +0.143 ns; fast hold +0.063 ns
+       (+0.028 ns on the first top)
    * - ``make ir-sum``
      - PASS: 1.25 x (4.13 + 3.26) mV = 0.770% on VDD, 1.25 x (3.42 + 3.42)
        mV = 0.713% on VSS
@@ -236,16 +270,33 @@ Run after both levels' sign-off, on the same build:
        the lane's runs pass
    * - ``make floorplan-check``
      - lane FAIL on utilization, 54.3%; its other five checks and the top's
-       seven pass
+       seven pass (the top at 81.4%, no target)
 
-``flat-timing`` first ran while the top's sign-off runs were under way, on
-their parasitics, and again after them with the same figures. A CI trial on
-a fresh clone of commit 703578f with an empty HOME passed its eleven steps in
-350 s.
+A CI trial on a fresh clone of commit 703578f with an empty HOME passed its
+eleven steps in 350 s.
+
+Spare trial
+-----------
+
+``make spare-trial-signoff THREADS=8`` on this lane's final database chose
+net ``net6582``, 938.8 um from ``place6583/X`` to ``_32515_/A``, and the
+spare buffer ``spare_f0_buf`` (a detour of 34.4 um)::
+
+    Spare trial: setup slack at _32515_/A before: 2.724 ns
+    Spare trial: 0 nets over the antenna rule after routing
+    Spare trial: 0 cells new, moved or changed
+    Spare trial: setup slack at _32515_/A after: 2.732 ns (2.724 ns before)
+
+Sign-off of the trial ended ``SIGNOFF PARTIAL filter_lane-spare-trial (not
+signed off): 9 passed``: frozen (7 of 7 items, 0 changes in ports, pins,
+outline, logic, clock tree and base layers), placement, equiv, antenna,
+routing, lvs, drc (3 of 3, 577 s), electrical and slack (setup +0.24289 ns,
+hold +0.063203 ns). Its frozen check read the lane's final database while
+the lane's final stage was being run again; that run gave the same netlist
+and SPEF.
 
 Not run
 -------
 
 The layout was not built a second time at another ``THREADS``, and the
-release runs (``--release``) were not made. The spare trial was not run on
-this lane.
+release runs (``--release``) were not made.

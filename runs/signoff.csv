@@ -4,55 +4,55 @@ delphinus_mod-virus,bench_activity_start_ns,248542
 delphinus_mod-virus,bench_sample_rate_msps,533.333
 delphinus_mod-virus,bench_symbol_rate_mbd,266.146
 delphinus_mod-virus,bench_thru_latency_cycles,2
-delphinus_mod-virus,cell_area_um2,399097
+delphinus_mod-virus,cell_area_um2,399242
 delphinus_mod-virus,core_area_um2,7.28121e+06
 delphinus_mod-virus,die_area_um2,7.63193e+06
 delphinus_mod-virus,excepted_endpoints,4240
 delphinus_mod-virus,exceptions,14
-delphinus_mod-virus,hold_slack_ns,0.027663
+delphinus_mod-virus,hold_slack_ns,0.067628
 delphinus_mod-virus,max_delays_ns,7.5
 delphinus_mod-virus,period_ns,7.5
 delphinus_mod-virus,power_mw,342.743
-delphinus_mod-virus,setup_slack_ns,0.178335
+delphinus_mod-virus,setup_slack_ns,0.178069
 delphinus_mod-virus,synth_cells,14364
 delphinus_mod-virus,timed_endpoints,26292
-delphinus_mod-virus,wire_length_um,4.04466e+06
+delphinus_mod-virus,wire_length_um,4.04482e+06
 delphinus_mod-virus_half,bench_activity_end_ns,266535
 delphinus_mod-virus_half,bench_activity_start_ns,248542
 delphinus_mod-virus_half,bench_sample_rate_msps,533.333
 delphinus_mod-virus_half,bench_symbol_rate_mbd,266.667
 delphinus_mod-virus_half,bench_thru_latency_cycles,2
-delphinus_mod-virus_half,cell_area_um2,399097
+delphinus_mod-virus_half,cell_area_um2,399242
 delphinus_mod-virus_half,core_area_um2,7.28121e+06
 delphinus_mod-virus_half,die_area_um2,7.63193e+06
 delphinus_mod-virus_half,excepted_endpoints,4240
 delphinus_mod-virus_half,exceptions,14
-delphinus_mod-virus_half,hold_slack_ns,0.027663
+delphinus_mod-virus_half,hold_slack_ns,0.067628
 delphinus_mod-virus_half,max_delays_ns,7.5
 delphinus_mod-virus_half,period_ns,7.5
-delphinus_mod-virus_half,power_mw,310.129
-delphinus_mod-virus_half,setup_slack_ns,0.178335
+delphinus_mod-virus_half,power_mw,310.128
+delphinus_mod-virus_half,setup_slack_ns,0.178069
 delphinus_mod-virus_half,synth_cells,14364
 delphinus_mod-virus_half,timed_endpoints,26292
-delphinus_mod-virus_half,wire_length_um,4.04466e+06
+delphinus_mod-virus_half,wire_length_um,4.04482e+06
 delphinus_mod-workload,bench_activity_end_ns,285255
 delphinus_mod-workload,bench_activity_start_ns,255262
 delphinus_mod-workload,bench_sample_rate_msps,533.333
 delphinus_mod-workload,bench_symbol_rate_mbd,266.667
 delphinus_mod-workload,bench_thru_latency_cycles,2
-delphinus_mod-workload,cell_area_um2,399097
+delphinus_mod-workload,cell_area_um2,399242
 delphinus_mod-workload,core_area_um2,7.28121e+06
 delphinus_mod-workload,die_area_um2,7.63193e+06
 delphinus_mod-workload,excepted_endpoints,4240
 delphinus_mod-workload,exceptions,14
-delphinus_mod-workload,hold_slack_ns,0.027663
+delphinus_mod-workload,hold_slack_ns,0.067628
 delphinus_mod-workload,max_delays_ns,7.5
 delphinus_mod-workload,period_ns,7.5
 delphinus_mod-workload,power_mw,204.709
-delphinus_mod-workload,setup_slack_ns,0.178335
+delphinus_mod-workload,setup_slack_ns,0.178069
 delphinus_mod-workload,synth_cells,14364
 delphinus_mod-workload,timed_endpoints,26292
-delphinus_mod-workload,wire_length_um,4.04466e+06
+delphinus_mod-workload,wire_length_um,4.04482e+06
 filter_lane-virus,bench_activity_end_ns,27082.5
 filter_lane-virus,bench_activity_start_ns,7890
 filter_lane-virus,bench_lane_latency_cycles,9

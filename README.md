@@ -102,21 +102,20 @@ addressed. The top's bench has a twelfth run, `test=reset_write`, which fails
 on the earlier RTL, and `make reset-check` checks the registers behind the
 SRAM pins and the crossings between the two resets. The final stage of both
 levels gained a setup round ahead of its hold rounds (commit 703578f), after
-the lane's first layout of the new RTL missed setup at sign-off by 0.067 ns.
-Run `release-7` laid out both levels of commit 703578f again in main's build
-folder and signed them off with `--record`: SIGNOFF PASS at both levels in all
-three variants. Lane setup +0.242672 ns and hold +0.063275 ns, top setup
-+0.178335 ns and hold +0.027663 ns (release 1.1's top: +0.294 and +0.056;
-the top's hold now ends on a pattern SRAM's mask pin), worst SRAM inputs
-0.5172 ns (lane) and 0.5344 ns (top). The own checks pass but `make
-sram-share` on its `tool:` row and `make floorplan-check` on the lane's
-utilization (record `release-7`). The lane's cells grew to
-315,495 um2, 54.27% of its core with the SRAMs, above the specification's
-53% +/- 1, so `make floorplan-check` fails on it, listed in
-`signoff/pending`. That layout was not built a second time at another
-`THREADS`, had no release runs and no spare trial, so release 1.2 is not
-released. The spare trial (`make spare-trial`, a metal-only change on the
-lane's final database) last ran on commit 745c392's lane (run `release-6`).
+the lane's first layout of the new RTL missed setup at sign-off by 0.067 ns,
+and the top's hold margin in the final stage rose from 0.02 to the lane's
+0.06 ns (commit facdc65), after the top first signed off at +0.027663 ns on a
+pattern SRAM's mask pin. Run `release-7` laid out both levels of commit
+facdc65 in main's build folder and signed them off with `--record`: SIGNOFF
+PASS at both levels in all three variants. Lane setup +0.242672 ns and hold
++0.063275 ns, top setup +0.178069 ns and hold +0.067628 ns (release 1.1's top:
++0.294 and +0.056), worst SRAM inputs 0.5172 ns (lane) and 0.5399 ns (top).
+The own checks pass but `make sram-share` on its `tool:` row and `make
+floorplan-check` on the lane's utilization. The lane's cells grew to 315,495
+um2, 54.27% of its core with the SRAMs, above the specification's 53% +/- 1,
+listed in `signoff/pending`. The spare trial passes its nine checks on the new
+lane. That layout was not built a second time at another `THREADS` and had no
+release runs, so release 1.2 is not released (record `release-7`).
 
 Release 1.2's targets, as runs `release-5` and `release-6` measured them:
 
