@@ -20,7 +20,7 @@
     "files": ["tb/filter_lane_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "plusargs": ["+test=vectors", "+test=mbist", "+test=workload", "+test=virus", "+test=virus_half"]
+    "plusargs": ["+test=vectors", "+test=mbist", "+test=workload", "+test=virus", "+test=virus_half", "+test=reset_inputs"]
   },
   "spec": "doc/specification.rst",
   "model": "model/delphinus_mod.py",

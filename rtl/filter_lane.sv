@@ -51,7 +51,7 @@ module filter_lane
   logic [15:0]                 fraction;
   logic [3:1]                  mode_stage;
   logic                        read_stage;
-  logic [8:2]                  valid_stage;
+  logic [8:1]                  valid_stage;
   logic [7:0]                  low_fraction_read;
   logic [7:0]                  low_fraction;
 
@@ -108,19 +108,20 @@ module filter_lane
     fraction <= win_frac;
   end
 
-  // track valid samples down the pipeline
-  // The first stage enables the SRAM reads, so the reset leaves it alone and it follows
-  // win_valid on clock edges only. The second stage on drops a read cut by the reset.
+  // enable the SRAM reads from a register without reset, so that the read enables
+  // change only on clock edges when rst_n falls
   always_ff @(posedge clk) begin
     read_stage <= win_valid;
   end
 
+  // track valid samples down the pipeline in stages that rst_n clears, so that an
+  // input present while the lane is in reset is dropped
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_stage <= '0;
       smp_valid <= 1'b0;
     end else begin
-      valid_stage <= {valid_stage[7:2], read_stage};
+      valid_stage <= {valid_stage[7:1], win_valid};
       smp_valid <= valid_stage[8];
     end
   end

@@ -258,6 +258,60 @@ module filter_lane_tb;
     rst_n = 1'b1;
   endtask
 
+  // Hold rst_n low for two to seven edges with inputs at every edge, then release it 1 ns after
+  // edge R, the last edge in reset, and play the model's first vectors from edge R + 1. No input
+  // present at an edge in reset may give a sample: the first valid sample comes from the inputs
+  // at edge R + 1, in cycle R + 9, whether win_valid was high or low at edge R.
+  task automatic reset_with_inputs();
+    int played = 16;
+    int first = 0;
+    read_vectors("lane");
+
+    // Play from the first valid vector, so that win_valid is high from edge R + 1
+    while (first < input_count && inputs[first][WIN_BITS + 18] !== 1'b1)
+      first++;
+    if (first + played > input_count) begin
+      fail("the lane vectors hold too few valid inputs");
+      return;
+    end
+    $display("bench: inputs at every edge of a reset");
+    for (int trial = 0; trial < 12; trial++) begin
+      int edges = 2 + trial % 6;
+      bit valid_at_release = (trial < 6) || trial[0];
+      @(posedge clk);
+      #(1.0);
+      rst_n = 1'b0;
+      for (int edge_index = 0; edge_index < edges; edge_index++) begin
+        @(negedge clk);
+        win_sym = {(WIN_BITS + 31) / 32{$urandom}};
+        win_offset = 2'($urandom_range(2));
+        win_frac = 16'($urandom);
+        win_mode = 1'($urandom);
+        win_valid = edge_index == edges - 1 ? valid_at_release : 1'($urandom);
+      end
+      @(posedge clk);
+      #(1.0);
+      rst_n = 1'b1;
+      for (int cycle = 0; cycle < played + LATENCY + 2; cycle++) begin
+        @(negedge clk);
+        if (cycle >= LATENCY && cycle - LATENCY < played) begin
+          if ({smp_valid, smp_q, smp_i} !== outputs[first + cycle - LATENCY])
+            fail($sformatf("reset of %0d edges, win_valid %b at its last: cycle R + %0d gave valid %b i %0d q %0d, expected valid %b i %0d q %0d",
+                           edges, valid_at_release, cycle, smp_valid, $signed(smp_i), $signed(smp_q),
+                           outputs[first + cycle - LATENCY][24], $signed(outputs[first + cycle - LATENCY][11:0]),
+                           $signed(outputs[first + cycle - LATENCY][23:12])));
+        end else if (smp_valid !== 1'b0) begin
+          fail($sformatf("reset of %0d edges, win_valid %b at its last: smp_valid high in cycle R + %0d",
+                         edges, valid_at_release, cycle));
+        end
+        if (cycle < played)
+          {win_mode, win_valid, win_offset, win_frac, win_sym} = inputs[first + cycle];
+        else
+          {win_mode, win_valid, win_offset, win_frac, win_sym} = '0;
+      end
+    end
+  endtask
+
   // Idle MBIST cycles drive a write of the wrong background with bist_men low
   task automatic bist_idle(input int cycles, input bit background);
     repeat (cycles) begin
@@ -432,6 +486,10 @@ module filter_lane_tb;
       "virus": begin
         load_table(TABLE_ALTERNATING, TABLE_ALTERNATING);
         run_vectors("lane_virus", 1'b1);
+      end
+      "reset_inputs": begin
+        load_table(TABLE_RRC, TABLE_RANDOM);
+        reset_with_inputs();
       end
       "virus_half": begin
         load_table(TABLE_ALTERNATING, TABLE_ALTERNATING);
