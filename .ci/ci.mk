@@ -29,7 +29,7 @@ ci:
 	  $(OPENROAD_PYTHON) tests/floorplan_spare_flop.py build/filter_lane/3_3_place_gp.odb global; \
 	step "same-layout check on changed and missing results" \
 	  tests/same_layout_changed.sh; \
-	step "reset crossings of the RTL and the check on added resets" \
+	step "reset crossings of the RTL and the check on an added reset and a port input" \
 	  $(MAKE) --no-print-directory reset-check checks-test-reset; \
 	step "top synthesis" \
 	  $(MAKE) --no-print-directory THREADS=$(CI_CORES) delphinus_mod-synth; \

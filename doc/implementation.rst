@@ -280,6 +280,9 @@ changes between edges. The design keeps two rules:
   whole. These are the pattern reader's SRAM address, enable, write and data
   registers and its MBIST port registers, and in each lane ``table_write``,
   ``read_stage``, the table registers and the MBIST port registers.
+  ``read_stage`` loads ``win_valid`` for the read enables alone; the lane's
+  valid pipeline starts at ``valid_stage[1]``, which ``rst_n`` clears, so an
+  input present while the lane is in reset starts a read but gives no sample.
 - No register that ``rst_n`` alone clears takes its input from one that
   ``reg_rst_n`` clears. ``access_valid``, the strobe that carries out an
   access, has no reset and changes only on ``clk`` edges. A reset clears the
@@ -300,15 +303,30 @@ the engine's command registers are cleared by ``rst_n`` and the SRAMs' MBIST
 port registers follow them on the next edge. A reset during a run can then
 change any word, which holds only test data at that time.
 
-``make reset-check`` reads the RTL of both levels with Yosys and checks both
-rules on every register. Its test puts an asynchronous reset back on the
-lane's ``table_write`` and on ``access_valid`` and requires both rules to
-fail. The check does not judge registers without reset that load together
-on a signal that a reset changes, such as the access's address beside
+A third rule keeps a level from taking an input while it is in reset: no
+register that a reset clears takes a register without reset that loads an
+input port, since that register loads the input at the last edge of the reset
+and hands it on at the first edge after it. The check accepts three such
+registers in the lane, each by name with its reason: ``capture_i`` and
+``capture_q``, the load enables of the read-data registers, whose words only a
+valid stage or a compare stage passes on, and ``bist_fail``, which takes the
+compare value only where a compare stage that ``rst_n`` clears is set.
+
+``make reset-check`` reads the RTL of both levels with Yosys and checks the
+three rules on every register. Its tests put an asynchronous reset back on the
+lane's ``table_write`` and on ``access_valid`` and require the first two rules
+to fail, and feed the lane's valid stages from ``read_stage`` and require the
+third to fail on ``valid_stage``. A name in the accepted list that matches no
+register, or no longer crosses, fails the check.
+
+The check does not judge registers without reset that load together on a
+signal that a reset changes, such as the access's address beside
 ``access_valid``, or the pattern reader's read address and enables, which
 follow the fetch state that ``rst_n`` clears and can only start a read. Those
 rest on the reasoning given here, and a simulation without delays cannot show
-a race at the edge.
+a race at the edge. The third rule looks through one register without reset
+only, so a port input that passes two of them before a reset register is not
+found, and an accepted name covers every bit of its vector.
 
 SRAM clocks
 ~~~~~~~~~~~

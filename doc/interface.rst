@@ -635,12 +635,14 @@ were at the lane's ports: inputs present in cycle *c* give the output in cycle
 ``rst_n`` is asserted asynchronously and must be released synchronously to
 ``clk``. It clears ``smp_i``, ``smp_q``, ``smp_valid`` and ``bist_fail`` before
 the next edge, drops every sample and MBIST compare in flight, and keeps the
-SRAM contents. The registers that drive the SRAM pins have no reset, so the
-pins change only on ``clk`` edges, and a table write or MBIST command taken at
-the ports before ``rst_n`` fell still reaches the SRAMs. The first inputs taken
-after the reset are those present at the first edge after its release, provided
-that ``win_valid`` is low at the last edge before it, as the top's symbol path
-holds it.
+SRAM contents. The first inputs taken after the reset are those present at
+the first edge after its release: a valid input or an MBIST compare present at
+an edge while ``rst_n`` is low gives no sample and no flag. The registers that
+drive the SRAM pins have no reset and are outside ``rst_n``, so the pins
+change only on ``clk`` edges, and a table write or an MBIST read or write
+present at any edge, before or during the reset, reaches the SRAMs at the next
+edge. The top presents a table write during its core reset only where it took
+the write before the reset.
 
 The table write port writes ``tbl_wdata`` into half ``tbl_half`` of word
 ``tbl_addr`` of every bank whose ``tbl_bank`` bit is set. A write present at

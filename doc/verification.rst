@@ -131,7 +131,8 @@ All twelve runs together simulate about 2.9 ms and take about 3 s (run ``release
 Runs of the lane
 ----------------
 
-All five runs together simulate about 0.16 ms and take about 0.1 s.
+All six runs together simulate 177 us in about 0.07 s of Verilator's wall
+time, by its reports for the lane bench of this change.
 
 .. list-table::
    :header-rows: 1
@@ -159,6 +160,13 @@ All five runs together simulate about 0.16 ms and take about 0.1 s.
      - lane 0's inputs from the top model's power virus at 0x7FC00000
    * - ``test=virus_half``
      - lane 0's inputs from the top model's power virus at 0x80000000
+   * - ``test=reset_inputs``
+     - ``rst_n`` low for two to seven edges with random inputs at every edge,
+       ``win_valid`` high or random at the last edge R, then the model's
+       vectors from edge R + 1: the first valid sample must come in cycle
+       R + 9 and match the model, and no sample may come before it. Then MBIST
+       compares at every edge of a reset, which may set no flag. On commit
+       12b72ad's RTL it fails with a sample in cycle R + 8.
 
 The BIST readback is the only check of the table data bits that no sample
 uses. At ``SPAN`` = 6 the upper half of bank 1 holds no tap, so only a compare
@@ -285,7 +293,7 @@ sign-off and are not counted.
      - ``--seed 2``
    * - ``filter_lane``
      - 29 of 30, 17 of 20
-     - 30 of 30, 13 of 20 (bar 14)
+     - 29 of 30, 14 of 20
    * - ``delphinus_mod``
      - 29 of 30, 19 of 20
      - 26 of 30, 20 of 20
@@ -317,14 +325,14 @@ mutants that a port can show, and the runs now catch them:
        that ``mbist_done`` rises exactly 3 edges earlier with ``test_mode``
        high than without it.
 
-The lane's second draw caught the I rail's upper limit read as 2046 once its
-``test=vectors`` run saturated the I rail. The root-raised-cosine table in the
-I pairs never reaches a limit, so that run now loads the random table into
-the I pairs for its last vectors.
+An earlier second draw of the lane caught the I rail's upper limit read as
+2046 once its ``test=vectors`` run saturated the I rail. The root-raised-cosine
+table in the I pairs never reaches a limit, so that run now loads the random
+table into the I pairs for its last vectors.
 
 Every survivor left in these draws is listed below. At the lane the second
-draw misses its control bar by one, because seven of its twenty control
-mutants fall on the read enables of the coefficient banks and the registers at
+draw meets its control bar with none to spare, because six of its twenty
+control mutants fall on the read enables of the coefficient banks and the registers at
 their pins, where no port can show them.
 
 Mutants that no port shows
@@ -340,7 +348,7 @@ makes any output differ in any cycle.
    * - Draw
      - Mutant
      - Why no port shows it
-   * - lane, default 4 and 99, ``--seed 2`` 95
+   * - lane, default 4 and 101, ``--seed 2`` 92
      - ``rtl/sram_256x64.sv``: ``A_REN`` high during a table write (in
        ``u_bank_q0`` and ``u_bank_i1``), or ``A_BIST_REN`` high during a BIST
        write (in ``u_bank_q1``)
@@ -350,18 +358,18 @@ makes any output differ in any cycle.
        Only a valid input while ``bist_en`` is high would load the pins without
        a read, and playback and MBIST never meet (Interface, Memory test and
        Requests that meet).
-   * - lane, default 103 and 104, ``--seed 2`` 98, 100 and 105
+   * - lane, default 105 and 106, ``--seed 2`` 95, 97 and 103
      - ``rtl/filter_lane.sv``: the load enable of the I or Q read-data
        registers high in more cycles (``capture_i`` or ``capture_q`` without
-       its table-write, valid or BIST-enable term, or stuck high)
+       its table-write or valid term, or with the BIST read stuck high)
      - Every change of ``A_DOUT`` is followed by a load in the next cycle, so
        an extra load takes the value that the registers already hold. The
        proof cannot show this because it cuts the SRAMs out.
-   * - lane, ``--seed 2`` 91 and 107
+   * - lane, ``--seed 2`` 90 and 105
      - ``rtl/filter_lane.sv``: ``capture_i`` or ``capture_q`` not reset
      - A reset during a read lets the registers load its data. No sample uses
        it, because the first valid sample after the reset makes its own read.
-   * - lane, ``--seed 2`` 94
+   * - lane, ``--seed 2`` 11
      - ``rtl/filter_lane.sv``: ``read_q`` high in invalid offset-mode cycles
      - The extra read of the Q pair goes into a sample whose ``win_valid`` was
        low, which is zero, and the next valid sample reads again.

@@ -60,7 +60,7 @@ floorplan-check:
 xcheck:
 	$(PYTHON) scripts/xcheck.py --out $(CHECKS_DIR)/xcheck
 
-# Reset crossings of both levels' RTL: SRAM pins and reset domains
+# Reset crossings of both levels' RTL: SRAM pins, reset domains and port inputs
 reset-check:
 	$(PYTHON) scripts/reset_check.py --out $(CHECKS_DIR)/reset_check
 
@@ -123,6 +123,7 @@ checks-test-xcheck:
 
 checks-test-reset:
 	tests/reset_check_async_pin.sh $(CHECKS_DIR)/tests/reset_check
+	tests/reset_check_port_input.sh $(CHECKS_DIR)/tests/reset_check_port
 
 checks-test-mbist: $(call check_netlist,delphinus_mod) $(call check_netlist,filter_lane)
 	tests/mbist_sim_stuck_bit.sh $(call check_netlist,delphinus_mod) $(call check_netlist,filter_lane) \

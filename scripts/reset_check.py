@@ -31,6 +31,25 @@ COMBINATIONAL = BITWISE | {
 }
 IGNORED = {"$check", "$assert", "$assume", "$cover", "$print", "$scopeinfo"}
 
+# Ports that stay static in function
+STATIC_PORTS = {"scan_en", "test_mode"}
+
+# Reset registers accepted to take a port input through a register without reset, each with its reason.
+# Every name must exist and still cross at its level, or the check fails.
+ACCEPTED_PORT_INPUTS = {
+    "filter_lane": {
+        "capture_i": "Clock enable of the I read-data register. A read that an input in reset starts only captures "
+                     "an SRAM word that no stage passes on, because valid_stage and bist_compare_stage, which rst_n "
+                     "clears, qualify every sample and every compare.",
+        "capture_q": "Clock enable of the Q read-data register. A read that an input in reset starts only captures "
+                     "an SRAM word that no stage passes on, because valid_stage and bist_compare_stage, which rst_n "
+                     "clears, qualify every sample and every compare.",
+        "bist_fail": "Takes the compare value bist_value_stage only where bist_compare_stage, which rst_n clears, "
+                     "is set. A compare present in reset is dropped.",
+    },
+    "delphinus_mod": {},
+}
+
 
 def elaborate(level, root, folder, timeout):
     """Flattened generic netlist of a level in Yosys JSON."""
@@ -284,6 +303,56 @@ def check_reset_domains(level, graph, resets):
     return True
 
 
+def check_port_inputs(level, graph, resets):
+    """Reset registers that take a register without reset that loads an input port."""
+    reset_registers = {name for name, register in graph.registers.items() if register["async"]}
+    quiet = STATIC_PORTS | set(resets)
+
+    # Find the input ports that each register without reset loads
+    loads = {}
+    for name, register in graph.registers.items():
+        if name in reset_registers:
+            continue
+        _, ports = graph.trace(register["data"])
+        if ports - quiet:
+            loads[name] = sorted(ports - quiet)
+
+    # Collect the crossings of each reset register
+    crossings = {}
+    for name in sorted(reset_registers):
+        sources, _ = graph.trace(graph.registers[name]["data"])
+        for source in sorted(sources & set(loads)):
+            crossings.setdefault(name, []).append(source)
+
+    # Hold the accepted list to the registers that cross
+    accepted = ACCEPTED_PORT_INPUTS[level]
+    failures = []
+    for name, reason in sorted(accepted.items()):
+        if name not in graph.registers:
+            failures.append(f"{name} is accepted but no register has that name")
+        elif name not in crossings:
+            failures.append(f"{name} is accepted but takes no port input through a register without reset")
+        else:
+            taken = ", ".join(f"{source} ({', '.join(loads[source])})" for source in crossings[name])
+            say(TOOL, f"{level}: port inputs: accepted {name} taking {taken}. {reason}")
+    for name, sources in sorted(crossings.items()):
+        if name in accepted:
+            continue
+        for source in sources:
+            failures.append(f"{name} takes {source}, which has no reset and loads {', '.join(loads[source])}")
+
+    # Report
+    for failure in failures:
+        say(TOOL, f"{level}: port inputs: FAIL {failure}")
+    if failures:
+        say(TOOL, f"{level}: port inputs: FAIL, {len(failures)} open, {len(crossings)} reset registers taking "
+                  f"a port input through a register without reset")
+        return False
+    taken = f"taken by {len(crossings)} reset registers, each accepted" if crossings else "taken by no reset register"
+    say(TOOL, f"{level}: port inputs: PASS, {len(loads)} registers without reset load an input port, {taken}")
+    return True
+
+
 def check_level(level, root, out, timeout):
     folder = os.path.join(out, level)
     os.makedirs(folder, exist_ok=True)
@@ -296,7 +365,8 @@ def check_level(level, root, out, timeout):
         raise CheckError(f"{level}: no port {', '.join(missing)}")
     pins = check_sram_pins(level, graph)
     domains = check_reset_domains(level, graph, resets)
-    return pins and domains
+    inputs = check_port_inputs(level, graph, resets)
+    return pins and domains and inputs
 
 
 def main():

@@ -261,7 +261,8 @@ module filter_lane_tb;
   // Hold rst_n low for two to seven edges with inputs at every edge, then release it 1 ns after
   // edge R, the last edge in reset, and play the model's first vectors from edge R + 1. No input
   // present at an edge in reset may give a sample: the first valid sample comes from the inputs
-  // at edge R + 1, in cycle R + 9, whether win_valid was high or low at edge R.
+  // at edge R + 1, in cycle R + 9, whether win_valid was high or low at edge R. Then MBIST
+  // compares present at every edge of a reset may set no flag.
   task automatic reset_with_inputs();
     int played = 16;
     int first = 0;
@@ -310,6 +311,38 @@ module filter_lane_tb;
           {win_mode, win_valid, win_offset, win_frac, win_sym} = '0;
       end
     end
+
+    // MBIST compares at every edge of a reset, against all ones or all zeros at random
+    // addresses of the loaded tables: none may set a flag
+    $display("bench: MBIST compares at every edge of a reset");
+    bist_idle(1, 1'b0);
+    bist_en = 1'b1;
+    bist_idle(2, 1'b0);
+    for (int trial = 0; trial < 6; trial++) begin
+      int edges = 2 + trial;
+      @(posedge clk);
+      #(1.0);
+      rst_n = 1'b0;
+      for (int edge_index = 0; edge_index < edges; edge_index++) begin
+        @(negedge clk);
+        bist_men = 1'b1;
+        bist_we = 1'b0;
+        bist_cmp = 1'b1;
+        bist_addr = 8'($urandom);
+        bist_data = edge_index == edges - 1 ? trial[0] : 1'($urandom);
+      end
+      @(posedge clk);
+      #(1.0);
+      rst_n = 1'b1;
+      bist_idle(6, 1'b0);
+      if (bist_fail !== 4'b0000)
+        fail($sformatf("reset of %0d edges: fail flags %b from compares present in reset", edges, bist_fail));
+    end
+    bist_en = 1'b0;
+    bist_idle(1, 1'b0);
+    bist_we = 1'b0;
+    bist_data = 1'b0;
+    repeat (3) @(negedge clk);
   endtask
 
   // Idle MBIST cycles drive a write of the wrong background with bist_men low
