@@ -280,9 +280,9 @@ Add ``--seed 2`` for a second draw. A survivor gets a better test. The RTL is
 never changed to remove one.
 
 The draws below are those of the RTL with the two-cycle product, the pattern
-reader's added stage, the registered table entry and the reset copies. The
-lane's draws ran on commit de08efa and the top's on commit 7549ddb, whose RTL
-is the same. Mutants that a proof showed to change no output are replaced by
+reader's added stage, the registered table entry, the reset copies, the
+registers without reset at the SRAM pins and the lane's valid stage cleared
+by ``rst_n``. Both levels' draws ran on commit 3c7341b. Mutants that a proof showed to change no output are replaced by
 sign-off and are not counted.
 
 .. list-table:: Caught mutants (all modules, control logic)
@@ -373,7 +373,7 @@ makes any output differ in any cycle.
      - ``rtl/filter_lane.sv``: ``read_q`` high in invalid offset-mode cycles
      - The extra read of the Q pair goes into a sample whose ``win_valid`` was
        low, which is zero, and the next valid sample reads again.
-   * - top, default 30, ``--seed 2`` 21
+   * - top, default 28, ``--seed 2`` 21
      - ``rtl/mbist_engine.sv``: ``MBIST_FAIL`` bit 1 stuck at 0, or
        ``rtl/filter_lane.sv``: lane 0's fail flags cleared in every cycle
      - Both show only when an SRAM fails March C-. With working SRAMs no
