@@ -14,8 +14,8 @@ freeze. The top's layout figures come from run ``top-area-2``, built at the
 same outline on the lane views of ``lane-area-6``, and the sign-off figures
 of both levels from run ``release-3``, the sign-off of those layouts. Main's
 RTL differs from release 1.1's in what a reset does to a write in flight
-(Interface, section Resets of the register port), and run ``release-7``
-laid out and signed off both levels of it. Its figures are named where they
+(Interface, section Resets of the register port) and in the lane's first
+valid stage, and run ``release-8`` laid out and signed off both levels of it. Its figures are named where they
 are quoted. Release
 1.0 was made from runs ``closure-7`` and ``top-closure-7`` (run
 ``release-2``), and its figures are quoted only where a figure is compared

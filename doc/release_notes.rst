@@ -61,18 +61,21 @@ no longer shows main's RTL:
   reset-check`` checks the structure (Implementation, section Resets).
 - The final stage of both levels has a setup round ahead of its hold rounds,
   and the top's hold rounds repair to 0.06 ns, as the lane's do.
+- The lane's valid pipeline starts at a stage that ``rst_n`` clears, so an
+  input present at the last edge of a lane reset gives no sample; the lane's
+  bench has a sixth run, ``test=reset_inputs``, and ``make reset-check`` a
+  third rule.
 
-Run ``release-7`` laid out both levels of it again (commit facdc65's flow)
+Run ``release-8`` laid out both levels of it again (commit 105f825's flow)
 and signed them off with ``--record``: SIGNOFF PASS at both levels in all
-three variants. The lane's cells grew to 315,495 um2, 54.27% of its core
-with the SRAMs, above the specification's band of 53% +/- 1, and ``make
-floorplan-check`` fails on it. Lane setup +0.242672 ns and hold +0.063275
-ns, both above release 1.1's. Top setup +0.178069 ns and hold +0.067628 ns
-(release 1.1: +0.294 and +0.056 ns). Own checks pass but ``make
-sram-share`` (its ``tool:`` row) and ``make floorplan-check`` (the lane's
-utilization). The spare trial passes its nine checks on the new lane. That
-layout was not built a second time
-at another ``THREADS``, and the release runs were not made.
+three variants. The lane's cells take 313,612 um2, 54.1% of its core with
+the SRAMs, above the specification's band of 53% +/- 1, and ``make
+floorplan-check`` fails on it. Lane setup +0.18137 ns and hold +0.060348 ns.
+Top setup +0.21658 ns and hold +0.066294 ns (release 1.1: +0.294 and +0.056
+ns). Own checks pass but ``make sram-share`` (its ``tool:`` row) and ``make
+floorplan-check`` (the lane's utilization). That layout had no spare trial,
+was not built a second time at another ``THREADS``, and the release runs
+were not made.
 
 Known limits of this state: the lane misses its cell-area limit of 305,700
 um2, listed in ``signoff/pending`` with what limits it. The top's margins

@@ -462,6 +462,16 @@ DRC are given once the run reaches a stage that measures them.
      - 0
      - clean at both levels
      - lane 315,495, top 399,242; attempt A 314,348
+   * - ``release-8``
+     - 5d7bf79 (lane's first final stage), then 105f825
+     - both
+     - both levels laid out again for the lane's valid stage cleared by its reset, in main's build folder, the lane's final stage three times (the first hold ECO left 5 shorts over the SRAMs, a retry of the named nets left 25 and 29), with ``--record``; tree-depth attempts from the placement (not past the clock tree step)
+     - lane +0.18137, top +0.21658 (sign-off)
+     - 0
+     - lane +0.060348, top +0.066294 (sign-off)
+     - 0
+     - clean at both levels
+     - lane 313,612, top 398,190
 
 Cell areas count every placed standard cell, buffers and scan flip-flops included,
 without the SRAMs
@@ -505,3 +515,4 @@ Records
    lane-area-10
    release-6
    release-7
+   release-8

@@ -8,7 +8,7 @@ pattern memory, the mapper, the symbol timing, the register port and the MBIST
 engine. Four hardened filter lanes (`filter_lane`) each compute one sample per
 cycle with a root-raised-cosine polyphase filter.
 
-![Top level of run release-7 (main with the reset fix, spares in) after routing, grid hidden, the four lanes as blocks along the north edge](runs/delphinus_mod_routed.png)
+![Top level of run release-8 (main with the reset fix and the lane's valid stage cleared by its reset, spares in) after routing, grid hidden, the four lanes as blocks along the north edge](runs/delphinus_mod_routed.png)
 
 Release 1.1 (commit 207e1b2) is the delivered block, and it replaces release
 1.0 (commit cbec29e). No release tag is in the repository: name a release by
@@ -105,17 +105,22 @@ levels gained a setup round ahead of its hold rounds (commit 703578f), after
 the lane's first layout of the new RTL missed setup at sign-off by 0.067 ns,
 and the top's hold margin in the final stage rose from 0.02 to the lane's
 0.06 ns (commit facdc65), after the top first signed off at +0.027663 ns on a
-pattern SRAM's mask pin. Run `release-7` laid out both levels of commit
-facdc65 in main's build folder and signed them off with `--record`: SIGNOFF
-PASS at both levels in all three variants. Lane setup +0.242672 ns and hold
-+0.063275 ns, top setup +0.178069 ns and hold +0.067628 ns (release 1.1's top:
-+0.294 and +0.056), worst SRAM inputs 0.5172 ns (lane) and 0.5399 ns (top).
-The own checks pass but `make sram-share` on its `tool:` row and `make
-floorplan-check` on the lane's utilization. The lane's cells grew to 315,495
-um2, 54.27% of its core with the SRAMs, above the specification's 53% +/- 1,
-listed in `signoff/pending`. The spare trial passes its nine checks on the new
-lane. That layout was not built a second time at another `THREADS` and had no
-release runs, so release 1.2 is not released (record `release-7`).
+pattern SRAM's mask pin. The lane's valid pipeline starts again at a stage
+that `rst_n` clears (commit 5d7bf79), so an input present at the last edge of
+a lane reset gives no sample; its bench has a sixth run,
+`test=reset_inputs`, and `make reset-check` a third rule, port inputs. The
+final stage's hold ECO puts the delay cell of an SRAM input in front of the
+buffer that drives the net over the banks (commit 105f825). Run `release-8`
+laid out both levels of commit 105f825 in main's build folder and signed them
+off with `--record`: SIGNOFF PASS at both levels in all three variants. Lane
+setup +0.18137 ns and hold +0.060348 ns, top setup +0.21658 ns and hold
++0.066294 ns (release 1.1's top: +0.294 and +0.056), worst SRAM inputs
+0.5328 ns (lane) and 0.5237 ns (top). The own checks pass but `make
+sram-share` on its `tool:` row and `make floorplan-check` on the lane's
+utilization: the lane's cells take 313,612 um2, 54.1% of its core with the
+SRAMs, above the specification's 53% +/- 1, listed in `signoff/pending`.
+That layout had no spare trial, no second build at another `THREADS` and no
+release runs, so release 1.2 is not released (record `release-8`).
 
 Release 1.2's targets, as runs `release-5` and `release-6` measured them:
 
