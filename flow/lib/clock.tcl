@@ -404,6 +404,44 @@ proc mean_pin_arrival { iterms } {
   return [expr { $total / [llength $iterms] }]
 }
 
+# Take out the delay buffers that the tree builder's latency balancing put
+# in (delaybuf_*), each net that one drove hung back on the net ahead of it.
+# The builder balances the register tree against the clock gates' branches
+# by its own estimate of their latency; this flow hangs the macros, the port
+# registers and the table's gate to targets of its own after the tree. In
+# run release-8 a delay buffer between the root and the register tree's first
+# buffer put the registers' mean arrival at 2.35 ns, later than the read-data
+# gates' registers (2.05 and 2.13 ns) that it was to match; from the same
+# placement without it the mean was 2.11 ns, and global route read 0.84 ns
+# in that buffer alone.
+proc remove_balancing_buffers { } {
+  set block [ord::get_db_block]
+  set names {}
+  foreach inst [$block getInsts] {
+    if { [string match delaybuf_* [$inst getName]] } {
+      lappend names [$inst getName]
+    }
+  }
+  foreach name $names {
+    set inst [$block findInst $name]
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if { [$iterm getInst] ne $inst } {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+  }
+  puts "Clock: [llength $names] delay buffers of the tree builder's latency balancing removed"
+}
+
 # Remove the clock buffers that drive nothing once sinks have left them, and
 # the buffers before them that then drive nothing
 proc remove_idle_clock_buffers { } {
@@ -460,13 +498,27 @@ proc clock_root_buffer { port } {
   utl::error FLW 963 "Clock: no root buffer on the $port port."
 }
 
+# Whether a chain that misses its target by error (ns) beats the best so far
+# ({error count}); with early set, arriving at or before the target comes first
+proc chain_is_better { error best early } {
+  if { $best eq "" } {
+    return 1
+  }
+  set old [lindex $best 0]
+  if { $early && (($error <= 0.0) != ($old <= 0.0)) } {
+    return [expr { $error <= 0.0 }]
+  }
+  return [expr { abs($error) < abs($old) }]
+}
+
 # Hang pins (iterms) on a chain of buffers of their own from the root buffer
 # of a port to x y (um), with as many buffers as bring the mean arrival at the
 # measured pins nearest target (ns). after (ns) estimates the delay from the
 # chain's end to the measured pins. The chain is built again with the count
 # corrected by what it missed, at most four more times, and the nearest kept.
-# Returns the chain.
-proc hang_on_port_chain { port iterms measured target after x y buffer name } {
+# With early set, a count that arrives at or before the target is kept over
+# one that arrives after it, however near. Returns the chain.
+proc hang_on_port_chain { port iterms measured target after x y buffer name { early 0 } } {
   set root [clock_root_buffer $port]
   set root_arrival [clock_arrival [get_pins [$root getName]/X]]
   lassign [[$root findITerm X] getAvgXY] found root_x root_y
@@ -483,14 +535,17 @@ proc hang_on_port_chain { port iterms measured target after x y buffer name } {
     set error [expr { [mean_pin_arrival $measured] - $target }]
     puts [format "Clock: %s: %d buffers from the root, %+.3f ns off the target" \
       $name [llength $chain] $error]
-    if { $best eq "" || abs($error) < abs([lindex $best 0]) } {
+    if { [chain_is_better $error $best $early] } {
       set best [list $error [llength $chain]]
     }
-    if { abs($error) < 0.03 || $try == 5 } {
+    if { (abs($error) < 0.03 && (!$early || $error <= 0.0)) || $try == 5 } {
       break
     }
     set step_delay [expr { max(0.05, ([mean_pin_arrival $iterms] - $root_arrival) / [llength $chain]) }]
     set next [expr { max(1, [llength $chain] - round($error / $step_delay)) }]
+    if { $early && $error > 0.0 && $next == [llength $chain] } {
+      set next [expr { max(1, $next - 1) }]
+    }
     if { $next == [llength $chain] } {
       break
     }
@@ -540,7 +595,7 @@ proc clock_sinks_below { net } {
 # eight of those, until one group is left, which hangs on the root buffer's
 # net through a chain of buffers of its own (hang_on_port_chain), so that no
 # net of the tree takes a load and their mean arrival comes near target (ns)
-proc hang_detached_registers { port pins target buffer prefix } {
+proc hang_detached_registers { port pins target buffer prefix { early 0 } } {
   set block [ord::get_db_block]
   set registers {}
   set items {}
@@ -582,7 +637,7 @@ proc hang_detached_registers { port pins target buffer prefix } {
     set y [expr { $y + [lindex $item 2] / [llength $group] }]
   }
   set chain [hang_on_port_chain $port $iterms $registers $target [expr { 0.13 * $level }] \
-    $x $y $buffer ${prefix}_trunk]
+    $x $y $buffer ${prefix}_trunk $early]
   set arrivals [lmap iterm $registers { mean_pin_arrival [list $iterm] }]
   puts [format "Clock: %d registers of %s through %d buffers at %.3f to %.3f ns, mean %.3f, against a target of %.3f ns" \
     [llength $registers] $prefix [llength $chain] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
@@ -591,7 +646,11 @@ proc hang_detached_registers { port pins target buffer prefix } {
 
 # Hang the detached port registers on small trees of their own from the
 # root, lead ns ahead of the other registers' mean arrival at the slow
-# corner (hang_detached_registers), and the registers south of the lowest
+# corner or earlier (hang_detached_registers, with the chain's buffer count
+# that arrives at or before the target: placement's estimate reads these
+# chains early, and a chain 0.030 ns after its target left the window's
+# registers 0.035 ns ahead of the mean once routed, which cost 274 hold
+# cells in run release-7), and the registers south of the lowest
 # SRAM row (::detached_band_pins) at that mean. Then the clock gates in
 # ::port_clock_gates move off the tree to chains of their own, so that their
 # registers, which the tree reached through long branches and came up to
@@ -603,7 +662,7 @@ proc hang_port_registers { port lead buffer } {
   estimate_parasitics -placement
   set mean [register_mean_arrival $port]
   set target [expr { $mean - $lead }]
-  hang_detached_registers $port $::detached_port_pins $target $buffer clkport
+  hang_detached_registers $port $::detached_port_pins $target $buffer clkport 1
   if { [info exists ::detached_band_pins] && $::detached_band_pins ne "" } {
     hang_detached_registers $port $::detached_band_pins $mean $buffer clkband
   }
