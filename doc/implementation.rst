@@ -363,21 +363,37 @@ flow therefore keeps the band off the tree builder's tree
 (``flow/lib/pre_cts.tcl``, ``flow/lib/clock.tcl``, ``hang_port_registers``):
 
 - The registers that the ``win_*``, ``tbl_*`` and ``bist_*`` inputs reach
-  through buffers (171) hang on a small tree of their own, a buffer for each
+  through buffers (172) hang on a small tree of their own, a buffer for each
   eight registers and a buffer for each eight of those, fed by a chain of
-  ``sg13g2_buf_4`` from the root buffer with as many buffers as bring them
-  0.2 ns ahead of the other registers' mean at the slow corner. The paths
-  that they start have that setup to spare.
+  ``sg13g2_buf_4`` from the root buffer with the buffer count that brings
+  them nearest 0.2 ns ahead of the other registers' mean at the slow corner
+  without arriving after that target. Placement's estimate reads these
+  chains early: in run ``release-7`` a chain 0.030 ns after its target left
+  the ``window`` registers only 0.035 ns ahead of the mean once routed, and
+  274 endpoints took hold cells. The paths that the port registers start
+  have the setup to spare.
 - The table's clock gate stays on the tree while it is built, so that its 45
   registers get a subtree of their own, and then moves to a chain of its own
   that brings them to the same target.
-- The band's other registers (248) hang on a small tree of their own at the
+- The band's other registers (239) hang on a small tree of their own at the
   mean.
 
 Each chain's first buffer stands beside the root buffer, so that the root
 net's wire to it stays short under the antenna rule. The tree is built
 without dummy loads, which only balanced its leaves (1,188 um2 in record
 ``lane-area-9``).
+
+The tree builder balances the register tree's latency against the clock
+gates' branches and puts delay buffers (``delaybuf_*``) ahead of the side it
+estimates shorter. The lane's flow takes them out once the tree is built
+(``remove_balancing_buffers``) and sets each early group itself, as above.
+In run ``release-8`` one of them stood between the root buffer and the
+register tree: it put the registers' mean arrival at 2.35 ns, later than the
+read-data gates' registers (2.05 and 2.13 ns) that it was to match, and
+global route read 0.84 ns in it. Without them, from the same placement, the
+mean was 2.09 ns and the read-data gates' registers arrived 0.17 and 0.08 ns
+after it at placement's estimate; they take the SRAMs' read data, whose
+clock leads the mean by 0.8 ns.
 
 Timing budgets
 --------------
@@ -827,26 +843,27 @@ the tree builder stops on a kept sink. The scan-shift and floorplan checks
 accept a ``spare_*`` flop off the chains and print the reason, and their tests
 show a loose flop of another name failing.
 
-.. list-table:: Spares of each level (run ``release-7``)
+.. list-table:: Spares of each level (run ``release-9``)
    :header-rows: 1
 
    * - Level
      - Gate clusters, pitch
-     - Full clusters (lower-left corner of the cluster, um)
+     - Full clusters (lower-left corner of the cluster's cells in the final
+       layout, um)
      - Area with ties
    * - ``filter_lane``
      - 39 on a 128 um grid
-     - ``f0`` beside ``u_select`` at (478.4, 309.1); ``f1`` beside
-       ``u_output_i`` at (553.3, 375.9); ``f2`` beside ``u_output_q`` at
-       (713.3, 612.2)
+     - ``f0`` beside ``u_select`` at (468.5, 298.6); ``f1`` beside
+       ``u_output_i`` at (540.5, 347.8); ``f2`` beside ``u_output_q`` at
+       (725.8, 665.3)
      - 3,799 um2 (39 x 78.0 + 3 x 252.2)
    * - ``delphinus_mod``
-     - 52 on a 143 um grid
-     - ``f0`` beside ``u_reg_port`` at (1,797.8, 108.9); ``f1`` beside
-       ``u_symbol_path.u_timing`` at (1,311.3, 495.5); ``f2`` beside
-       ``u_symbol_path.u_mapper`` at (1,529.0, 351.8); ``f3`` beside
-       ``u_symbol_path.u_reader`` at (2,107.6, 229.2)
-     - 5,066 um2 (52 x 78.0 + 4 x 252.2)
+     - 50 on a 143 um grid
+     - ``f0`` beside ``u_reg_port`` at (1,799.5, 102.1); ``f1`` beside
+       ``u_symbol_path.u_timing`` at (1,311.8, 495.2); ``f2`` beside
+       ``u_symbol_path.u_mapper`` at (1,532.2, 317.5); ``f3`` beside
+       ``u_symbol_path.u_reader`` at (2,108.6, 196.6)
+     - 4,910 um2 (50 x 78.0 + 4 x 252.2)
 
 ``runs/filter_lane_spares.png`` and ``runs/delphinus_mod_spares.png`` show
 each level's final layout with the spares marked.

@@ -15,8 +15,9 @@ same outline on the lane views of ``lane-area-6``, and the sign-off figures
 of both levels from run ``release-3``, the sign-off of those layouts. Main's
 RTL differs from release 1.1's in what a reset does to a write in flight
 (Interface, section Resets of the register port) and in the lane's first
-valid stage, and run ``release-8`` laid out and signed off both levels of it. Its figures are named where they
-are quoted. Release
+valid stage, and run ``release-9`` laid out and signed off both levels of it
+with the lane's current flow. Its figures are named where they are quoted.
+Release
 1.0 was made from runs ``closure-7`` and ``top-closure-7`` (run
 ``release-2``), and its figures are quoted only where a figure is compared
 with it. The first pass (runs ``route-3`` and ``top-route-1``, at the earlier
@@ -663,37 +664,39 @@ every output is open. The spare flip-flops are clocked by the level's clock
 and lie on no scan chain, so a scan pattern does not see them. Gates and
 ties are marked dont_touch in the delivered databases.
 
-.. list-table:: Spares (run ``release-7``)
+.. list-table:: Spares (run ``release-9``)
    :header-rows: 1
 
    * - Level
      - Gate clusters
-     - Full clusters, lower-left corner in the level's coordinates (um)
+     - Full clusters, lower-left corner of the cluster's cells in the level's
+       final layout (um)
      - Area with ties
    * - each ``filter_lane``
      - 39, on a 128 um grid; each an ``inv_1``, ``buf_1``, ``nand2_1``,
        ``nor2_1``, ``mux2_1``, ``a21oi_1`` and ``o21ai_1``
-     - ``f0`` at (478.4, 309.1) by the symbol select; ``f1`` at (553.3, 375.9)
-       by the I output stage; ``f2`` at (713.3, 612.2) by the Q output stage;
+     - ``f0`` at (468.5, 298.6) by the symbol select; ``f1`` at (540.5, 347.8)
+       by the I output stage; ``f2`` at (725.8, 665.3) by the Q output stage;
        each adds an ``and2_1``, ``or2_1``, ``xor2_1``, ``xnor2_1``,
        ``dfrbpq_1`` and ``sdfrbpq_1``
      - 3,799 um2 (39 x 78.0 + 3 x 252.2)
    * - ``delphinus_mod``
-     - 52, on a 143 um grid, of the same kinds
-     - ``f0`` beside ``u_reg_port`` at (1,797.8, 108.9); ``f1`` beside
-       ``u_symbol_path.u_timing`` at (1,311.3, 495.5); ``f2`` beside
-       ``u_symbol_path.u_mapper`` at (1,529.0, 351.8); ``f3`` beside
-       ``u_symbol_path.u_reader`` at (2,107.6, 229.2)
-     - 5,066 um2 (52 x 78.0 + 4 x 252.2)
+     - 50, on a 143 um grid, of the same kinds
+     - ``f0`` beside ``u_reg_port`` at (1,799.5, 102.1); ``f1`` beside
+       ``u_symbol_path.u_timing`` at (1,311.8, 495.2); ``f2`` beside
+       ``u_symbol_path.u_mapper`` at (1,532.2, 317.5); ``f3`` beside
+       ``u_symbol_path.u_reader`` at (2,108.6, 196.6)
+     - 4,910 um2 (50 x 78.0 + 4 x 252.2)
 
 A change that uses a spare is drawn on the level's database as ``make``
 rebuilds it, which a build at any thread count repeats (record ``release-5``
 gives the comparison that was run: both levels byte-equal from clean clones
 at ``THREADS=8`` and ``THREADS=4``; the flow has changed since, record
-``release-6`` compared only the lane again, and the layout of run
-``release-7`` was not compared). Records ``release-4`` and
-``release-6`` also give the spare trial on the lane: a spare buffer put into
-a long net in metal only, and what sign-off found on it.
+``release-6`` compared only the lane again, and the layouts of runs
+``release-7`` to ``release-9`` were not compared). Records ``release-4``,
+``release-6``, ``release-7`` and ``release-9`` also give the spare trial on
+the lane: a spare buffer put into a long net in metal only, and what
+sign-off found on it.
 
 Known limits
 ------------

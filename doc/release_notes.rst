@@ -65,22 +65,28 @@ no longer shows main's RTL:
   input present at the last edge of a lane reset gives no sample; the lane's
   bench has a sixth run, ``test=reset_inputs``, and ``make reset-check`` a
   third rule.
+- The lane's clock tree step takes out the tree builder's latency-balancing
+  delay buffers, and hangs the port registers at or before their target.
 
-Run ``release-8`` laid out both levels of it again (commit 105f825's flow)
+Run ``release-9`` laid out both levels of it again (commit 1b2fc32's flow)
 and signed them off with ``--record``: SIGNOFF PASS at both levels in all
-three variants. The lane's cells take 313,612 um2, 54.1% of its core with
-the SRAMs, above the specification's band of 53% +/- 1, and ``make
-floorplan-check`` fails on it. Lane setup +0.18137 ns and hold +0.060348 ns.
-Top setup +0.21658 ns and hold +0.066294 ns (release 1.1: +0.294 and +0.056
-ns). Own checks pass but ``make sram-share`` (its ``tool:`` row) and ``make
-floorplan-check`` (the lane's utilization). That layout had no spare trial,
-was not built a second time at another ``THREADS``, and the release runs
-were not made.
+three variants. The lane's cells take 311,277 um2, 53.9% of its core with
+the SRAMs, inside the specification's band of 53% +/- 1, and ``make
+floorplan-check`` passes. Lane setup +0.231594 ns and hold +0.060467 ns.
+Top setup +0.119907 ns and hold +0.062238 ns (release 1.1: +0.294 and +0.056
+ns). Own checks pass but ``make sram-share`` (its ``tool:`` row). The spare
+trial passed its nine checks on the new lane. That layout was not built a
+second time at another ``THREADS``, and the release runs were not made.
 
 Known limits of this state: the lane misses its cell-area limit of 305,700
-um2, listed in ``signoff/pending`` with what limits it. The top's margins
-are above release 1.1's: setup +0.326648 ns (+0.294), hold +0.060793 ns
-(+0.056). Record ``release-5`` gives the cause that made the top's
+um2 by 5,577 um2 in ``release-9``, listed in ``signoff/pending`` with what
+limits it. The top's setup margin in ``release-9``, +0.119907 ns, is under
+release 1.1's +0.294 ns (``release-6``: +0.326648); its hold margin,
++0.062238 ns, is above release 1.1's +0.056 ns. The top's margins are not a
+target of this release. A stricter copy of the kit's antenna deck, which
+sign-off does not run, finds one net into a lane SRAM at a ratio of 238.2
+with no antenna diode, over the 220 that the sign-off command's notes let
+stand (``signoff/pending``, record ``release-9``). Record ``release-5`` gives the cause that made the top's
 layout differ from build to build in release 1.1's flow and in
 ``release-4``: buffers removed in an order that followed memory addresses.
 

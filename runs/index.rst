@@ -472,6 +472,16 @@ DRC are given once the run reaches a stage that measures them.
      - 0
      - clean at both levels
      - lane 313,612, top 398,190
+   * - ``release-9``
+     - 1b2fc32
+     - both
+     - the lane again from its placement, its clock tree without the tree builder's balancing buffers and the port registers at or before their target, then the top, in main's build folder, with ``--record``; attempts E and F from release-8's placement (clock tree and global route only); the spare trial on the new lane; a stricter antenna deck on both levels' GDS
+     - lane +0.231594, top +0.119907 (sign-off)
+     - 0
+     - lane +0.060467, top +0.062238 (sign-off)
+     - 0
+     - clean at both levels
+     - lane 311,277, top 397,958
 
 Cell areas count every placed standard cell, buffers and scan flip-flops included,
 without the SRAMs
@@ -516,3 +526,4 @@ Records
    release-6
    release-7
    release-8
+   release-9

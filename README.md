@@ -8,7 +8,7 @@ pattern memory, the mapper, the symbol timing, the register port and the MBIST
 engine. Four hardened filter lanes (`filter_lane`) each compute one sample per
 cycle with a root-raised-cosine polyphase filter.
 
-![Top level of run release-8 (main with the reset fix and the lane's valid stage cleared by its reset, spares in) after routing, grid hidden, the four lanes as blocks along the north edge](runs/delphinus_mod_routed.png)
+![Top level of run release-9 (main with the reset fix, the lane's valid stage cleared by its reset and the lane's clock tree without balancing buffers, spares in) after routing, grid hidden, the four lanes as blocks along the north edge](runs/delphinus_mod_routed.png)
 
 Release 1.1 (commit 207e1b2) is the delivered block, and it replaces release
 1.0 (commit cbec29e). No release tag is in the repository: name a release by
@@ -110,31 +110,36 @@ that `rst_n` clears (commit 5d7bf79), so an input present at the last edge of
 a lane reset gives no sample; its bench has a sixth run,
 `test=reset_inputs`, and `make reset-check` a third rule, port inputs. The
 final stage's hold ECO puts the delay cell of an SRAM input in front of the
-buffer that drives the net over the banks (commit 105f825). Run `release-8`
-laid out both levels of commit 105f825 in main's build folder and signed them
-off with `--record`: SIGNOFF PASS at both levels in all three variants. Lane
-setup +0.18137 ns and hold +0.060348 ns, top setup +0.21658 ns and hold
-+0.066294 ns (release 1.1's top: +0.294 and +0.056), worst SRAM inputs
-0.5328 ns (lane) and 0.5237 ns (top). The own checks pass but `make
-sram-share` on its `tool:` row and `make floorplan-check` on the lane's
-utilization: the lane's cells take 313,612 um2, 54.1% of its core with the
-SRAMs, above the specification's 53% +/- 1, listed in `signoff/pending`.
-That layout had no spare trial, no second build at another `THREADS` and no
-release runs, so release 1.2 is not released (record `release-8`).
+buffer that drives the net over the banks (commit 105f825). The lane's clock
+tree step takes out the tree builder's latency-balancing delay buffers and
+hangs the port registers at or before their target (commit 1b2fc32). Run
+`release-9` laid out both levels of commit 1b2fc32 in main's build folder
+and signed them off with `--record`: SIGNOFF PASS at both levels in all
+three variants. Lane setup +0.231594 ns and hold +0.060467 ns, 311,277 um2
+of cells, 53.9% of its core with the SRAMs, inside the specification's 53%
++/- 1; top setup +0.119907 ns and hold +0.062238 ns (release 1.1's top:
++0.294 and +0.056), 397,958 um2; worst SRAM input slews 0.5304 ns (lane)
+and 0.5283 ns (top). The own checks pass, `make floorplan-check` included,
+but `make sram-share` on its `tool:` row. The spare trial passed its nine
+checks on the new lane. That layout had no second build at another
+`THREADS` and no release runs, so release 1.2 is not released (record
+`release-9`). A stricter copy of the kit's antenna deck, from the sign-off
+command's notes and not a sign-off check, finds one net into a lane SRAM at
+a ratio of 238.2 with no diode, listed in `signoff/pending`.
 
-Release 1.2's targets, as runs `release-5` and `release-6` measured them:
+Release 1.2's targets, as runs `release-5`, `release-6` and `release-9` measured them (release-6 on the RTL before the reset fix):
 
-| Target | Required | `release-6` (commit 745c392) | Run |
-|---|---|---|---|
-| Lane cells, spares and ties included | at most 305,700 um2 (53.5% of the core) | 311,627 um2 (53.97% with the SRAMs, inside the specification's 53% +/- 1): missed by 5,927 um2, listed in `signoff/pending` with what limits it; 319,955 um2 in `release-5`; four records of attempts, `lane-area-7` to `lane-area-10` | `release-6`, sign-off; `lane-area-10` |
-| Lane margins no smaller than release 1.1's | setup +0.181, hold +0.058 ns | setup +0.19632, hold +0.060805 ns | `release-6`, sign-off |
-| Worst SRAM input, slow corner, both levels | at most 0.565 ns | lane 0.530175 ns (`u_bank_q1` `A_BIST_REN`); top 0.517941 ns (`u_sram3` `A_DIN[13]`) | `release-6`, sign-off |
-| Top margins (not a target of this release) | release 1.1: setup +0.294, hold +0.056 ns | setup +0.326648, hold +0.060793 ns, above release 1.1's | `release-6`, sign-off |
-| Spares | 1% to 1.5% of each level's cells | lane 40 gate and 3 full clusters, 3,877 um2 (1.2%); top 52 gate and 4 full clusters, 5,066 um2 (1.3%) | `release-4`, flow log; the same in `release-6` |
-| Same layout at another `THREADS` | identical | `release-5`: both levels equal from clean clones at `THREADS=8` and `THREADS=4` (`make same-layout`); `release-6`: the lane's final database byte-equal in a second clone at `THREADS=4`, whose top was stopped before its final stage, so the top was not compared | `release-5`, `release-6` |
-| Spare trial in metal only | frozen, placement, routing, antenna, drc, lvs, equiv, slack, electrical pass | all nine pass on `release-6`'s lane; 0 cells added or moved, 7 nets rerouted | `release-6` |
-| Sign-off with `--record`, then `--release` | SIGNOFF PASS | both levels PASS in all three variants, with `--record` and again with `--release` on the same build | `release-6` |
-| Own checks but `make sram-share` | pass | scan shift at both levels, unknown outputs, MBIST, flat timing (setup +0.197, hold +0.061 ns), the summed IR drop (0.821% VDD, 0.723% VSS) and the floorplan check (the lane at 54.0%) pass; `make sram-share` fails on its `tool:` row only | `release-6` |
+| Target | Required | `release-6` (commit 745c392) | `release-9` (commit 1b2fc32) | Run |
+|---|---|---|---|---|
+| Lane cells, spares and ties included | at most 305,700 um2 (53.5% of the core) | 311,627 um2 (53.97% with the SRAMs, inside the specification's 53% +/- 1): missed by 5,927 um2, listed in `signoff/pending` with what limits it; 319,955 um2 in `release-5`; four records of attempts, `lane-area-7` to `lane-area-10` | 311,277 um2 (53.94%, inside the band): missed by 5,577 um2, listed in `signoff/pending` | `release-6`, sign-off; `lane-area-10`; `release-9`, sign-off |
+| Lane margins no smaller than release 1.1's | setup +0.181, hold +0.058 ns | setup +0.19632, hold +0.060805 ns | setup +0.231594, hold +0.060467 ns | `release-6`, sign-off; `release-9`, sign-off |
+| Worst SRAM input, slow corner, both levels | at most 0.565 ns | lane 0.530175 ns (`u_bank_q1` `A_BIST_REN`); top 0.517941 ns (`u_sram3` `A_DIN[13]`) | lane 0.5304 ns (`u_bank_i0` `A_DIN[43]`); top 0.5283 ns (`u_sram1` `A_DIN[34]`) | `release-6`, sign-off; `release-9`, sign-off |
+| Top margins (not a target of this release) | release 1.1: setup +0.294, hold +0.056 ns | setup +0.326648, hold +0.060793 ns, above release 1.1's | setup +0.119907, hold +0.062238 ns: setup under release 1.1's | `release-6`, sign-off; `release-9`, sign-off |
+| Spares | 1% to 1.5% of each level's cells | lane 40 gate and 3 full clusters, 3,877 um2 (1.2%); top 52 gate and 4 full clusters, 5,066 um2 (1.3%) | lane 39 gate and 3 full clusters, 3,799 um2 (1.2%); top 50 gate and 4 full clusters, 4,910 um2 (1.2%) | `release-4`, flow log; the same in `release-6`; `release-9`, flow log |
+| Same layout at another `THREADS` | identical | `release-5`: both levels equal from clean clones at `THREADS=8` and `THREADS=4` (`make same-layout`); `release-6`: the lane's final database byte-equal in a second clone at `THREADS=4`, whose top was stopped before its final stage, so the top was not compared | not run | `release-5`, `release-6` |
+| Spare trial in metal only | frozen, placement, routing, antenna, drc, lvs, equiv, slack, electrical pass | all nine pass on `release-6`'s lane; 0 cells added or moved, 7 nets rerouted | all nine pass; 0 cells added or moved, 7 nets rerouted | `release-6`; `release-9`, spare trial |
+| Sign-off with `--record`, then `--release` | SIGNOFF PASS | both levels PASS in all three variants, with `--record` and again with `--release` on the same build | both levels PASS in all three variants with `--record`; `--release` not run | `release-6`; `release-9`, sign-off |
+| Own checks but `make sram-share` | pass | scan shift at both levels, unknown outputs, MBIST, flat timing (setup +0.197, hold +0.061 ns), the summed IR drop (0.821% VDD, 0.723% VSS) and the floorplan check (the lane at 54.0%) pass; `make sram-share` fails on its `tool:` row only | all pass, flat timing setup +0.120, hold +0.060 ns, summed IR drop 0.790% VDD, 0.700% VSS, floorplan check with the lane at 53.9% | `release-6`; `release-9`, `make signoff` |
 
 ## Targets and results
 
