@@ -137,9 +137,9 @@ FINAL_SCRIPTS_filter_lane := flow/lib/port_nets.tcl $(SETUP_ROUND) $(HOLD_ROUND)
 # 1 2 ... N for a list of N words
 indices = $(if $(1),$(call indices,$(wordlist 2,$(words $(1)),$(1))) $(words $(1)))
 GRT_INPUTS_delphinus_mod := flow/delphinus_mod/global_route.tcl flow/delphinus_mod/post_global_route.tcl \
-  flow/lib/grt_allow.tcl
+  flow/lib/grt_allow.tcl flow/lib/diodes.tcl
 ROUTE_INPUTS_delphinus_mod := flow/delphinus_mod/detail_route.tcl flow/lib/grt_allow.tcl
-GRT_INPUTS_filter_lane := flow/filter_lane/global_route.tcl
+GRT_INPUTS_filter_lane := flow/filter_lane/global_route.tcl flow/lib/diodes.tcl
 
 define level_rules
 .PHONY: $(1)-synth $(1)-floorplan $(1)-globalplace $(1)-place $(1)-timing $(1)-picture

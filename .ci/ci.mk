@@ -31,6 +31,8 @@ ci:
 	  tests/same_layout_changed.sh; \
 	step "reset crossings of the RTL and the check on an added reset and a port input" \
 	  $(MAKE) --no-print-directory reset-check checks-test-reset; \
+	step "strict antenna check on a gate with short and long wires and bad inputs" \
+	  $(MAKE) --no-print-directory checks-test-strict; \
 	step "top synthesis" \
 	  $(MAKE) --no-print-directory THREADS=$(CI_CORES) delphinus_mod-synth; \
 	step "top constraints on its synthesized netlist" \

@@ -20,8 +20,10 @@ signoff_out = build/signoff/$(1)-$(2)
 .PHONY: sram-share checks-test-sram
 .PHONY: same-layout checks-test-same
 .PHONY: reset-check checks-test-reset
+.PHONY: strict-antenna checks-test-strict
 
-checks: scan-sim-filter_lane scan-sim-delphinus_mod xcheck reset-check mbist-sim flat-timing sram-share ir-sum
+checks: scan-sim-filter_lane scan-sim-delphinus_mod xcheck reset-check mbist-sim flat-timing sram-share ir-sum \
+  strict-antenna
 
 # Netlists without fill and decap, from each level's database
 define netlist_rule
@@ -110,9 +112,18 @@ sram-share:
 	    --out $(CHECKS_DIR)/sram_share/$$run --threads $(THREADS) || status=1; \
 	done; exit $$status
 
+# Antenna ratios of both levels' final GDS by the kit's deck in the strict form
+# that the sign-off command's notes give (scripts/strict_antenna.py); the
+# top's GDS holds the lanes' layout
+strict-antenna:
+	@status=0; for level in filter_lane delphinus_mod; do \
+	  $(PYTHON) scripts/strict_antenna.py --gds build/$$level/$(CHECK_STAGE).gds --top $$level \
+	    --out $(CHECKS_DIR)/strict_antenna/$$level --threads $(THREADS) || status=1; \
+	done; exit $$status
+
 # Each check seen to fail on a bad input
 checks-test: checks-test-scan checks-test-xcheck checks-test-reset checks-test-mbist checks-test-flat checks-test-ir \
-  checks-test-sram checks-test-handoff checks-test-floorplan checks-test-same
+  checks-test-sram checks-test-handoff checks-test-floorplan checks-test-same checks-test-strict
 
 checks-test-scan: $(call check_netlist,filter_lane)
 	tests/scan_shift_broken_chain.sh $(call check_netlist,filter_lane) $(CHECKS_DIR)/tests/scan
@@ -137,6 +148,9 @@ checks-test-flat: $(call check_netlist,delphinus_mod) $(call check_netlist,filte
 
 checks-test-ir:
 	tests/ir_sum_over_limit.sh
+
+checks-test-strict:
+	tests/strict_antenna_gate.sh $(CHECKS_DIR)/tests/strict_antenna
 
 checks-test-same:
 	tests/same_layout_changed.sh

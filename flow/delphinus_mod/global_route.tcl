@@ -2,7 +2,8 @@
 
 # Protect the lanes' edges: their abstract gives no antenna figures, so the
 # checker sees neither their gates nor their drivers. Put a diode beside each
-# lane input and beside each gate that a lane drives.
+# lane input, beside each gate that a lane drives and beside each pattern
+# SRAM input.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 
@@ -53,13 +54,18 @@ proc lane_diodes { block diode inputs row_height count_name } {
   return $made
 }
 set output_diodes [lane_diodes $block $diode 0 $row_height count]
+puts "Antennas: [llength $output_diodes] diodes beside the gates that the lanes drive"
+# and a diode beside each pattern SRAM's input (flow/lib/diodes.tcl), held
+# with them
+source $::env(FLOW_LIB)/diodes.tcl
+set sram_diodes [sram_input_diodes $block antenna_sram_]
+set output_diodes [concat $output_diodes $sram_diodes]
 global_connect
 detailed_placement
 check_placement -verbose
 foreach cell $output_diodes {
   $cell setPlacementStatus FIRM
 }
-puts "Antennas: [llength $output_diodes] diodes beside the gates that the lanes drive"
 
 # Free the row under each lane's pins for the diodes of its inputs. With the
 # keep-out in place, legalization pushed them up to 490 um along the next row,

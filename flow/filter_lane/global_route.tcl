@@ -1,5 +1,13 @@
 # Filter lane before global routing
 
+# A diode beside each SRAM input (flow/lib/diodes.tcl), legalized with the
+# clock tree in place
+source $::env(FLOW_LIB)/diodes.tcl
+set diodes [sram_input_diodes [ord::get_db_block] antenna_sram_]
+global_connect
+detailed_placement
+check_placement -verbose
+
 source $::env(FLOW_LIB)/pre_global_route.tcl
 
 # Give back Metal2 in the east column: it holds no cells, so it needs no room
