@@ -15,9 +15,11 @@
 #     (220, which the same notes let stand) is listed and does not fail;
 #   - any item of another rule of the deck fails.
 # The gates of one net share their ratios, so the items are gathered into
-# nets by their ratios layer by layer. A deck edit that does not apply, a
-# KLayout failure or time-out, a missing report or rule, or a value that does
-# not read as a number fails the check.
+# nets by their ratios layer by layer, within the cell that the report names
+# (at the top, a lane's own nets come in the lane's cell, at the lane's
+# coordinates). A deck edit that does not apply, a KLayout failure or
+# time-out, a missing report or rule, or a value that does not read as a
+# number fails the check.
 
 import argparse
 import json
@@ -81,7 +83,7 @@ def number(text, where):
 
 
 def read_report(path):
-    """Categories with their limits, and items as (category, polygon, values)."""
+    """Categories with their limits, and items as (category, cell, polygon, values)."""
     if not os.path.isfile(path):
         raise CheckError(f"KLayout wrote no report {path}")
     try:
@@ -101,6 +103,7 @@ def read_report(path):
     items = []
     for item in root.iter("item"):
         category = (item.findtext("category") or "").strip("'")
+        cell = item.findtext("cell") or ""
         polygon = None
         values = {}
         for value in item.iter("value"):
@@ -114,7 +117,7 @@ def read_report(path):
                 polygon = match.group(1)
                 continue
             raise CheckError(f"{category} item: unread value {text!r}")
-        items.append((category, polygon, values))
+        items.append((category, cell, polygon, values))
     return limits, items
 
 
@@ -166,7 +169,7 @@ def main():
         # Cumulative metal ratio: the last layer's item holds the whole sum
         nets = {}
         others = []
-        for category, polygon, values in items:
+        for category, cell, polygon, values in items:
             if category.startswith("Ant.b_"):
                 if category != "Ant.b_TopMetal2":
                     continue
@@ -175,14 +178,15 @@ def main():
                         raise CheckError(f"{category} item at {polygon}: no value {name}")
                 if polygon is None:
                     raise CheckError(f"{category} item: no gate polygon")
-                key = tuple(values[name] for name in LAYER_RATIOS)
-                net = nets.setdefault(key, {"ratio": values[CUMULATIVE], "gates": 0, "at": corner(polygon),
+                key = (cell,) + tuple(values[name] for name in LAYER_RATIOS)
+                net = nets.setdefault(key, {"ratio": values[CUMULATIVE], "gates": 0, "cell": cell,
+                                            "at": corner(polygon),
                                             "layers": {metal: values[name]
                                                        for metal, name in zip(METALS, LAYER_RATIOS)
                                                        if values[name] > 0}})
                 net["gates"] += 1
             else:
-                others.append((category, polygon))
+                others.append((category, f"{polygon} in cell {cell}"))
 
         over = sorted(nets.values(), key=lambda net: -net["ratio"])
         failing = [net for net in over if net["ratio"] > ALLOWANCE]
@@ -195,7 +199,7 @@ def main():
         for net in over:
             layers = ", ".join(f"{ratio:g} on {metal}" for metal, ratio in net["layers"].items())
             state = "over the allowance" if net["ratio"] > ALLOWANCE else "within the allowance"
-            say(f"net with {net['gates']} gates at ({net['at'][0]:g}, {net['at'][1]:g}): "
+            say(f"net with {net['gates']} gates in cell {net['cell']} at ({net['at'][0]:g}, {net['at'][1]:g}): "
                 f"{net['ratio']:g} against {limit:g}, {state} ({layers})")
         for rule, polygon in others:
             say(f"rule {rule}: item at {polygon}")
