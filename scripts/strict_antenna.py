@@ -137,6 +137,9 @@ def main():
     parser.add_argument("--kit-decks", default=os.path.join(
         os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks"))
     args = parser.parse_args()
+    # KLayout takes a relative report path from the layout's folder
+    args.gds = os.path.abspath(args.gds)
+    args.out = os.path.abspath(args.out)
 
     try:
         if not os.path.isfile(args.gds):
