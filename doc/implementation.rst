@@ -784,6 +784,37 @@ sign-off's; the first session's log gives the figure that sign-off reads. The re
 ``route-2`` to ``route-4`` and ``closure-1`` to ``closure-7`` tell how this was
 found.
 
+Antenna diodes
+~~~~~~~~~~~~~~
+
+The kit's antenna deck, which sign-off runs, counts a net's diffusion, a
+driver's or a diode's, as protecting the net's gates on every layer. In the
+wafer a diffusion protects a gate only once metal of the layer being etched,
+or of a lower one, joins them, and the router may reach a pin from a higher
+layer than the one that joins the driver. The flow's own check
+(``check_antennas``) sees neither the metal inside an SRAM nor the gates and
+drivers inside a lane. Both levels therefore place diodes before global
+routing, and legalize them with detailed placement:
+
+* Each level puts an ``sg13g2_antennanp`` beside each SRAM input whose net
+  has a driver other than a tie cell (``flow/lib/diodes.tcl``), just outside
+  the SRAM on the pin's edge, so that it lands in the first free site outside
+  the SRAM's keep-out. A tie cell holds only pins of one bin beside it
+  (``flow/lib/ties.tcl``), so its diffusion already lies beside them. Each
+  SRAM takes 217 diodes; its ``A_BIST_BM`` and ``A_DLY`` (65 pins) are tied.
+  In run ``release-10`` the lane placed 868 (4,725 um2) and moved 349 other
+  cells, 25 of them by more than 5 um and none by more than 23.5 um; the
+  top placed 868 beside its pattern SRAMs, legalized with its other diodes.
+* The top puts a diode beside each lane input, in the row freed under the
+  lane's pins, and beside each gate that a lane drives (see the floorplan
+  check below), and then one beside each pattern SRAM input as above.
+* The antenna repair after global route and in the route and final stages
+  then adds a diode or a jumper wherever ``check_antennas`` finds a net over
+  the kit's ratio.
+
+``make strict-antenna`` checks the result on both levels' GDS (see the own
+checks below).
+
 Spare cells
 -----------
 
@@ -1119,6 +1150,32 @@ removed the buffers at its through-bus and DAC ports in a list sorted by the
 handles' text, which follows memory addresses, so the slots that the removal
 freed went to the first 338 lane input repeaters in another order each run,
 and placement repair's choices followed from that order.
+
+Strict antenna check
+~~~~~~~~~~~~~~~~~~~~
+
+``make strict-antenna`` runs the kit's antenna deck on each level's final
+GDS in the stricter form that the sign-off command's notes give
+(``signoff help closing``, section ihp-sg13g2): a layer's metal counts
+toward a gate's cumulative ratio (rule ``Ant.b``) unless a diffusion is
+joined to the gate through that layer and the ones below it.
+``scripts/strict_antenna.py`` writes that form of the deck into its output
+folder at run time, by the notes' three edits of the kit's file, and fails if
+an edit does not apply. It runs KLayout on the GDS, which holds the metal and
+gates inside the SRAMs and, at the top, the lanes' layout. A net whose
+cumulative ratio exceeds 220 fails; a net over the deck's limit of 200 and
+within 220, which the same notes let stand, is listed and does not fail. Any
+item of the deck's other rules fails, as do a KLayout error or time-out, a
+missing report or rule, and a value that does not read as a number. The
+gates of one net share their ratios, so the check gathers them into nets by
+their ratios layer by layer and names each by its cell and a gate's
+position; at the top a lane's own nets come once, in the lane's cell.
+
+Its test (``tests/strict_antenna_gate.sh``, run in CI) draws one gate with a
+Metal2 wire on it. It passes at ratios of 101 and 211 and with a diode that
+Metal1 joins, and fails at 301, with a diode that only Metal3 joins (which
+the kit's deck as installed passes), on a missing GDS, a wrong top cell and a
+missing deck.
 
 Status of the figures
 ---------------------

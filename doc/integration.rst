@@ -714,7 +714,9 @@ Known limits
   in them. Load the tables after MBIST.
 - The LEF gives no antenna gate area on its input pins. Check antennas on the
   chip's nets into the block with your own margin, or place a diode beside
-  each input pin.
+  each input pin. Inside the block a diode stands beside each SRAM input that
+  a cell drives, and beside each lane input and each gate that a lane drives
+  (Implementation, section Antenna diodes).
 
 Open items
 ----------

@@ -67,6 +67,11 @@ no longer shows main's RTL:
   third rule.
 - The lane's clock tree step takes out the tree builder's latency-balancing
   delay buffers, and hangs the port registers at or before their target.
+- Both levels put an antenna diode beside each SRAM input whose net a cell
+  other than a tie cell drives, and ``make strict-antenna`` runs the kit's
+  antenna deck in the stricter form that the sign-off command's notes give
+  on both levels' GDS (Implementation, sections Antenna diodes and Strict
+  antenna check).
 
 Run ``release-9`` laid out both levels of it again (commit 1b2fc32's flow)
 and signed them off with ``--record``: SIGNOFF PASS at both levels in all
@@ -78,15 +83,30 @@ ns). Own checks pass but ``make sram-share`` (its ``tool:`` row). The spare
 trial passed its nine checks on the new lane. That layout was not built a
 second time at another ``THREADS``, and the release runs were not made.
 
-Known limits of this state: the lane misses its cell-area limit of 305,700
-um2 by 5,577 um2 in ``release-9``, listed in ``signoff/pending`` with what
-limits it. The top's setup margin in ``release-9``, +0.119907 ns, is under
-release 1.1's +0.294 ns (``release-6``: +0.326648); its hold margin,
-+0.062238 ns, is above release 1.1's +0.056 ns. The top's margins are not a
-target of this release. A stricter copy of the kit's antenna deck, which
-sign-off does not run, finds one net into a lane SRAM at a ratio of 238.2
-with no antenna diode, over the 220 that the sign-off command's notes let
-stand (``signoff/pending``, record ``release-9``). Record ``release-5`` gives the cause that made the top's
+Run ``release-10`` laid out both levels with the SRAM input diodes (commit
+1686be8) from an empty build folder and signed them off with ``--record``:
+SIGNOFF PASS at both levels in all three variants. Lane setup +0.06945 ns
+and hold +0.060847 ns, 317,135 um2 of cells, 54.40% of its core with the
+SRAMs; top setup +0.102248 ns and hold +0.064612 ns, 402,309 um2. ``make
+strict-antenna`` passes: one lane net at 202.297 and one of the top's own at
+200.478, within the 220 that the notes let stand. The other own checks pass but
+``make sram-share`` (its ``tool:`` row) and ``make floorplan-check``, which
+fails on the lane's utilization. The spare trial
+passed its nine checks on the new lane. That layout was not built a second
+time at another ``THREADS``, and the release runs were not made.
+
+Known limits of this state, in run ``release-10`` and listed in
+``signoff/pending``: the lane's cells take 317,135 um2, 11,435 um2 over its
+limit of 305,700 um2, and fill 54.40% of its core with the SRAMs, over the
+specification's 53% +/- 1; the 868 diodes beside its SRAMs' inputs take
+4,725 um2 of it. The lane's setup margin, +0.06945 ns, is under release
+1.1's +0.181 ns, which this release is to keep (``release-9``: +0.231594
+ns). The top's setup margin, +0.102248 ns, is under release 1.1's +0.294 ns;
+its hold margin, +0.064612 ns, is above release 1.1's +0.056 ns, and the
+top's margins are not a target of this release. The stricter antenna deck
+finds two nets over its ratio of 200 and within the allowance of 220: a
+lane net into bank i1 at 202.297 and a net of the top's at 200.478.
+Record ``release-5`` gives the cause that made the top's
 layout differ from build to build in release 1.1's flow and in
 ``release-4``: buffers removed in an order that followed memory addresses.
 

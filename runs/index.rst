@@ -482,6 +482,16 @@ DRC are given once the run reaches a stage that measures them.
      - 0
      - clean at both levels
      - lane 311,277, top 397,958
+   * - ``release-10``
+     - 1686be8
+     - both
+     - both levels from an empty build folder on a new machine with a diode beside each SRAM input, in main's build folder, with ``--record``; the strict antenna check on both GDS; the spare trial on the new lane
+     - lane +0.06945, top +0.102248 (sign-off)
+     - 0
+     - lane +0.060847, top +0.064612 (sign-off)
+     - 0
+     - clean at both levels
+     - lane 317,135, top 402,309
 
 Cell areas count every placed standard cell, buffers and scan flip-flops included,
 without the SRAMs
@@ -527,3 +537,4 @@ Records
    release-7
    release-8
    release-9
+   release-10

@@ -8,7 +8,7 @@ pattern memory, the mapper, the symbol timing, the register port and the MBIST
 engine. Four hardened filter lanes (`filter_lane`) each compute one sample per
 cycle with a root-raised-cosine polyphase filter.
 
-![Top level of run release-9 (main with the reset fix, the lane's valid stage cleared by its reset and the lane's clock tree without balancing buffers, spares in) after routing, grid hidden, the four lanes as blocks along the north edge](runs/delphinus_mod_routed.png)
+![Top level of run release-10 (main with the reset fix, the lane's valid stage cleared by its reset, the lane's clock tree without balancing buffers and antenna diodes beside the SRAMs' inputs, spares in) after routing, grid hidden, the four lanes as blocks along the north edge](runs/delphinus_mod_routed.png)
 
 Release 1.1 (commit 207e1b2) is the delivered block, and it replaces release
 1.0 (commit cbec29e). No release tag is in the repository: name a release by
@@ -127,19 +127,37 @@ checks on the new lane. That layout had no second build at another
 command's notes and not a sign-off check, finds one net into a lane SRAM at
 a ratio of 238.2 with no diode, listed in `signoff/pending`.
 
-Release 1.2's targets, as runs `release-5`, `release-6` and `release-9` measured them (release-6 on the RTL before the reset fix):
+Both levels now put an antenna diode beside each SRAM input whose net a cell
+other than a tie cell drives (commit 1686be8; Implementation, section
+Antenna diodes), and `make strict-antenna` runs the kit's antenna deck in
+that stricter form on both levels' GDS and fails above a ratio of 220. Run
+`release-10` built both levels of that commit from an empty build folder on
+a new machine and signed them off with `--record`: SIGNOFF PASS at both
+levels in all three variants. The strict check passes: one lane net at
+202.297 and one of the top's own at 200.478, over the deck's 200 and within
+the 220 that the notes let stand. The diodes cost the lane 4,725 um2: its
+cells take 317,135 um2, 54.40% of its core with the SRAMs, over the
+specification's 53% +/- 1, so `make floorplan-check` fails on the lane's
+utilization. The lane's setup margin fell to +0.06945 ns, under release
+1.1's +0.181 ns, on the fan-out across a bank that records `release-7` and
+`lane-area-10` describe (hold +0.060847 ns). The top signed off at setup
++0.102248 ns and hold +0.064612 ns with 402,309 um2 of cells (`release-9`:
++0.119907 ns, 397,958 um2). The lane's three misses are listed in
+`signoff/pending` (record `release-10`).
 
-| Target | Required | `release-6` (commit 745c392) | `release-9` (commit 1b2fc32) | Run |
-|---|---|---|---|---|
-| Lane cells, spares and ties included | at most 305,700 um2 (53.5% of the core) | 311,627 um2 (53.97% with the SRAMs, inside the specification's 53% +/- 1): missed by 5,927 um2, listed in `signoff/pending` with what limits it; 319,955 um2 in `release-5`; four records of attempts, `lane-area-7` to `lane-area-10` | 311,277 um2 (53.94%, inside the band): missed by 5,577 um2, listed in `signoff/pending` | `release-6`, sign-off; `lane-area-10`; `release-9`, sign-off |
-| Lane margins no smaller than release 1.1's | setup +0.181, hold +0.058 ns | setup +0.19632, hold +0.060805 ns | setup +0.231594, hold +0.060467 ns | `release-6`, sign-off; `release-9`, sign-off |
-| Worst SRAM input, slow corner, both levels | at most 0.565 ns | lane 0.530175 ns (`u_bank_q1` `A_BIST_REN`); top 0.517941 ns (`u_sram3` `A_DIN[13]`) | lane 0.5304 ns (`u_bank_i0` `A_DIN[43]`); top 0.5283 ns (`u_sram1` `A_DIN[34]`) | `release-6`, sign-off; `release-9`, sign-off |
-| Top margins (not a target of this release) | release 1.1: setup +0.294, hold +0.056 ns | setup +0.326648, hold +0.060793 ns, above release 1.1's | setup +0.119907, hold +0.062238 ns: setup under release 1.1's | `release-6`, sign-off; `release-9`, sign-off |
-| Spares | 1% to 1.5% of each level's cells | lane 40 gate and 3 full clusters, 3,877 um2 (1.2%); top 52 gate and 4 full clusters, 5,066 um2 (1.3%) | lane 39 gate and 3 full clusters, 3,799 um2 (1.2%); top 50 gate and 4 full clusters, 4,910 um2 (1.2%) | `release-4`, flow log; the same in `release-6`; `release-9`, flow log |
-| Same layout at another `THREADS` | identical | `release-5`: both levels equal from clean clones at `THREADS=8` and `THREADS=4` (`make same-layout`); `release-6`: the lane's final database byte-equal in a second clone at `THREADS=4`, whose top was stopped before its final stage, so the top was not compared | not run | `release-5`, `release-6` |
-| Spare trial in metal only | frozen, placement, routing, antenna, drc, lvs, equiv, slack, electrical pass | all nine pass on `release-6`'s lane; 0 cells added or moved, 7 nets rerouted | all nine pass; 0 cells added or moved, 7 nets rerouted | `release-6`; `release-9`, spare trial |
-| Sign-off with `--record`, then `--release` | SIGNOFF PASS | both levels PASS in all three variants, with `--record` and again with `--release` on the same build | both levels PASS in all three variants with `--record`; `--release` not run | `release-6`; `release-9`, sign-off |
-| Own checks but `make sram-share` | pass | scan shift at both levels, unknown outputs, MBIST, flat timing (setup +0.197, hold +0.061 ns), the summed IR drop (0.821% VDD, 0.723% VSS) and the floorplan check (the lane at 54.0%) pass; `make sram-share` fails on its `tool:` row only | all pass, flat timing setup +0.120, hold +0.060 ns, summed IR drop 0.790% VDD, 0.700% VSS, floorplan check with the lane at 53.9% | `release-6`; `release-9`, `make signoff` |
+Release 1.2's targets, as runs `release-5`, `release-6`, `release-9` and `release-10` measured them (release-6 on the RTL before the reset fix):
+
+| Target | Required | `release-6` (commit 745c392) | `release-9` (commit 1b2fc32) | `release-10` (commit 1686be8) | Run |
+|---|---|---|---|---|---|
+| Lane cells, spares and ties included | at most 305,700 um2 (53.5% of the core) | 311,627 um2 (53.97% with the SRAMs, inside the specification's 53% +/- 1): missed by 5,927 um2, listed in `signoff/pending` with what limits it; 319,955 um2 in `release-5`; four records of attempts, `lane-area-7` to `lane-area-10` | 311,277 um2 (53.94%, inside the band): missed by 5,577 um2, listed in `signoff/pending` | 317,135 um2 with 868 antenna diodes beside the SRAMs' inputs (4,725 um2): missed by 11,435 um2, and 54.40% with the SRAMs, over the specification's band; both listed in `signoff/pending` | `release-6`, sign-off; `lane-area-10`; `release-9`, sign-off; `release-10`, sign-off |
+| Lane margins no smaller than release 1.1's | setup +0.181, hold +0.058 ns | setup +0.19632, hold +0.060805 ns | setup +0.231594, hold +0.060467 ns | setup +0.06945 ns, under release 1.1's, listed in `signoff/pending`; hold +0.060847 ns | `release-6`, sign-off; `release-9`, sign-off; `release-10`, sign-off |
+| Worst SRAM input, slow corner, both levels | at most 0.565 ns | lane 0.530175 ns (`u_bank_q1` `A_BIST_REN`); top 0.517941 ns (`u_sram3` `A_DIN[13]`) | lane 0.5304 ns (`u_bank_i0` `A_DIN[43]`); top 0.5283 ns (`u_sram1` `A_DIN[34]`) | lane 0.5308 ns (`u_bank_q1` `A_DIN[20]`); top 0.5333 ns (`u_sram1` `A_DIN[47]`) | `release-6`, sign-off; `release-9`, sign-off; `release-10`, sign-off |
+| Top margins (not a target of this release) | release 1.1: setup +0.294, hold +0.056 ns | setup +0.326648, hold +0.060793 ns, above release 1.1's | setup +0.119907, hold +0.062238 ns: setup under release 1.1's | setup +0.102248, hold +0.064612 ns: setup under release 1.1's | `release-6`, sign-off; `release-9`, sign-off; `release-10`, sign-off |
+| Spares | 1% to 1.5% of each level's cells | lane 40 gate and 3 full clusters, 3,877 um2 (1.2%); top 52 gate and 4 full clusters, 5,066 um2 (1.3%) | lane 39 gate and 3 full clusters, 3,799 um2 (1.2%); top 50 gate and 4 full clusters, 4,910 um2 (1.2%) | lane 39 gate and 3 full clusters, 3,799 um2 (1.2%); top 48 gate and 4 full clusters, 4,754 um2 (1.2%) | `release-4`, flow log; the same in `release-6`; `release-9`, flow log; `release-10`, flow log |
+| Same layout at another `THREADS` | identical | `release-5`: both levels equal from clean clones at `THREADS=8` and `THREADS=4` (`make same-layout`); `release-6`: the lane's final database byte-equal in a second clone at `THREADS=4`, whose top was stopped before its final stage, so the top was not compared | not run | not run | `release-5`, `release-6` |
+| Spare trial in metal only | frozen, placement, routing, antenna, drc, lvs, equiv, slack, electrical pass | all nine pass on `release-6`'s lane; 0 cells added or moved, 7 nets rerouted | all nine pass; 0 cells added or moved, 7 nets rerouted | all nine pass; 0 cells added or moved, 7 nets rerouted | `release-6`; `release-9`, spare trial; `release-10`, spare trial |
+| Sign-off with `--record`, then `--release` | SIGNOFF PASS | both levels PASS in all three variants, with `--record` and again with `--release` on the same build | both levels PASS in all three variants with `--record`; `--release` not run | both levels PASS in all three variants with `--record`; `--release` not run | `release-6`; `release-9`, sign-off; `release-10`, sign-off |
+| Own checks but `make sram-share` | pass | scan shift at both levels, unknown outputs, MBIST, flat timing (setup +0.197, hold +0.061 ns), the summed IR drop (0.821% VDD, 0.723% VSS) and the floorplan check (the lane at 54.0%) pass; `make sram-share` fails on its `tool:` row only | all pass, flat timing setup +0.120, hold +0.060 ns, summed IR drop 0.790% VDD, 0.700% VSS, floorplan check with the lane at 53.9% | scan shift, unknown outputs, reset crossings, MBIST, flat timing (setup +0.070, hold +0.061 ns), the summed IR drop (0.779% VDD, 0.714% VSS) and the strict antenna check (nets at 202.297 and 200.478, within 220) pass; the floorplan check fails on the lane's utilization, 54.4%; `make sram-share` fails on its `tool:` row only | `release-6`; `release-9`, `make signoff`; `release-10`, `make signoff` |
 
 ## Targets and results
 
@@ -201,13 +219,13 @@ Verilator, Icarus Verilog, KLayout and Python 3, and the IHP SG13G2 kit in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of design, bench, coverage and mutants at both levels, the lane's flow through global placement with its checks, the early sign-off runs, the floorplan check and the reset-crossing check |
+| `make ci` | the test command: sign-off of design, bench, coverage and mutants at both levels, the lane's flow through global placement with its checks, the early sign-off runs, the floorplan check, the reset-crossing check and the strict antenna check's test |
 | `make` | both levels to GDS, lane first, and the hand-off views of each (GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC of each mode) in `build/views/` |
 | `make signoff` | everything from a clean checkout: both levels to GDS and views, `signoff run` at both levels for the workload, the virus and the virus at rate 0.5 (the lane's while the top is built), then `make checks floorplan-check`; `SIGNOFF_FLAGS=--record` records the figures, and a release then runs `make signoff-runs SIGNOFF_FLAGS=--release` on the same build |
 | `make place` | both levels through detailed placement, with timing reports and pictures |
 | `make LEVEL-STAGE` | one stage of one level, for example `make filter_lane-globalplace`; the stages are `synth`, `floorplan`, `globalplace`, `place`, `cts`, `grt`, `route`, `final`, `abstract` and `views`, and the pictures `picture`, `routed-picture`, `grid-picture` and `spares-picture` |
 | `make handoff RUN_filter_lane=RUN RUN_delphinus_mod=RUN` | gathers both levels' views into `build/handoff/` with a manifest of sizes, hashes, runs and commit |
-| `make checks` | the project's own checks on the final layouts: scan shift, unknown outputs, reset crossings of the RTL (`make reset-check`), MBIST on the netlists, flat timing, the summed IR drop and the SRAM share of power |
+| `make checks` | the project's own checks on the final layouts: scan shift, unknown outputs, reset crossings of the RTL (`make reset-check`), MBIST on the netlists, flat timing, the summed IR drop, the SRAM share of power and the strict antenna check of both GDS (`make strict-antenna`) |
 | `make spare-trial`, `make spare-trial-signoff` | a spare buffer put into a long net of a copy of the routed lane in metal only, then sign-off of frozen, placement, routing, antenna, drc, lvs, equiv, slack and electrical on it with `signoff/filter_lane_spare_trial.toml`; not released |
 | `make same-layout SAME_LAYOUT_OTHER=DIR` | both levels' final DEF, netlist, SPEF, GDS, LEF and Liberty views in `build/` against another build folder, equal but for the writers' dates |
 | `make floorplan-check` | utilization, keep-outs, pin sides, macro orientation, channels, chain lengths and routing layers of both final layouts |
