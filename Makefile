@@ -45,6 +45,19 @@ build/kit/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	grep -q "max_capacitance : 0.064" $@.tmp
 	mv $@.tmp $@
 
+# Sign-off counts fanout with antenna diodes aside. The flow reads copies of
+# the cell Liberty whose diode input has a fanout load of 0, or its repair
+# splits every net that drives eight SRAM inputs, which the diodes beside them
+# make sixteen loads
+CELL_LIBS := $(foreach corner,slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C,\
+  build/kit/sg13g2_stdcell_$(corner).lib)
+
+$(CELL_LIBS): build/kit/%.lib: $(PLATFORM_DIR)/lib/%.lib
+	@mkdir -p $(@D)
+	sed '/^ *cell (sg13g2_antennanp)/,/^ *pin (A)/ s/^\( *\)pin (A) {/&\n\1  fanout_load : 0;/' $< > $@.tmp
+	grep -A1 "pin (A) {" $@.tmp | grep -c "fanout_load : 0;" | grep -qx 1
+	mv $@.tmp $@
+
 # Corners of a hardened level's timing views, one session each, fast first
 VIEW_CORNERS := fast typ slow
 
@@ -52,7 +65,7 @@ VIEW_CORNERS := fast typ slow
 stamp = build/$(1)/stamps/$(2)
 setup_inputs = flow/common.mk flow/files.mk flow/$(1)/config.mk flow/$(1)/setup.tcl \
   flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/tracks.tcl flow/lib/parasitics.tcl
-synth_inputs = $($(1)_RTL) constraints/$(1)/flow.sdc $(SRAM_LIBS) \
+synth_inputs = $($(1)_RTL) constraints/$(1)/flow.sdc $(SRAM_LIBS) $(CELL_LIBS) \
   flow/common.mk flow/files.mk flow/$(1)/config.mk $(SYNTH_INPUTS_$(1))
 floorplan_inputs = $(call stamp,$(1),synth) $(call setup_inputs,$(1)) \
   flow/$(1)/floorplan.tcl flow/$(1)/keepouts.tcl flow/$(1)/pdn.tcl $(FLOORPLAN_INPUTS_$(1)) \
@@ -145,7 +158,7 @@ define level_rules
 .PHONY: $(1)-synth $(1)-floorplan $(1)-globalplace $(1)-place $(1)-timing $(1)-picture
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-routed-picture $(1)-grid-picture $(1)-spares-picture
 
-$(1)-synth: $(SRAM_LIBS)
+$(1)-synth: $(SRAM_LIBS) $(CELL_LIBS)
 	@$(call fresh,$(1),synth,build/$(1)/1_2_yosys.v) || { \
 	  $(call orfs,$(1)) do-yosys-canonicalize do-yosys && \
 	  $(PYTHON) flow/scripts/netlist_stats.py build/$(1)/reports/synth_stat.txt \

@@ -4,8 +4,12 @@ export PLATFORM = ihp-sg13g2
 export DESIGN_NICKNAME = $(DESIGN_NAME)
 export FLOW_LIB = $(PROJECT_DIR)/flow/lib
 
-# Libraries and corners, the SRAM's timing from the copies that the Makefile corrects
+# Libraries and corners, the cells' and the SRAM's timing from the copies that
+# the Makefile corrects
 SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+export SLOW_LIB_FILES = $(PROJECT_DIR)/build/kit/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PROJECT_DIR)/build/kit/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(PROJECT_DIR)/build/kit/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_SLOW_LIBS += $(PROJECT_DIR)/build/kit/$(SRAM)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS += $(PROJECT_DIR)/build/kit/$(SRAM)_fast_1p32V_m55C.lib

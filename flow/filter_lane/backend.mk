@@ -14,6 +14,11 @@
 # lane-area-10).
 export EARLY_PORT_INPUTS = win_* tbl_* bist_*
 export SOUTH_BAND_REGISTERS = 1
+# The south band's registers hang 0.15 ns ahead of the mean: the window's
+# fraction that they hold reaches every tap across the banks, the lane's
+# longest paths, while paths into the band had 0.75 ns of setup to spare in
+# run release-10
+export SOUTH_BAND_LEAD = 0.15
 
 # The flags of the tree builder, as backend.mk and config.mk give them, and
 # no dummy loads: they took 1,188 um2 in 129 cells that only balance the

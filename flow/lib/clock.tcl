@@ -651,7 +651,8 @@ proc hang_detached_registers { port pins target buffer prefix { early 0 } } {
 # chains early, and a chain 0.030 ns after its target left the window's
 # registers 0.035 ns ahead of the mean once routed, which cost 274 hold
 # cells in run release-7), and the registers south of the lowest
-# SRAM row (::detached_band_pins) at that mean. Then the clock gates in
+# SRAM row (::detached_band_pins) at that mean, or SOUTH_BAND_LEAD ns ahead
+# of it. Then the clock gates in
 # ::port_clock_gates move off the tree to chains of their own, so that their
 # registers, which the tree reached through long branches and came up to
 # 0.59 ns after the mean at sign-off (record lane-area-9, attempt K7), arrive
@@ -664,7 +665,8 @@ proc hang_port_registers { port lead buffer } {
   set target [expr { $mean - $lead }]
   hang_detached_registers $port $::detached_port_pins $target $buffer clkport 1
   if { [info exists ::detached_band_pins] && $::detached_band_pins ne "" } {
-    hang_detached_registers $port $::detached_band_pins $mean $buffer clkband
+    set band_lead [expr { [info exists ::env(SOUTH_BAND_LEAD)] ? $::env(SOUTH_BAND_LEAD) : 0.0 }]
+    hang_detached_registers $port $::detached_band_pins [expr { $mean - $band_lead }] $buffer clkband
   }
 
   # Clock gates of port registers: each on a chain of its own, from the

@@ -22,9 +22,11 @@ set_propagated_clock [all_clocks]
 report_routed_timing "before the setup ECO"
 
 # The lane keeps release 1.1's setup margin (+0.181 ns at sign-off), the top
-# the route stage's 0.1 ns. Registers keep their size, so that no clock net
-# is routed again.
-set setup_margin [expr { $::env(DESIGN_NAME) eq "filter_lane" ? 0.2 : 0.1 }]
+# the route stage's 0.1 ns. The lane sizes to 0.3 ns: routing the sized nets
+# again gave back 0.019 ns of a 0.2 ns round in attempt D of record
+# lane-area-11. Registers keep their size, so that no clock net is routed
+# again.
+set setup_margin [expr { $::env(DESIGN_NAME) eq "filter_lane" ? 0.3 : 0.1 }]
 set block [ord::get_db_block]
 set masters [dict create]
 foreach inst [$block getInsts] {
