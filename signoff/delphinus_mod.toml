@@ -98,12 +98,12 @@ to_ns = "activity_end_ns"
 # south edges that taps.tcl places. Printed by scripts/power_sources.py from both
 # levels' databases.
 sources.VDD = [
-  ["TopMetal2", 390.53, 1953.26], ["TopMetal2", 1171.585, 1.0], ["TopMetal2", 1952.64, 1953.26], ["TopMetal2", 2733.695, 1.0],
-  ["TopMetal2", 3514.75, 1953.26],
+  ["TopMetal2", 392.065, 1960.82], ["TopMetal2", 1176.19, 1.0], ["TopMetal2", 1960.32, 1960.82], ["TopMetal2", 2744.45, 1.0],
+  ["TopMetal2", 3528.575, 1960.82],
 ]
 sources.VSS = [
-  ["TopMetal2", 390.53, 1.0], ["TopMetal2", 1171.585, 1953.26], ["TopMetal2", 1952.64, 1.0], ["TopMetal2", 2733.695, 1953.26],
-  ["TopMetal2", 3514.75, 1.0],
+  ["TopMetal2", 392.065, 1.0], ["TopMetal2", 1176.19, 1960.82], ["TopMetal2", 1960.32, 1.0], ["TopMetal2", 2744.45, 1960.82],
+  ["TopMetal2", 3528.575, 1.0],
 ]
 
 # Resets

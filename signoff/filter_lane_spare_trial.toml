@@ -88,26 +88,36 @@ to_ns = "activity_end_ns"
 # one, so that the drop along the lane's straps between the two rows counts at
 # this level. Printed by scripts/power_sources.py from both levels' databases.
 sources.VDD = [
-  ["TopMetal1", 39.8, 26.0], ["TopMetal1", 39.8, 1286.14], ["TopMetal1", 89.8, 26.0], ["TopMetal1", 89.8, 1286.14],
-  ["TopMetal1", 139.8, 26.0], ["TopMetal1", 139.8, 1286.14], ["TopMetal1", 189.8, 26.0], ["TopMetal1", 189.8, 1286.14],
-  ["TopMetal1", 239.8, 26.0], ["TopMetal1", 239.8, 1286.14], ["TopMetal1", 289.8, 26.0], ["TopMetal1", 289.8, 1286.14],
-  ["TopMetal1", 339.8, 26.0], ["TopMetal1", 339.8, 1286.14], ["TopMetal1", 389.8, 26.0], ["TopMetal1", 389.8, 1286.14],
-  ["TopMetal1", 439.8, 26.0], ["TopMetal1", 439.8, 1286.14], ["TopMetal1", 489.8, 26.0], ["TopMetal1", 489.8, 1286.14],
-  ["TopMetal1", 539.8, 26.0], ["TopMetal1", 539.8, 1286.14], ["TopMetal1", 589.8, 26.0], ["TopMetal1", 589.8, 1286.14],
-  ["TopMetal1", 639.8, 26.0], ["TopMetal1", 639.8, 1286.14], ["TopMetal1", 689.8, 26.0], ["TopMetal1", 689.8, 1286.14],
-  ["TopMetal1", 739.8, 26.0], ["TopMetal1", 739.8, 1286.14], ["TopMetal1", 789.8, 26.0], ["TopMetal1", 789.8, 1286.14],
-  ["TopMetal1", 839.8, 26.0], ["TopMetal1", 839.8, 1286.14], ["TopMetal1", 889.8, 26.0], ["TopMetal1", 889.8, 1286.14],
+  ["TopMetal1", 39.8, 26.0], ["TopMetal1", 39.8, 1293.7], ["TopMetal1", 39.8, 1316.7], ["TopMetal1", 89.8, 26.0],
+  ["TopMetal1", 89.8, 1293.7], ["TopMetal1", 89.8, 1316.7], ["TopMetal1", 139.8, 26.0], ["TopMetal1", 139.8, 1293.7],
+  ["TopMetal1", 139.8, 1316.7], ["TopMetal1", 189.8, 26.0], ["TopMetal1", 189.8, 1293.7], ["TopMetal1", 189.8, 1316.7],
+  ["TopMetal1", 239.8, 26.0], ["TopMetal1", 239.8, 1293.7], ["TopMetal1", 239.8, 1316.7], ["TopMetal1", 289.8, 26.0],
+  ["TopMetal1", 289.8, 1293.7], ["TopMetal1", 289.8, 1316.7], ["TopMetal1", 339.8, 26.0], ["TopMetal1", 339.8, 1293.7],
+  ["TopMetal1", 339.8, 1316.7], ["TopMetal1", 389.8, 26.0], ["TopMetal1", 389.8, 1293.7], ["TopMetal1", 389.8, 1316.7],
+  ["TopMetal1", 439.8, 26.0], ["TopMetal1", 439.8, 1293.7], ["TopMetal1", 439.8, 1316.7], ["TopMetal1", 489.8, 26.0],
+  ["TopMetal1", 489.8, 1293.7], ["TopMetal1", 489.8, 1316.7], ["TopMetal1", 539.8, 26.0], ["TopMetal1", 539.8, 1293.7],
+  ["TopMetal1", 539.8, 1316.7], ["TopMetal1", 589.8, 26.0], ["TopMetal1", 589.8, 1293.7], ["TopMetal1", 589.8, 1316.7],
+  ["TopMetal1", 639.8, 26.0], ["TopMetal1", 639.8, 1293.7], ["TopMetal1", 639.8, 1316.7], ["TopMetal1", 689.8, 26.0],
+  ["TopMetal1", 689.8, 1293.7], ["TopMetal1", 689.8, 1316.7], ["TopMetal1", 739.8, 26.0], ["TopMetal1", 739.8, 1293.7],
+  ["TopMetal1", 739.8, 1316.7], ["TopMetal1", 789.8, 26.0], ["TopMetal1", 789.8, 1293.7], ["TopMetal1", 789.8, 1316.7],
+  ["TopMetal1", 839.8, 26.0], ["TopMetal1", 839.8, 1293.7], ["TopMetal1", 839.8, 1316.7], ["TopMetal1", 889.8, 26.0],
+  ["TopMetal1", 889.8, 1293.7], ["TopMetal1", 889.8, 1316.7],
 ]
 sources.VSS = [
-  ["TopMetal1", 14.8, 5.0], ["TopMetal1", 14.8, 1332.14], ["TopMetal1", 64.8, 5.0], ["TopMetal1", 64.8, 1332.14],
-  ["TopMetal1", 114.8, 5.0], ["TopMetal1", 114.8, 1332.14], ["TopMetal1", 164.8, 5.0], ["TopMetal1", 164.8, 1332.14],
-  ["TopMetal1", 214.8, 5.0], ["TopMetal1", 214.8, 1332.14], ["TopMetal1", 264.8, 5.0], ["TopMetal1", 264.8, 1332.14],
-  ["TopMetal1", 314.8, 5.0], ["TopMetal1", 314.8, 1332.14], ["TopMetal1", 364.8, 5.0], ["TopMetal1", 414.8, 5.0],
-  ["TopMetal1", 414.8, 1332.14], ["TopMetal1", 464.8, 5.0], ["TopMetal1", 464.8, 1332.14], ["TopMetal1", 514.8, 5.0],
-  ["TopMetal1", 514.8, 1332.14], ["TopMetal1", 564.8, 5.0], ["TopMetal1", 614.8, 5.0], ["TopMetal1", 614.8, 1332.14],
-  ["TopMetal1", 664.8, 5.0], ["TopMetal1", 664.8, 1332.14], ["TopMetal1", 714.8, 5.0], ["TopMetal1", 714.8, 1332.14],
-  ["TopMetal1", 764.8, 5.0], ["TopMetal1", 764.8, 1332.14], ["TopMetal1", 814.8, 5.0], ["TopMetal1", 814.8, 1332.14],
-  ["TopMetal1", 864.8, 5.0], ["TopMetal1", 864.8, 1332.14], ["TopMetal1", 914.8, 5.0], ["TopMetal1", 914.8, 1332.14],
+  ["TopMetal1", 14.8, 5.0], ["TopMetal1", 14.8, 1339.7], ["TopMetal1", 14.8, 1362.7], ["TopMetal1", 64.8, 5.0],
+  ["TopMetal1", 64.8, 1339.7], ["TopMetal1", 64.8, 1362.7], ["TopMetal1", 114.8, 5.0], ["TopMetal1", 114.8, 1339.7],
+  ["TopMetal1", 114.8, 1362.7], ["TopMetal1", 164.8, 5.0], ["TopMetal1", 164.8, 1339.7], ["TopMetal1", 164.8, 1362.7],
+  ["TopMetal1", 214.8, 5.0], ["TopMetal1", 214.8, 1339.7], ["TopMetal1", 214.8, 1362.7], ["TopMetal1", 264.8, 5.0],
+  ["TopMetal1", 264.8, 1339.7], ["TopMetal1", 264.8, 1362.7], ["TopMetal1", 314.8, 5.0], ["TopMetal1", 314.8, 1339.7],
+  ["TopMetal1", 314.8, 1362.7], ["TopMetal1", 364.8, 5.0], ["TopMetal1", 414.8, 5.0], ["TopMetal1", 414.8, 1339.7],
+  ["TopMetal1", 414.8, 1362.7], ["TopMetal1", 464.8, 5.0], ["TopMetal1", 464.8, 1339.7], ["TopMetal1", 464.8, 1362.7],
+  ["TopMetal1", 514.8, 5.0], ["TopMetal1", 514.8, 1339.7], ["TopMetal1", 514.8, 1362.7], ["TopMetal1", 564.8, 5.0],
+  ["TopMetal1", 614.8, 5.0], ["TopMetal1", 614.8, 1339.7], ["TopMetal1", 614.8, 1362.7], ["TopMetal1", 664.8, 5.0],
+  ["TopMetal1", 664.8, 1339.7], ["TopMetal1", 664.8, 1362.7], ["TopMetal1", 714.8, 5.0], ["TopMetal1", 714.8, 1339.7],
+  ["TopMetal1", 714.8, 1362.7], ["TopMetal1", 764.8, 5.0], ["TopMetal1", 764.8, 1339.7], ["TopMetal1", 764.8, 1362.7],
+  ["TopMetal1", 814.8, 5.0], ["TopMetal1", 814.8, 1339.7], ["TopMetal1", 814.8, 1362.7], ["TopMetal1", 864.8, 5.0],
+  ["TopMetal1", 864.8, 1339.7], ["TopMetal1", 864.8, 1362.7], ["TopMetal1", 914.8, 5.0], ["TopMetal1", 914.8, 1339.7],
+  ["TopMetal1", 914.8, 1362.7],
 ]
 
 # Unread inputs
