@@ -375,8 +375,12 @@ flow therefore keeps the band off the tree builder's tree
 - The table's clock gate stays on the tree while it is built, so that its 45
   registers get a subtree of their own, and then moves to a chain of its own
   that brings them to the same target.
-- The band's other registers (239) hang on a small tree of their own at the
-  mean.
+- The band's other registers (238) hang on a small tree of their own, 0.15 ns
+  ahead of the mean (``SOUTH_BAND_LEAD``). They hold the window's fraction,
+  which reaches every tap across the banks on the lane's longest paths, while
+  the paths into the band had 0.75 ns of setup to spare in run
+  ``release-10``. At the mean, the lane signed off at +0.069 ns of setup in
+  that run, from ``low_fraction[1]`` to a tap of band B.
 
 Each chain's first buffer stands beside the root buffer, so that the root
 net's wire to it stays short under the antenna rule. The tree is built
@@ -513,7 +517,7 @@ each place VDD and VSS lie on opposite edges, and the edges alternate from one
 place to the next. Each tap pin is 30 um wide at the die's edge and is centred
 on the 5 nm grid.
 
-.. list-table:: Supply taps of the frozen outline (die 3,905.28 um wide)
+.. list-table:: Supply taps of the frozen outline (die 3,920.64 um wide)
    :header-rows: 1
 
    * - Fraction of width
@@ -522,27 +526,27 @@ on the 5 nm grid.
      - VSS
      - Lane at that x
    * - 1/10
-     - 390.530 um
+     - 392.065 um
      - north
      - south
      - ``u_lane0``
    * - 3/10
-     - 1,171.585 um
+     - 1,176.190 um
      - south
      - north
      - ``u_lane1``
    * - 5/10
-     - 1,952.640 um
+     - 1,960.320 um
      - north
      - south
      - channel between ``u_lane1`` and ``u_lane2``
    * - 7/10
-     - 2,733.695 um
+     - 2,744.450 um
      - south
      - north
      - ``u_lane2``
    * - 9/10
-     - 3,514.750 um
+     - 3,528.575 um
      - north
      - south
      - ``u_lane3``
@@ -697,7 +701,9 @@ detailed route. This is the flow's ECO step on the routed database:
 #. Give every group of register clock pins over 0.14 ns of slew a
    ``sg13g2_buf_8`` at their centre. Sign-off holds clock pins to 150 ps at the
    typical corner, and these wire-bound slews read about the same at the slow
-   corner.
+   corner. A ``sg13g2_buf_4`` in its place put two read-data registers of
+   bank Q0 0.539 ns after the registers' mean at sign-off, over the port skew
+   limit of 0.5 ns (attempt D of record ``lane-area-11``).
 #. Repair setup on the routed wires. On every path within the margin of a
    setup miss (up to ten paths an endpoint), buffer at its driver, with
    ``sg13g2_buf_8``, each net that loads its driver with more than 0.03 pF;
@@ -728,7 +734,7 @@ The route stage does not time the nets that its repair and antenna rounds
 routed again. Before its hold rounds the final stage therefore checks setup as
 sign-off reads it, in two sessions (``setup_check.tcl``, ``setup_eco.tcl``).
 The first extracts the wires, counts the port budgets from the routed mean,
-sizes up the cells on the paths under the margin (0.2 ns at the lane, 0.1 ns
+sizes up the cells on the paths under the margin (0.3 ns at the lane, 0.1 ns
 at the top) with registers held at their size, and lists each new size. It
 writes no database. The second gives the listed cells their new sizes in the
 saved database, legalizes them, and routes their nets again with antenna
@@ -736,7 +742,10 @@ rounds, as the hold rounds below do. In run ``release-7`` the lane left the
 route stage at -0.039 ns, from ``low_fraction[3]`` to a tap of band A through a
 fan-out net of 0.53 pF across the bank. The setup round resized eight cells
 on that net and read +0.247 ns after routing them again, and sign-off read
-+0.242672 ns after the hold rounds.
++0.242672 ns after the hold rounds. With a margin of 0.2 ns, routing the
+sized nets again gave back 0.019 ns of the round (+0.206 ns estimated, +0.187
+ns routed, attempt D of record ``lane-area-11``); at 0.3 ns the same layout
+read +0.271 ns routed.
 
 The final stage then checks hold as sign-off reads it and repairs what
 misses, in rounds of two sessions each (``hold_check.tcl``,
@@ -811,6 +820,15 @@ routing, and legalize them with detailed placement:
 * The antenna repair after global route and in the route and final stages
   then adds a diode or a jumper wherever ``check_antennas`` finds a net over
   the kit's ratio.
+
+Sign-off counts a net's fanout with its antenna diodes aside, while the
+kit's Liberty gives a diode's input the library's default fanout load of 1.
+The flow therefore reads run-time copies of the cell Liberty in which
+``sg13g2_antennanp``'s input has a fanout load of 0 (the Makefile writes them
+to ``build/kit``). Without them, every net that drives eight SRAM inputs
+counts sixteen loads once the diodes stand beside them, and the repair at
+global route split 70 such nets of the lane with 137 buffers (994 um2) in run
+``release-10``, and 73 nets of the top.
 
 ``make strict-antenna`` checks the result on both levels' GDS (see the own
 checks below).
@@ -1183,7 +1201,8 @@ Status of the figures
 Both levels have been through the flow to GDS and sign-off. Release 1.1 is
 made from the lane of run ``lane-area-6`` and the top of run ``top-area-2``
 (record ``release-3``). The flow on main builds release 1.2's candidate,
-signed off in record ``release-5`` and not released. Release 1.0 was made
+last laid out in record ``release-11``, where the lane fails sign-off on two
+items listed in ``signoff/pending``, and not released. Release 1.0 was made
 from the lane of run ``closure-7`` and the top of run ``top-closure-7``
 (record ``release-2``).
 The measured figures are in the README and in the run records. The sizes on this page that rest on

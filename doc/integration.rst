@@ -102,8 +102,11 @@ own logic in a strip along the south edge. It is built at the outline derived
 at RTL freeze (see the specification, section RTL freeze). The top measures
 3,905.28 x 1,954.26 um, with a strip of 521.64 um under the lanes (run
 ``top-area-2``), and each lane 938.88 x 1,372.14 um (run ``lane-area-6``).
-The first pass was built at 3,872.64 x 1,939.14 um (run ``top-route-1``). The
-LEF of each delivery gives its exact size.
+The first pass was built at 3,872.64 x 1,939.14 um (run ``top-route-1``).
+Main builds at an outline grown within the die-area goals for the antenna
+diodes beside the SRAM inputs: the top 3,920.64 x 1,961.82 um with the same
+strip, and each lane 942.72 x 1,379.70 um (run ``release-11``). The LEF of
+each delivery gives its exact size.
 
 .. list-table::
    :header-rows: 1

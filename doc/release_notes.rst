@@ -6,7 +6,9 @@ Release 1.2 (not released)
 
 Release 1.2 is to add spare cells at both levels, recover the lane's cell
 area and make each build repeat its layout at any ``THREADS``, with the
-function, ports, outlines, power grid and limits of release 1.1. Main holds
+function, ports, power grid and limits of release 1.1, and an outline grown
+within the die-area goals for the antenna diodes beside the SRAM inputs
+(Specification, section RTL freeze). Main holds
 its flow. Run ``release-6`` ran ``make signoff THREADS=8
 SIGNOFF_FLAGS=--record`` as one command on a clean clone of commit 745c392,
 then the release runs on the same build. It is not released yet: the top's
@@ -72,6 +74,11 @@ no longer shows main's RTL:
   antenna deck in the stricter form that the sign-off command's notes give
   on both levels' GDS (Implementation, sections Antenna diodes and Strict
   antenna check).
+- The flow's cell Liberty gives the antenna diode's input a fanout load of 0,
+  as sign-off counts fanout; the lane's south band is clocked 0.15 ns ahead of
+  the registers' mean; the lane's final setup round sizes to 0.3 ns; and both
+  levels are built at the grown outline, the lane 942.72 x 1,379.70 um and the
+  top 3,920.64 x 1,961.82 um.
 
 Run ``release-9`` laid out both levels of it again (commit 1b2fc32's flow)
 and signed them off with ``--record``: SIGNOFF PASS at both levels in all
@@ -95,17 +102,28 @@ fails on the lane's utilization. The spare trial
 passed its nine checks on the new lane. That layout was not built a second
 time at another ``THREADS``, and the release runs were not made.
 
-Known limits of this state, in run ``release-10`` and listed in
-``signoff/pending``: the lane's cells take 317,135 um2, 11,435 um2 over its
-limit of 305,700 um2, and fill 54.40% of its core with the SRAMs, over the
-specification's 53% +/- 1; the 868 diodes beside its SRAMs' inputs take
-4,725 um2 of it. The lane's setup margin, +0.06945 ns, is under release
-1.1's +0.181 ns, which this release is to keep (``release-9``: +0.231594
-ns). The top's setup margin, +0.102248 ns, is under release 1.1's +0.294 ns;
-its hold margin, +0.064612 ns, is above release 1.1's +0.056 ns, and the
-top's margins are not a target of this release. The stricter antenna deck
-finds two nets over its ratio of 200 and within the allowance of 220: a
-lane net into bank i1 at 202.297 and a net of the top's at 200.478.
+Run ``release-11`` laid out both levels of commit 4058a94 at the grown
+outline and signed them off with ``--record``. The lane fills 53.88% of its
+core with the SRAMs, inside the specification's band, with setup +0.26355 ns
+and hold +0.060634 ns, and 317,105 um2 of cells. It fails sign-off's
+``clocks`` check on port skew (0.60086 ns against 0.5, two of bank Q0's
+read-data registers) and its ``electrical`` check on the slew at bank Q0's
+``A_DIN[9]`` (0.6797 ns against 0.5952), in all three variants. The top passes every check of its own, at setup
++0.23258 ns and hold +0.064441 ns with 403,679 um2, and fails ``levels``
+because the lane fails. The own checks pass but ``make sram-share`` (its
+``tool:`` row), ``make floorplan-check`` included, and ``make
+strict-antenna`` finds no net over 200. That layout was not built a second
+time at another ``THREADS``, and the release runs were not made.
+
+Known limits of this state, in run ``release-11`` and listed in
+``signoff/pending``: the lane fails sign-off on port skew at two of bank
+Q0's read-data registers (0.60086 ns against 0.5) and on the slew at bank
+Q0's ``A_DIN[9]`` (0.6797 ns against 0.5952 at the slow corner). Its cells
+take 317,105 um2, 11,405 um2 over its limit of 305,700 um2, of which the 868
+diodes beside its SRAMs' inputs take 4,725 um2; it fills 53.88% of the grown
+core with the SRAMs. The top's setup margin, +0.23258 ns, is under release
+1.1's +0.294 ns; its hold margin, +0.064441 ns, is above release 1.1's
++0.056 ns, and the top's margins are not a target of this release.
 Record ``release-5`` gives the cause that made the top's
 layout differ from build to build in release 1.1's flow and in
 ``release-4``: buffers removed in an order that followed memory addresses.

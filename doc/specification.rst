@@ -102,7 +102,34 @@ lane's final layout.
 
 The layouts of the first full pass were built on the outline estimated from
 synthesis (lane 930.72 x 1,357.02 um at 54.0%, top 3,872.64 x 1,939.14 um) and
-are 1.0 point over the lane's target. The outline above is the one to build next.
+are 1.0 point over the lane's target.
+
+The antenna diodes beside the SRAMs' inputs (868 cells and 4,725 um2 a lane)
+took the lane to 54.40% of that core in run ``release-10``, and their area
+could not be recovered elsewhere (record ``lane-area-11``). The outline was
+therefore grown within the two die-area goals. The top's goal of at most
+7,708,000 um2 lets each lane grow by 8 sites (3.84 um) at a 2:1 top, and the
+lane's goal of at most 1,301,000 um2 then lets it grow by two rows (7.56 um):
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Core
+     - Against the outline of RTL freeze
+   * - lane
+     - 942.72 x 1,379.70 um (1,300,671 um2)
+     - 933.12 x 1,372.14 um (1,280,371 um2)
+     - +0.96%
+   * - top
+     - 3,920.64 x 1,961.82 um (7,691,590 um2)
+     - 3,860.16 x 1,901.34 um
+     - +0.78%
+
+The strip under the lanes stays 521.64 um high, and the top's sides stand at
+1.998 to 1. This is the outline that both levels are built at
+(``flow/scripts/outline.py``).
 
 Symbol path
 -----------

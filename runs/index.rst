@@ -492,6 +492,26 @@ DRC are given once the run reaches a stage that measures them.
      - 0
      - clean at both levels
      - lane 317,135, top 402,309
+   * - ``lane-area-11``
+     - 1686be8 with the record's changes, in scratch worktrees at 6 threads
+     - ``filter_lane``
+     - A from release-10's clock tree step through global route; B through the clock tree step and global route (one form failed global route), and through the route stage at the outline of RTL freeze (stopped there); C and D from synthesis at the grown outline through the final stage; E as D's final stage again; D through a sign-off run of ``slack``, ``electrical`` and ``clocks`` (workload, not recorded; fails ``clocks`` on port skew)
+     - D +0.18312 (sign-off); C +0.170, E +0.269 (flow)
+     - 0
+     - D +0.060033 (sign-off)
+     - 0 but B at the grown outline (``GRT-0232``) and with one buffer (``GRT-0116``)
+     - 0 after the route stage (C, D)
+     - C 317,805; D 316,899; E 316,950; A 312,599 at global route
+   * - ``release-11``
+     - 4058a94, IR feed points of d75ea1c
+     - both
+     - both levels laid out again at the grown outline in main's build folder, the lane's route stage twice (the first stopped), with ``--record``; the strict antenna check on both GDS; the spare trial on the new lane
+     - lane +0.26355, top +0.23258 (sign-off; the lane fails ``clocks`` and ``electrical``, the top ``levels``)
+     - 0
+     - lane +0.060634, top +0.064441 (sign-off)
+     - 0
+     - clean at both levels
+     - lane 317,105, top 403,679
 
 Cell areas count every placed standard cell, buffers and scan flip-flops included,
 without the SRAMs
@@ -538,3 +558,5 @@ Records
    release-8
    release-9
    release-10
+   lane-area-11
+   release-11

@@ -8,7 +8,7 @@ pattern memory, the mapper, the symbol timing, the register port and the MBIST
 engine. Four hardened filter lanes (`filter_lane`) each compute one sample per
 cycle with a root-raised-cosine polyphase filter.
 
-![Top level of run release-10 (main with the reset fix, the lane's valid stage cleared by its reset, the lane's clock tree without balancing buffers and antenna diodes beside the SRAMs' inputs, spares in) after routing, grid hidden, the four lanes as blocks along the north edge](runs/delphinus_mod_routed.png)
+![Top level of run release-11 (main at the grown outline, with antenna diodes beside the SRAMs' inputs and spares) after routing, grid hidden, the four lanes as blocks along the north edge](runs/delphinus_mod_routed.png)
 
 Release 1.1 (commit 207e1b2) is the delivered block, and it replaces release
 1.0 (commit cbec29e). No release tag is in the repository: name a release by
@@ -145,19 +145,38 @@ utilization. The lane's setup margin fell to +0.06945 ns, under release
 +0.119907 ns, 397,958 um2). The lane's three misses are listed in
 `signoff/pending` (record `release-10`).
 
-Release 1.2's targets, as runs `release-5`, `release-6`, `release-9` and `release-10` measured them (release-6 on the RTL before the reset fix):
+Commit 4058a94 takes the diodes out of the flow's fanout count, as sign-off
+counts fanout, clocks the lane's south band 0.15 ns ahead of the registers'
+mean, sizes the lane's final setup round to 0.3 ns, and grows the frozen
+outline within both die-area goals, the lane to 942.72 x 1,379.70 um and the
+top to 3,920.64 x 1,961.82 um (Specification, section RTL freeze), since
+the diodes' 4,725 um2 could not be recovered elsewhere (record
+`lane-area-11`). Run `release-11` laid out both levels of it and signed
+them off with `--record`. The lane fills 53.88% of its core with the SRAMs,
+inside the specification's band, and `make floorplan-check` passes on it;
+its setup is +0.26355 ns and its hold +0.060634 ns. Its cells take 317,105
+um2, still over the limit. The lane fails sign-off on two new items, listed
+in `signoff/pending`: port skew at two of bank Q0's read-data registers
+(0.60086 ns against 0.5) and the slew at bank Q0's `A_DIN[9]` (0.6797 ns
+against 0.5952), which the final stage's first hold round caused. The top
+passes every check of its own, at setup +0.23258 ns and hold +0.064441 ns
+with 403,679 um2 of cells, and fails only `levels`, since the lane fails.
+The own checks pass but `make sram-share` (its `tool:` row), and `make
+strict-antenna` finds no net over 200 at either level (record `release-11`).
 
-| Target | Required | `release-6` (commit 745c392) | `release-9` (commit 1b2fc32) | `release-10` (commit 1686be8) | Run |
-|---|---|---|---|---|---|
-| Lane cells, spares and ties included | at most 305,700 um2 (53.5% of the core) | 311,627 um2 (53.97% with the SRAMs, inside the specification's 53% +/- 1): missed by 5,927 um2, listed in `signoff/pending` with what limits it; 319,955 um2 in `release-5`; four records of attempts, `lane-area-7` to `lane-area-10` | 311,277 um2 (53.94%, inside the band): missed by 5,577 um2, listed in `signoff/pending` | 317,135 um2 with 868 antenna diodes beside the SRAMs' inputs (4,725 um2): missed by 11,435 um2, and 54.40% with the SRAMs, over the specification's band; both listed in `signoff/pending` | `release-6`, sign-off; `lane-area-10`; `release-9`, sign-off; `release-10`, sign-off |
-| Lane margins no smaller than release 1.1's | setup +0.181, hold +0.058 ns | setup +0.19632, hold +0.060805 ns | setup +0.231594, hold +0.060467 ns | setup +0.06945 ns, under release 1.1's, listed in `signoff/pending`; hold +0.060847 ns | `release-6`, sign-off; `release-9`, sign-off; `release-10`, sign-off |
-| Worst SRAM input, slow corner, both levels | at most 0.565 ns | lane 0.530175 ns (`u_bank_q1` `A_BIST_REN`); top 0.517941 ns (`u_sram3` `A_DIN[13]`) | lane 0.5304 ns (`u_bank_i0` `A_DIN[43]`); top 0.5283 ns (`u_sram1` `A_DIN[34]`) | lane 0.5308 ns (`u_bank_q1` `A_DIN[20]`); top 0.5333 ns (`u_sram1` `A_DIN[47]`) | `release-6`, sign-off; `release-9`, sign-off; `release-10`, sign-off |
-| Top margins (not a target of this release) | release 1.1: setup +0.294, hold +0.056 ns | setup +0.326648, hold +0.060793 ns, above release 1.1's | setup +0.119907, hold +0.062238 ns: setup under release 1.1's | setup +0.102248, hold +0.064612 ns: setup under release 1.1's | `release-6`, sign-off; `release-9`, sign-off; `release-10`, sign-off |
-| Spares | 1% to 1.5% of each level's cells | lane 40 gate and 3 full clusters, 3,877 um2 (1.2%); top 52 gate and 4 full clusters, 5,066 um2 (1.3%) | lane 39 gate and 3 full clusters, 3,799 um2 (1.2%); top 50 gate and 4 full clusters, 4,910 um2 (1.2%) | lane 39 gate and 3 full clusters, 3,799 um2 (1.2%); top 48 gate and 4 full clusters, 4,754 um2 (1.2%) | `release-4`, flow log; the same in `release-6`; `release-9`, flow log; `release-10`, flow log |
-| Same layout at another `THREADS` | identical | `release-5`: both levels equal from clean clones at `THREADS=8` and `THREADS=4` (`make same-layout`); `release-6`: the lane's final database byte-equal in a second clone at `THREADS=4`, whose top was stopped before its final stage, so the top was not compared | not run | not run | `release-5`, `release-6` |
-| Spare trial in metal only | frozen, placement, routing, antenna, drc, lvs, equiv, slack, electrical pass | all nine pass on `release-6`'s lane; 0 cells added or moved, 7 nets rerouted | all nine pass; 0 cells added or moved, 7 nets rerouted | all nine pass; 0 cells added or moved, 7 nets rerouted | `release-6`; `release-9`, spare trial; `release-10`, spare trial |
-| Sign-off with `--record`, then `--release` | SIGNOFF PASS | both levels PASS in all three variants, with `--record` and again with `--release` on the same build | both levels PASS in all three variants with `--record`; `--release` not run | both levels PASS in all three variants with `--record`; `--release` not run | `release-6`; `release-9`, sign-off; `release-10`, sign-off |
-| Own checks but `make sram-share` | pass | scan shift at both levels, unknown outputs, MBIST, flat timing (setup +0.197, hold +0.061 ns), the summed IR drop (0.821% VDD, 0.723% VSS) and the floorplan check (the lane at 54.0%) pass; `make sram-share` fails on its `tool:` row only | all pass, flat timing setup +0.120, hold +0.060 ns, summed IR drop 0.790% VDD, 0.700% VSS, floorplan check with the lane at 53.9% | scan shift, unknown outputs, reset crossings, MBIST, flat timing (setup +0.070, hold +0.061 ns), the summed IR drop (0.779% VDD, 0.714% VSS) and the strict antenna check (nets at 202.297 and 200.478, within 220) pass; the floorplan check fails on the lane's utilization, 54.4%; `make sram-share` fails on its `tool:` row only | `release-6`; `release-9`, `make signoff`; `release-10`, `make signoff` |
+Release 1.2's targets, as runs `release-5`, `release-6`, `release-9`, `release-10` and `release-11` measured them (release-6 on the RTL before the reset fix):
+
+| Target | Required | `release-6` (commit 745c392) | `release-9` (commit 1b2fc32) | `release-10` (commit 1686be8) | `release-11` (commit 4058a94) | Run |
+|---|---|---|---|---|---|---|
+| Lane cells, spares and ties included | at most 305,700 um2 (53.5% of the core) | 311,627 um2 (53.97% with the SRAMs, inside the specification's 53% +/- 1): missed by 5,927 um2, listed in `signoff/pending` with what limits it; 319,955 um2 in `release-5`; four records of attempts, `lane-area-7` to `lane-area-10` | 311,277 um2 (53.94%, inside the band): missed by 5,577 um2, listed in `signoff/pending` | 317,135 um2 with 868 antenna diodes beside the SRAMs' inputs (4,725 um2): missed by 11,435 um2, and 54.40% with the SRAMs, over the specification's band; both listed in `signoff/pending` | 317,105 um2 at the grown outline, 53.88% with the SRAMs, inside the specification's band: missed by 11,405 um2, listed in `signoff/pending`; five attempts in `lane-area-11` | `release-6`, sign-off; `lane-area-10`; `release-9`, sign-off; `release-10`, sign-off; `release-11` |
+| Lane margins no smaller than release 1.1's | setup +0.181, hold +0.058 ns | setup +0.19632, hold +0.060805 ns | setup +0.231594, hold +0.060467 ns | setup +0.06945 ns, under release 1.1's, listed in `signoff/pending`; hold +0.060847 ns | setup +0.26355, hold +0.060634 ns | `release-6`, sign-off; `release-9`, sign-off; `release-10`, sign-off; `release-11` |
+| Worst SRAM input, slow corner, both levels | at most 0.565 ns | lane 0.530175 ns (`u_bank_q1` `A_BIST_REN`); top 0.517941 ns (`u_sram3` `A_DIN[13]`) | lane 0.5304 ns (`u_bank_i0` `A_DIN[43]`); top 0.5283 ns (`u_sram1` `A_DIN[34]`) | lane 0.5308 ns (`u_bank_q1` `A_DIN[20]`); top 0.5333 ns (`u_sram1` `A_DIN[47]`) | lane 0.6797 ns (`u_bank_q0` `A_DIN[9]`), over the SRAM's own 0.5952 ns and listed in `signoff/pending`; top 0.5156 ns (`u_sram1` `A_DIN[5]`) | `release-6`, sign-off; `release-9`, sign-off; `release-10`, sign-off; `release-11` |
+| Top margins (not a target of this release) | release 1.1: setup +0.294, hold +0.056 ns | setup +0.326648, hold +0.060793 ns, above release 1.1's | setup +0.119907, hold +0.062238 ns: setup under release 1.1's | setup +0.102248, hold +0.064612 ns: setup under release 1.1's | setup +0.23258, hold +0.064441 ns: setup under release 1.1's | `release-6`, sign-off; `release-9`, sign-off; `release-10`, sign-off; `release-11` |
+| Spares | 1% to 1.5% of each level's cells | lane 40 gate and 3 full clusters, 3,877 um2 (1.2%); top 52 gate and 4 full clusters, 5,066 um2 (1.3%) | lane 39 gate and 3 full clusters, 3,799 um2 (1.2%); top 50 gate and 4 full clusters, 4,910 um2 (1.2%) | lane 39 gate and 3 full clusters, 3,799 um2 (1.2%); top 48 gate and 4 full clusters, 4,754 um2 (1.2%) | lane 40 gate and 3 full clusters, 3,877 um2 (1.2%); top 50 gate and 4 full clusters, 4,910 um2 (1.2%) | `release-4`, flow log; the same in `release-6`; `release-9`, flow log; `release-10`, flow log; `release-11` |
+| Same layout at another `THREADS` | identical | `release-5`: both levels equal from clean clones at `THREADS=8` and `THREADS=4` (`make same-layout`); `release-6`: the lane's final database byte-equal in a second clone at `THREADS=4`, whose top was stopped before its final stage, so the top was not compared | not run | not run | not compared | `release-5`, `release-6`; `release-11` |
+| Spare trial in metal only | frozen, placement, routing, antenna, drc, lvs, equiv, slack, electrical pass | all nine pass on `release-6`'s lane; 0 cells added or moved, 7 nets rerouted | all nine pass; 0 cells added or moved, 7 nets rerouted | all nine pass; 0 cells added or moved, 7 nets rerouted | eight pass; `electrical` fails on the lane's own `A_DIN[9]`; 0 cells added or moved | `release-6`; `release-9`, spare trial; `release-10`, spare trial; `release-11` |
+| Sign-off with `--record`, then `--release` | SIGNOFF PASS | both levels PASS in all three variants, with `--record` and again with `--release` on the same build | both levels PASS in all three variants with `--record`; `--release` not run | both levels PASS in all three variants with `--record`; `--release` not run | both levels FAIL in all three variants with `--record`: the lane on `clocks` (port skew 0.60086 ns) and `electrical` (`A_DIN[9]`), both listed in `signoff/pending`; the top on `levels` alone; `--release` not run | `release-6`; `release-9`, sign-off; `release-10`, sign-off; `release-11` |
+| Own checks but `make sram-share` | pass | scan shift at both levels, unknown outputs, MBIST, flat timing (setup +0.197, hold +0.061 ns), the summed IR drop (0.821% VDD, 0.723% VSS) and the floorplan check (the lane at 54.0%) pass; `make sram-share` fails on its `tool:` row only | all pass, flat timing setup +0.120, hold +0.060 ns, summed IR drop 0.790% VDD, 0.700% VSS, floorplan check with the lane at 53.9% | scan shift, unknown outputs, reset crossings, MBIST, flat timing (setup +0.070, hold +0.061 ns), the summed IR drop (0.779% VDD, 0.714% VSS) and the strict antenna check (nets at 202.297 and 200.478, within 220) pass; the floorplan check fails on the lane's utilization, 54.4%; `make sram-share` fails on its `tool:` row only | all pass, flat timing setup +0.226, hold +0.061 ns, summed IR drop 0.770% VDD, 0.712% VSS, floorplan check with the lane at 53.9%, strict antenna check with no net over 200; `make sram-share` fails on its `tool:` row only | `release-6`; `release-9`, `make signoff`; `release-10`, `make signoff`; `release-11` |
 
 ## Targets and results
 
